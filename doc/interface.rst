@@ -1,0 +1,501 @@
+Rhodesite-TMS interface
+=======================
+
+Rhodesite-TMS (``tms_top``) is the egress scheduler of one traffic-manager
+pipeline. It shapes 2,048 flows with shaped deficit round-robin and hands one
+dequeue request per core cycle to the packet-buffer read controller. This
+document gives every port and register of the block, the descriptor formats,
+and the outcome wherever two requests meet on one flow, port, table word or
+register. Numbers that a testbench needs are stated here once.
+
+Conventions
+-----------
+
+Every interface except the AHB-Lite slave is a valid/ready interface on
+``core_clk``. A transfer takes place at a rising edge at which both valid and
+ready are high. Once raised, a valid stays high with its data unchanged until
+the transfer. A ready may rise and fall at any time. Every input is sampled by
+a register and every output is driven by a register, except ``ahb_hreadyout``,
+``ahb_hresp`` and ``ahb_hrdata``, which are registers inside the AHB slave.
+
+Core cycles are counted from reset release. Edge 0 is the first rising edge of
+``core_clk`` at which ``core_rst_n`` is sampled high. Bus cycles are counted
+the same way on ``bus_clk`` and ``bus_rst_n``.
+
+Flow numbers are 11 bits. Bits [10:8] name the slice and bits [7:0] the flow
+inside it. A flow's egress port is bits [5:0] of its number, so every port has
+four flows in each slice and 32 in the block.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 12 54
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 850 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core_clk
+     - core reset, active low, synchronous
+   * - ``bus_clk``
+     - in
+     - 1
+     -
+     - AHB fabric clock, 400 MHz, asynchronous to ``core_clk``
+   * - ``bus_rst_n``
+     - in
+     - 1
+     - bus_clk
+     - bus reset, active low, synchronous
+   * - ``enq_valid``
+     - in
+     - 1
+     - core_clk
+     - enqueue descriptor valid
+   * - ``enq_ready``
+     - out
+     - 1
+     - core_clk
+     - enqueue accepted; driven by a register
+   * - ``enq_desc``
+     - in
+     - 64
+     - core_clk
+     - enqueue descriptor (format below)
+   * - ``deq_valid``
+     - out
+     - 1
+     - core_clk
+     - dequeue request valid
+   * - ``deq_ready``
+     - in
+     - 1
+     - core_clk
+     - packet-buffer read controller accepts the request
+   * - ``deq_desc``
+     - out
+     - 64
+     - core_clk
+     - dequeue request (format below)
+   * - ``fetch_req_valid``
+     - out
+     - 1
+     - core_clk
+     - link fetch request valid
+   * - ``fetch_req_ready``
+     - in
+     - 1
+     - core_clk
+     - link memory accepts the request
+   * - ``fetch_req_addr``
+     - out
+     - 24
+     - core_clk
+     - slice number [23:21] and descriptor address [20:0]
+   * - ``fetch_rsp_valid``
+     - in
+     - 1
+     - core_clk
+     - link fetch response valid
+   * - ``fetch_rsp_ready``
+     - out
+     - 1
+     - core_clk
+     - response accepted
+   * - ``fetch_rsp_data``
+     - in
+     - 40
+     - core_clk
+     - link fetch response (format below)
+   * - ``credit_strobe``
+     - in
+     - 64
+     - core_clk
+     - bit p high in a cycle returns one packet credit for egress port p
+   * - ``ahb_hsel`` ... ``ahb_hready``
+     - in
+     -
+     - bus_clk
+     - AHB-Lite slave inputs: ``ahb_hsel``, ``ahb_haddr[15:0]``,
+       ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+       ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - out
+     - 1, 1, 32
+     - bus_clk
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     - 1
+     - core_clk, bus_clk
+     - scan shift enable; also the test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40, 40
+     - core_clk, bus_clk
+     - scan chains: bits [31:0] are the slices' chains (slice s, chain c at
+       bit 4s+c), bits [38:32] the top's core chains and bit 39 the top's
+       bus chain
+
+Descriptor formats
+------------------
+
+Descriptor addresses are 21 bits and packet lengths are 14-bit byte counts.
+
+.. list-table:: Enqueue descriptor ``enq_desc``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [10:0]
+     - flow
+     - flow number
+   * - [31:11]
+     - addr
+     - descriptor address of the packet
+   * - [45:32]
+     - length
+     - packet length in bytes, 0 to 16,383
+   * - [63:46]
+     - reserved
+     - ignored; the queue table holds no room for them
+
+.. list-table:: Dequeue request ``deq_desc``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [10:0]
+     - flow
+     - flow number, with the slice number in [10:8]
+   * - [31:11]
+     - addr
+     - descriptor address of the packet to read
+   * - [45:32]
+     - length
+     - packet length in bytes, as enqueued
+   * - [46]
+     - fetch_follows
+     - 1 when the flow holds further packets, so a link fetch of this
+       address follows on ``fetch_req``
+   * - [63:47]
+     - reserved
+     - driven 0. The request format is 64 bits wide by the interface
+       definition and the scheduler has no further field to carry
+
+.. list-table:: Fetch request ``fetch_req_addr`` and response ``fetch_rsp_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - req [23:21]
+     - slice
+     - slice that asks
+   * - req [20:0]
+     - addr
+     - descriptor address whose link entry is read
+   * - rsp [20:0]
+     - next_addr
+     - address of the next descriptor in the flow
+   * - rsp [34:21]
+     - next_length
+     - length of that packet in bytes
+   * - rsp [36:35]
+     - status
+     - 0 for a good entry; any other value is a link-memory error
+   * - rsp [39:37]
+     - slice
+     - copied from the request; the response is steered by it
+
+Scheduling
+----------
+
+Slot frame
+~~~~~~~~~~
+
+Each slice has two frame tables of 1,024 slots, one active and one shadow.
+A slot holds the 8-bit local number of the flow that it credits. Each table
+also has a frame length, 0 to 1,024. The slot at frame position p credits its
+flow only when the 10-bit bit reversal of p is below the active table's
+frame length. Other slots credit nothing. A frame length of n therefore
+grants exactly n slots a frame, spread evenly, and the flows are named by
+the slots at the n positions whose bit reversal is below n.
+
+The slot timer is common to the eight slices. Slot ticks are numbered from 0.
+Tick n has frame position n mod 1,024. The tick register of the timer is first
+set at edge 128 and then every I cycles, where I is the slot interval
+(``SLOT_INTERVAL``, 1 to 255). The timer stops, and later ticks move back,
+only when a slice cannot take a slot (its slot queue is nearly full) or a new
+slot interval is written. A new slot interval applies from the tick after the
+write reaches the timer.
+
+Credit and commit
+~~~~~~~~~~~~~~~~~
+
+At a slot that credits flow f, the slice adds 64 bytes to f's deficit and caps
+it at f's burst limit. The flow then commits its head packet when all of these
+hold:
+
+- its queue is not empty;
+- its head packet is known and has not been committed already;
+- the deficit is at least the head packet's length, or equals the burst
+  limit.
+
+A commit subtracts the head packet's length from the deficit and sets the
+flow's bit in the slice's eligibility bitmap. The deficit is a signed value
+between the burst limit less 16,383 and the burst limit. A flow whose burst
+limit is below its head packet's length commits when its deficit reaches the
+limit, and its deficit then goes negative. A flow commits at most once for
+each slot, and at most one packet at a time: the next commit waits until the
+next head is known.
+
+The burst limit is 16 bits in bytes. Deficits and burst limits start at 0
+after a core reset. A flow with a burst limit of 0 is therefore served one
+packet at a time, at 64 bytes a slot.
+
+Pick and dequeue
+~~~~~~~~~~~~~~~~
+
+Each slice picks at most one flow per cycle from its bitmap, in round-robin
+order of local flow number, skipping flows whose port is not ready. The pick
+clears the flow's bit, removes the head packet from the flow's queue, and
+sends a dequeue request with ``fetch_follows`` set when the queue still holds
+packets. In that case the slice then sends a link fetch of the picked
+address, and the response's next address and length become the flow's new
+head. Requests from the eight slices are merged in round-robin order.
+Requests of one flow leave in the order in which the flow's packets were
+enqueued.
+
+Port credit
+~~~~~~~~~~~
+
+The top holds one signed credit counter for each egress port. After a core
+reset it equals the port's credit limit. Each pick for the port subtracts one
+and each ``credit_strobe`` bit adds one. A port is ready for picks while its
+counter is above the reserve R = 40 (derived in the design plan). For every
+port, the number of dequeue requests sent for it less the credit strobes
+received for it never exceeds its credit limit, so a port FIFO of that many
+packets never overflows. A credit limit must be above R for the port to be
+served.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With every flow backlogged, every slot crediting and the link memory
+answering within 48 cycles, the block sends one dequeue request per cycle
+(850 Mpps). When nothing else is in flight, a packet committed at the slot of
+tick n reaches ``deq_valid`` at the edge 128 + n·I + 9 at the latest.
+
+Enqueue
+-------
+
+An enqueue appends the descriptor to its flow's queue. The block never drops
+an accepted enqueue. ``enq_ready`` is low in every cycle in which
+``core_rst_n`` is sampled low, during the table walk (edges 0 to 127 after a
+core reset), and while the enqueue FIFO of any slice is nearly full. The
+queue manager must write each descriptor's link entry before it presents the
+descriptor that follows it in the same flow.
+
+Each slice may spend at most one read of a queue-table bank in four on
+enqueues while a slot for that bank waits, so a stream of enqueues to one
+slice slows that slice's enqueue rate and leaves the slot timer running.
+
+Link fetch
+----------
+
+Responses return, for each slice, in the order of that slice's requests.
+``fetch_rsp_ready`` is low while ``core_rst_n`` is sampled low and during the
+table walk, and high otherwise. A response that matches no outstanding request
+of its slice is discarded and counted in ``UNTRACKED_COUNT``. A response with
+a non-zero status is applied as received and counted in ``LINK_ERROR_COUNT``.
+
+A descriptor sent with ``fetch_follows`` set, and its link entry, must not be
+reused until the link memory has answered the fetch of that address. A
+descriptor sent with ``fetch_follows`` clear has no fetch and can be reused
+once its packet is read.
+
+Configuration registers
+-----------------------
+
+The AHB-Lite slave decodes ``ahb_haddr[15:0]``. Only word accesses
+(``ahb_hsize`` = 2, aligned) are defined; others are taken as word accesses
+to the aligned address. ``ahb_hburst`` and ``ahb_hprot`` are ignored, since
+every transfer is handled alone. Writes to read-only registers and reads of
+write-only registers complete with OKAY; such a read returns 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 8 56
+
+   * - address
+     - name
+     - access
+     - function
+   * - 0x0000 + 0x400·s + 4·w
+     - FRAME_WORD
+     - W
+     - slots 4w to 4w+3 of slice s's shadow frame table; slot 4w+k in
+       bits [8k+7:8k]
+   * - 0x2000 + 4·f
+     - BURST_LIMIT
+     - W
+     - burst limit of flow f in bytes, bits [15:0]
+   * - 0x4000 + 4·p
+     - CREDIT_LIMIT
+     - RW
+     - credit limit of egress port p in packets, bits [8:0], reset 64.
+       A write moves the port's counter by the change in the limit
+   * - 0x4100 + 4·p
+     - CREDIT_COUNT
+     - R
+     - credit counter of port p, signed, bits [10:0] sign-extended
+   * - 0x4200
+     - SLOT_INTERVAL
+     - RW
+     - cycles between slot ticks, bits [7:0], 1 to 255, reset 1; 0 is
+       taken as 1
+   * - 0x4204
+     - SWAP
+     - RW
+     - a write requests a frame swap in every slice; a read returns the
+       swap-pending bit in bit 0
+   * - 0x4220 + 4·s
+     - FRAME_LENGTH
+     - RW
+     - frame length of slice s's shadow table, bits [10:0], 0 to 1,024
+   * - 0x4240 + 4·s
+     - ACTIVE_LENGTH
+     - R
+     - frame length of slice s's active table
+   * - 0x4260 + 4·s
+     - UNTRACKED_COUNT
+     - R
+     - fetch responses of slice s discarded because no fetch was
+       outstanding, bits [15:0], saturating
+   * - 0x4280 + 4·s
+     - LINK_ERROR_COUNT
+     - R
+     - fetch responses of slice s with non-zero status, bits [15:0],
+       saturating
+
+Addresses not listed read 0 and ignore writes, with OKAY.
+
+Writes to the core registers and tables are applied in the order of the
+writes. A write completes on the bus with no wait state while the
+configuration crossing has room; otherwise the slave inserts wait states in
+the data phase until it has room. A read of a core register waits in the data
+phase until the core side returns the value, typically 8 to 12 bus cycles.
+
+Frame swap
+~~~~~~~~~~
+
+A write to SWAP sets the swap-pending bit once the write's turn comes, behind
+every write before it. The timer takes a pending swap at frame position 1,008,
+and the active and shadow tables, with their frame lengths, exchange roles at
+the next position 0, in every slice at once. The swap-pending bit clears then.
+A request that reaches the timer after position 1,008 waits for the next
+frame. A second SWAP write while one is pending has no further effect.
+
+While the swap-pending bit is set, FRAME_WORD and FRAME_LENGTH writes still
+change the table that is about to become active. Software must wait for the
+bit to clear before it writes the next frame. A write to a word whose slots
+have already been read ahead for the new frame takes effect from that word's
+next read, one frame later. A frame-table write that meets the read-ahead on
+the table's single port waits one cycle and is not lost.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - one flow credited in consecutive slots
+     - each slot adds 64 bytes to the deficit left by the one before,
+       including its commit; the same as one slot after the other
+   * - enqueue, pop and fetch response on one flow in one cycle
+     - a pop and a fetch response never meet on one flow, because the flow
+       cannot commit while its fetch is outstanding. An enqueue and a pop in
+       one cycle are applied in a free order: either way every packet leaves
+       once and in order, and ``fetch_follows`` reports whether the enqueue
+       was applied first. An enqueue and a fetch response are both applied:
+       the enqueue sets the tail and count, the response the head
+   * - burst-limit write against a slot of the same flow
+     - the write is applied between two slots of the flow and no slot undoes
+       it. Slots before it use the old limit and slots after it the new one
+   * - shadow write in the swap cycle
+     - a write accepted before the swap-pending bit clears lands in the
+       table that becomes active; a later one lands in the new shadow table
+   * - credit strobe and pick for one port in one cycle
+     - both are applied: the counter moves by strobes less picks
+   * - eight picks for one port in one cycle
+     - all are subtracted in that cycle
+   * - CREDIT_LIMIT write against strobes and picks
+     - the counter moves by the change in limit and by the strobes and picks
+       of that cycle
+   * - two SWAP writes before the swap
+     - one swap
+   * - burst-limit write to a flow with no traffic
+     - applied at once
+
+Resets
+------
+
+``core_rst_n`` and ``bus_rst_n`` are synchronous, active low, and used
+directly. Each must stay low for at least 16 cycles of its own clock. A core
+reset must also reset the queue manager, the link memory's request path, the
+packet-buffer read controller and the egress port FIFOs (see the integration
+notes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - outcome
+   * - core reset
+     - queues, deficits, burst limits, bitmaps, fetch tracker, frame lengths
+       (so no slot credits), credit counters (loaded from the credit limits,
+       which return to 64) and the slot interval (1) are cleared. Outstanding
+       requests are abandoned. The slices then walk their tables for 128
+       cycles
+   * - core reset, seen at the AHB slave
+     - an access to a core register or table gets the two-cycle ERROR
+       response while the core domain is in reset or its reset handshake
+       runs; a read waiting for the core side ends with ERROR. Writes in the
+       crossing that the core side has not taken are dropped
+   * - bus reset alone
+     - the AHB slave and the crossing are cleared. Writes in the crossing
+       that the core side has not taken are dropped. Scheduling goes on with
+       the configuration already applied
+   * - first cycle after a core reset (edge 0)
+     - ``enq_ready`` and ``fetch_rsp_ready`` are low until the walk ends;
+       an enqueue presented from edge 0 is taken at edge 129 or later;
+       credit strobes are counted from edge 0; a fetch response presented
+       at edge 0 waits for ``fetch_rsp_ready``
+   * - first bus cycle after a bus reset
+     - ``ahb_hreadyout`` is high and an access in that cycle is taken;
+       an access to a core register gets ERROR until the handshake with
+       the core side has finished (at most 8 bus cycles)
+
+``ahb_hreadyout`` is high during a bus reset and for IDLE transfers, as
+AHB-Lite requires. It is low only in the data phase of an accepted transfer.
+No other ready output is high in a cycle in which its domain's reset input is
+sampled low.

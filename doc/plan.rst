@@ -1,0 +1,380 @@
+Rhodesite-TMS design plan
+=========================
+
+Rhodesite-TMS is the egress scheduler of one traffic-manager pipeline on a
+router line card. It shapes 2,048 flows with shaped deficit round-robin
+(SDRR), as defined in the thesis "A Class of Shaped Deficit Round-Robin
+(SDRR) Schedulers", chapters 2 and 3. The block is eight identical slices of
+256 flows (``tms_slice``) and a top (``tms_top``) that holds the shared
+logic. Each slice is one hardened partition, placed eight times. The kit is
+ASAP7 and the core clock is 850 MHz (1.176 ns). Ports, registers and the
+outcome of colliding requests are given in the interface specification; this
+plan gives the structure, the sizes and the margins.
+
+Data flow
+---------
+
+Enqueue descriptors enter at the west end of the spine, pass one register,
+and are routed to a FIFO beside the slice that the flow number names. The
+slice appends them to the flow's queue in its queue table.
+
+The slot timer ticks all eight slices together. At each tick a slice reads the
+flow named by its active frame table, credits 64 bytes, and commits the
+flow's head packet when the deficit allows. Committed flows wait in a
+256-bit eligibility bitmap. A round-robin pick, masked by the port-ready
+vector, pops the head from the queue table and sends a dequeue request.
+When more packets follow, the descriptor-fetch tracker asks the link memory
+for the next descriptor, whose response becomes the new head.
+
+Dequeue and fetch requests of the eight slices meet in two registered 8:1
+round-robin trees along the spine, whose roots sit at the east end beside
+their ports. Fetch responses are steered back by their slice bits. Each pick
+is reported to the top, which keeps one credit counter per egress port and
+fans the port-ready vector back to the slices.
+
+Configuration writes arrive over AHB-Lite on ``bus_clk``, cross into the core
+domain through an asynchronous FIFO, and are broadcast along the spine.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - unit
+     - function
+     - storage
+   * - frame reader
+     - reads the active frame table a word (four slots) ahead, delivers one
+       slot per tick through a slot queue, applies the frame length mask,
+       swaps tables at the frame boundary, writes shadow words
+     - two fakeram7_256x32 (1RW): active and shadow
+   * - flow-state pipeline
+     - reads the flow word and the queue word of each slot, adds the credit,
+       caps it, compares with the head length, commits and writes the flow
+       word back
+     - two fakeregfile_128x64 (1R1W), flows interleaved by bit 0
+   * - queue-state update
+     - enqueue, pop at a pick, head update from a fetch response
+     - two fakeregfile_128x64 (1R1W), flows interleaved by bit 0
+   * - eligibility bitmap and pick
+     - 256 bits, round-robin pick masked by port-ready, dequeue output
+       queue
+     - flip-flops
+   * - descriptor-fetch tracker
+     - ``FETCH_ENTRIES`` in-flight fetches (flow and address), matched to
+       responses in order
+     - flip-flops
+
+Memory words
+~~~~~~~~~~~~
+
+.. list-table:: Flow word (flow table)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [17:0]
+     - deficit, signed bytes
+   * - [33:18]
+     - burst limit, bytes
+   * - [34]
+     - hold tag: the head tag of the last committed packet
+   * - [63:35]
+     - unused, written 0
+
+.. list-table:: Queue word (queue table)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [20:0]
+     - head address
+   * - [41:21]
+     - tail address
+   * - [55:42]
+     - head length
+   * - [62:56]
+     - packet count, saturating at 127
+   * - [63]
+     - head tag, inverted each time a new head is installed
+
+A flow's head is committed when its hold tag equals its head tag. A commit
+copies the head tag into the hold tag, and a new head (an enqueue into an
+empty queue, or a fetch response) inverts the head tag, so the flow can commit
+again only once its next head is known.
+
+The list is walked by head and tail addresses: more packets follow the head
+while they differ. The count is an occupancy figure. It saturates at 127 on
+enqueue, falls by one on a pop that leaves packets (never below 1), and is 0
+exactly when the queue is empty.
+
+Queue operations
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - operation
+     - update
+   * - enqueue, empty
+     - head = tail = addr, head length = length, count = 1, head tag
+       inverted
+   * - enqueue, not empty
+     - tail = addr, count = min(count + 1, 127)
+   * - pop, head = tail
+     - count = 0; no fetch
+   * - pop, head ≠ tail
+     - count = max(count − 1, 1); fetch of the head address
+   * - fetch response
+     - head = next address, head length = next length, head tag inverted
+
+Queue operations take a bank's read port ahead of slot lookups, except that
+enqueues take at most one read in four of a bank while a slot for that bank
+waits. Writes in flight are forwarded to slot lookups and to queue
+operations alike.
+
+Slot operation
+~~~~~~~~~~~~~~
+
+A slot reads the flow word and the queue word in the same cycle, from the
+two separate macros. The next cycle adds 64 bytes, caps at the burst limit,
+compares with the head length, subtracts on a commit, and writes the flow word
+back with the burst-limit bits masked out. The same flow can be credited in
+consecutive cycles, so forwarding mux, add, cap, compare and subtract form a
+one-cycle loop that ends in the register feeding the next slot's forwarding
+mux. The SRAM read data enters this loop directly.
+
+A burst-limit write uses the write mask alone, so a slot's write-back cannot
+undo it and it cannot undo a slot. A pending burst-limit write holds the
+slice's slot queue for one cycle to open a gap on the write port, and it
+updates any copy of the flow word in the forwarding registers.
+
+Slice boundary
+~~~~~~~~~~~~~~
+
+Every port of ``tms_slice`` is registered inside the slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 8 60
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     - core clock and synchronous reset
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan; the four chains are stitched in the layout
+   * - ``tick_valid``, ``tick_pos``, ``tick_swap``
+     - in
+     - 1, 10, 1
+     - slot tick, its frame position, and the swap taken at this tick
+       (position 1,008); roles exchange at the next position 0
+   * - ``slot_hold``
+     - out
+     - 1
+     - slot queue nearly full; the timer stops while any slice holds
+   * - ``cfg_valid``, ``cfg_kind``, ``cfg_index``, ``cfg_data``
+     - in
+     - 1, 2, 8, 32
+     - configuration write for this slice: kind 0 frame word (index = word),
+       1 burst limit (index = local flow), 2 shadow frame length
+   * - ``enq_valid``, ``enq_ready``
+     - in, out
+     - 1, 1
+     - enqueue handshake
+   * - ``enq_flow``, ``enq_addr``, ``enq_length``
+     - in
+     - 8, 21, 14
+     - enqueue descriptor
+   * - ``deq_valid``, ``deq_ready``
+     - out, in
+     - 1, 1
+     - dequeue handshake
+   * - ``deq_flow``, ``deq_addr``, ``deq_length``, ``deq_fetch_follows``
+     - out
+     - 8, 21, 14, 1
+     - dequeue request
+   * - ``fetch_req_valid``, ``fetch_req_ready``, ``fetch_req_addr``
+     - out, in, out
+     - 1, 1, 21
+     - link fetch request
+   * - ``fetch_rsp_valid``, ``fetch_rsp_ready``, ``fetch_rsp_data``
+     - in, out, in
+     - 1, 1, 37
+     - link fetch response: status [36:35], next length [34:21], next
+       address [20:0]
+   * - ``port_ready``
+     - in
+     - 64
+     - ports with credit above the reserve
+   * - ``pick_valid``, ``pick_port``
+     - out
+     - 1, 6
+     - port of each pick, for the credit counters
+   * - ``busy``
+     - out
+     - 1
+     - table walk running
+   * - ``active_length``, ``shadow_length``
+     - out
+     - 11, 11
+     - frame lengths of the active and shadow tables
+   * - ``untracked_count``, ``link_error_count``
+     - out
+     - 16, 16
+     - status counters
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - unit
+     - function
+   * - AHB-Lite slave
+     - bus clock domain, zero-wait writes while the crossing has room and
+       wait states when it has not, address decode, ERROR for core
+       registers while the core domain is in reset
+   * - configuration crossing
+     - asynchronous FIFO of writes from bus to core, Gray-coded pointers
+       behind the synchronizer wrapper, a read-return path, and the reset
+       handshake
+   * - configuration fan-out
+     - registered broadcast of writes along the spine to the eight slices
+   * - slot timer
+     - slot interval, frame position, swap, one tick to every slice in the
+       same cycle
+   * - enqueue router
+     - port register, then one FIFO per slice beside its slice; enq_ready is
+       a register, low while any slice FIFO is nearly full
+   * - dequeue merge
+     - registered 8:1 round-robin tree in three levels; adds the slice
+       number to the flow number
+   * - fetch merge and steering
+     - registered 8:1 round-robin tree for requests, steering of responses
+       by their slice bits
+   * - credit counters
+     - 64 signed counters, strobe increment and pick decrement, port-ready
+       vector fanned out to the slices
+
+Latency
+-------
+
+From the slot timer's tick register to the block's dequeue port, with nothing
+in contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - slot tick to the slice's input register
+     - 1
+   * - flow and queue table read, credit and commit
+     - 2
+   * - pick, bypassing an empty bitmap
+     - 1
+   * - queue table read of the head, slice output register
+     - 1
+   * - dequeue merge, three registered levels
+     - 3
+   * - block output register
+     - 1
+   * - total
+     - 9
+
+The pick drives the queue table's read address in its own cycle. The
+requirement is 10 cycles.
+
+Credit reserve
+--------------
+
+A pick in cycle c is registered at the slice edge (c+1), subtracted in the
+counter (c+2), compared into the port-ready register (c+3), registered in
+the spine fan-out (c+4) and in the slice's input register (c+5). Picks in
+cycles c to c+4 therefore cannot see it, L = 5 cycles. Each slice picks at
+most once a cycle, so up to 8·L = 40 picks for one port can pass the mask
+after the counter last read above the reserve. The reserve is R = 40, and a
+port's counter never falls below 0.
+
+The plan first bounded R by 32, one picked packet per flow in the window.
+That does not hold: a pick that empties a flow's queue, an enqueue into it
+and a slot for it in the following cycles let the flow be picked again four
+cycles later. The bound on the slices' pick rate holds in every case.
+
+Fetch round trip
+----------------
+
+A tracker entry lives for the link memory's round trip plus the block's own
+path: the fetch request through the slice register, the three merge levels
+and the port register (5 cycles), and the response through the port
+register, the steering register and the slice register into the queue table
+(about 5 cycles). One pop every 8 cycles at ``FETCH_ENTRIES`` = E needs
+
+   round trip + 10 ≤ 8·E
+
+which at E = 8 gives 54 cycles. The integration notes ask for at most 48,
+and the testbench's link memory answers in 48 cycles.
+
+Resets
+------
+
+Both resets are synchronous inputs used directly. Every register resets
+synchronously, because ASAP7's scan flip-flops have no asynchronous reset.
+After a core reset each slice walks its flow and queue tables for 128
+cycles to clear them, and its ports stay not ready until the walk ends. The
+frame tables are not cleared, because both frame lengths reset to 0 and no
+slot credits until software has written a table and swapped it in.
+
+A reset of one domain alone clears the configuration crossing by handshake.
+Each domain's reset is carried into the other by the synchronizer wrapper and
+held until the other side acknowledges it. The reading side stops before
+either pointer is cleared, neither side resumes until both are clear, and a
+read waiting for the core side ends with ERROR. A pulse of 16 cycles of its
+own clock is the minimum for each reset.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - core_clk
+     - bus_clk
+     - scan_en
+   * - func
+     - 1.176 ns
+     - 2.5 ns, asynchronous
+     - 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - timed as an input
+
+Uncertainty is 35 ps for setup and 10 ps for hold. Timing is signed off at SS
+(0.63 V, 100 C) and FF, with 5% OCV, and the SRAMs, which have a typical view
+only, carry a 10% derate. The two clocks cross only through the
+configuration FIFO and the reset handshake, each bounded by set_max_delay of
+one core period with its hold check removed.
+
+Scan and clock gating
+---------------------
+
+Full scan replaces every flip-flop after the floorplan and stitches chains by
+location after the first global placement. Chains never mix clock domains. A
+slice has four chains. The top has seven core chains and one bus chain, and
+brings each slice chain to block ports. No chain is longer than 1,200
+flip-flops. Clock gates sit behind a wrapper around ICGx1 with the test enable
+on ``scan_en``.
