@@ -378,3 +378,136 @@ slice has four chains. The top has seven core chains and one bus chain, and
 brings each slice chain to block ports. No chain is longer than 1,200
 flip-flops. Clock gates sit behind a wrapper around ICGx1 with the test enable
 on ``scan_en``.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice outline is sized for 54% utilization of cells and macros at the
+first placement::
+
+   cells     about 3,400 um² (estimate until synthesis)
+   macros    2 × 8.36 × 42.0 + 4 × 8.36 × 33.6 = 702 + 1,124 = 1,826 um²
+   outline   (3,400 + 1,826) / 0.54 ≈ 9,680 um²
+   3:2       √(9,680 × 1.5) ≈ 120 um wide, 9,680 / 120 ≈ 80 um high
+
+The long edge faces the spine. All signal pins, about 350, sit on that
+edge with ``core_clk`` in its middle. On M5 at every fourth track (0.192 um)
+they take about 350 × 0.192 ≈ 67 um of the 120 um edge.
+
+The six macros stand in one row along the opposite long edge. Their pins are
+on one side, on M4, so they stand in facing pairs that share a pin channel:
+the frame tables at one end, the flow tables in the middle and the queue
+tables at the other end. The macros take 6 × 8.36 ≈ 50 um of the edge, which
+leaves the rest of the row for the three pin channels and logic. The
+flow-state pipeline sits between the flow tables and the bitmap, and the
+interface registers line the spine edge.
+
+The slice routes M1 to M6. A third of its M6 tracks stay free for the
+chip's buses across the block, in horizontal bands at fixed heights that run
+the full width of the slice. At the M6 pitch of 0.064 um that is
+80 / 0.064 / 3 ≈ 417 of the 1,250 tracks. The bands hold no signal wire and
+no power strap of the slice, and their positions are set in the floorplan
+script.
+
+Top
+~~~
+
+The top is two rows of four slices around a horizontal spine. The lower row
+is the slice mirrored about x, so every slice's pins face the spine. Channels
+between slices are at most 12 um and the spine is about 30 um high::
+
+   width    4 × 120 + 3 × 12 = 516 um, about 520 um with the edge margin
+   height   2 × 80 + 30 = 190 um
+   area     520 × 190 ≈ 98,800 um² ≈ 0.099 mm²
+
+The spine holds all of the top's logic. At the slice's mean cell area
+(3,400 / 25,000 ≈ 0.14 um²) its 16,000 cells need about 2,200 um² of the
+spine's 516 × 30 ≈ 15,500 um², so the spine is mostly room for the buses
+along it. The west end of the spine carries the AHB-Lite, clock, reset,
+enqueue and scan ports (about 250 pins), and the east end the dequeue, fetch
+and credit ports (about 200 pins), which puts the merges' roots beside their
+ports. On M4 at every other track (0.096 um) the west end's pins take about
+250 × 0.096 ≈ 24 um of the 30 um.
+
+The top routes M1 to M7, with M8 and M9 for power. It keeps a third of its
+own M6 tracks free in the same way, in the channels along the slices' bands
+and in the spine.
+
+Clock structure
+---------------
+
+``core_clk`` enters at the west end of the spine and runs along it to the
+spine's centre. From there a balanced tree reaches the eight slice clock pins
+and the top's own sinks. The two slices of a column mirror each other about
+the spine, so their clock pins face each other at the same x, and the tree
+needs one tap per column::
+
+   slice k        x = 2 + 132·k to 122 + 132·k, clock pin at 62 + 132·k
+   taps           x = 62, 194, 326, 458
+   centre         x = 260
+   branch points  x = 128 and 392, 132 um from the centre, 66 um from each tap
+
+The top balances its tree against the slices' insertion delay, read from the
+slice's timing views, so that a top register that exchanges data with a
+slice is clocked with the slice's own registers. The views must be those of
+the routed slice, because the slice's latency changes from clock tree to
+routing.
+
+``bus_clk`` serves only the AHB-Lite slave and the bus side of the
+configuration crossing, both near the west end, and its tree stays there.
+The SRAM clock pins hang on the register tree of their slice rather than on
+a tree of their own. A macro is then clocked with the flip-flops that drive
+and capture it, which keeps hold repair at the macro pins small. In shift
+mode both clocks use the same trees at 100 MHz.
+
+Power grid and IR drop
+----------------------
+
+The limit is 3% of the supply on each rail, VDD and VSS, at 1.25 times the
+power-virus power. Static drop is linear in current, so the IR runs, which
+use the workload's own activity, are held to::
+
+   3% / 1.25 = 2.4%
+
+A cell in a slice sees the top's drop at the slice's power pins plus the
+slice's own, so the two levels share that figure::
+
+   slice 0.5% + top 1.9% = 2.4%
+
+The top takes the larger share because its mesh carries the whole block's
+current to bumps that lie 71 um apart on each rail, while a slice's grid
+carries only its own current from pins at its edge. The split is revisited
+once, at RTL freeze, from the first IR runs of both levels. The sum stays
+2.4%.
+
+The SRAMs have no characterized power model. Each is given 3 mW (256x32) or
+4 mW (128x64) at one access per cycle, times the reads and writes per cycle
+of the busiest instance of its type in the power-virus run, and never less
+than one access per cycle. The 48 SRAMs therefore draw at least::
+
+   8 × (2 × 3 + 4 × 4) mW = 176 mW
+   176 mW / 0.099 mm² ≈ 1.8 W/mm²
+
+These two figures are estimates, because the SRAM power is not
+characterized.
+
+The top's mesh is M9 and M8 straps, sized from an IR run at the floorplan
+stage with the SRAM currents in place. M7 straps carry it down to the
+slices' M6 power pins. Inside the slice, M5 and M6 straps feed the M1 and M2
+rails, with extra straps over the SRAM pin channels, where the flip-flops
+and clock buffers around the macros crowd and the current peaks. The slice's
+M6 straps stay out of the chip's bands.
+
+The bumps sit on a 50 um grid over the whole block, with VDD and VSS in a
+checkerboard::
+
+   nearest bumps of one rail   50 × √2 ≈ 71 um
+   bumps over 520 × 190 um     about 10 × 4 = 40, 20 a rail
+
+The IR runs feed each bump as source points on the M9 straps of its rail
+under its pad, and take the pad as 25 um wide at most. M9 is thin, so a
+single source point a bump would draw the current through one strap and
+overstate the drop.

@@ -1,0 +1,244 @@
+Rhodesite-TMS design review
+===========================
+
+The plan was reviewed before design work began, by working concrete cases
+through it step by step: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Each finding was shown with a failing case, and the
+plan was fixed as the table states. Findings R1 to R14 come from that review.
+R15 was found when the credit reserve was derived (the design plan, section
+Credit reserve). S1 to S6 come from a second review of the revised plan.
+
+A case is graded high when it loses, repeats or corrupts packets,
+descriptors or the configuration stream, stops the bus or traffic beyond one
+flow, or puts a sign-off limit out of reach. It is graded medium when it is
+confined to one write, one flow or a few slots, or when it misstates or
+costs rate or margin.
+
+Bench runs are named as the testbench selects them on its command line. The
+other checks are the throughput target at ``FETCH_ENTRIES`` of 8, 16 and 24,
+the Murphi models (``make model``), placed timing of the enqueue port paths,
+the IR runs of the slice and the top on the power-virus activity, and the
+bump list of the floorplan check. None of them had been run when this table
+was written, and the result column says so until each one is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 31 12 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - result
+   * - R1
+     - The queue word had no room for a head tag. Head 21, tail 21, count 8
+       and length 14 bits fill 64 bits, so nothing marks a head as
+       committed and a flow can commit the same head twice.
+     - high
+     - The count is cut to 7 bits and saturates. Bit 63 holds the head tag.
+     - ``long_queue``
+     - not run yet
+   * - R2
+     - A full count dropped a linked descriptor. The queue manager has
+       already linked D256 behind D255 when the slice drops D256 at a count
+       of 255. The count and the list then disagree, so a later pop sends
+       the dropped D256 and D257 is lost.
+     - high
+     - The list is walked by head and tail addresses. The count saturates
+       at 127 and reports occupancy only, and no enqueue is dropped.
+     - ``long_queue``, Murphi models
+     - not run yet
+   * - R3
+     - Credit checked at the dequeue merge stalled every port. Port-ready
+       lags the counter by 6 to 8 cycles, so up to 32 picks for one port
+       pass the mask. The first one without credit waits at the head of the
+       in-order merge and blocks the other 63 ports until a strobe arrives.
+     - high
+     - Credit is taken at the pick and reported to signed counters at the
+       top. Port-ready is set above a reserve R, and the merge never checks
+       credit.
+     - ``credit``
+     - not run yet
+   * - R4
+     - The frame swap raced the read-ahead and late shadow writes. A swap
+       taken while slots 1,020 to 1,023 are read gives slots 0 to 3 of the
+       new frame from the old table, and a shadow write sent just before the
+       swap request can land after the swap.
+     - medium
+     - The swap request travels behind the shadow writes through the same
+       crossing and broadcast and is taken at frame position 1,008. A later
+       request waits a frame.
+     - ``swap``
+     - not run yet
+   * - R5
+     - The fetch bound left out the block's own path. A tracker entry lives
+       for the link round trip plus about 10 cycles inside the block. With a
+       62-cycle link memory and 8 entries a slice makes 8 pops in 72 cycles,
+       and the block reaches 0.89 dequeues a cycle.
+     - medium
+     - The bound is 8·E ≥ round trip + 10, which allows 54 cycles at 8
+       entries. The link memory must answer within 48 cycles.
+     - throughput at 8, 16 and 24 entries
+     - not run yet
+   * - R6
+     - A slot's write-back undid a burst-limit write. The slot reads the old
+       limit, the limit write lands, and the slot writes the old limit back
+       one cycle later.
+     - medium
+     - Slot write-backs mask out the burst limit, and limit writes update
+       the copies in the forwarding registers.
+     - ``shaping``
+     - not run yet
+   * - R7
+     - A burst-limit write could wait for ever. A frame that names only
+       bank-0 flows, at one slot a cycle, keeps that bank's write port busy,
+       so the write never lands and the crossing fills.
+     - medium
+     - A pending limit write stopped the slot timer for one tick, and the
+       AHB slave inserts wait states while the crossing is full. S5
+       replaced the first part.
+     - ``shaping``
+     - not run yet
+   * - R8
+     - Reset synchronizers lost the first access after a reset. With
+       ``bus_rst_n`` released at edge n, the master's NONSEQ in cycle n is
+       missed because the synchronized reset releases at n+1. Readies also
+       stayed high for two edges into a core reset.
+     - high
+     - Resets are synchronous inputs used directly, and no ready is high
+       while its reset is asserted. S4 amends this for ``ahb_hreadyout``.
+     - ``core_reset``, ``bus_reset``
+     - not run yet
+   * - R9
+     - A core reset left stale fetch responses and lost credit strobes.
+       With 16 fetches outstanding in a slice, a stale response is matched
+       in order to a new entry and installs a descriptor of a dead list.
+       Strobes sent during the reset are lost.
+     - high
+     - ``core_rst_n`` must also reset the queue manager, the link memory's
+       request path, the packet-buffer read controller and the port FIFOs
+       (the integration notes, section Resets). Responses that match no
+       request are discarded and counted.
+     - ``core_reset``
+     - not run yet
+   * - R10
+     - A reset of one domain corrupted the configuration crossing. A bus
+       reset clears the write pointer from Gray 0111 to 0000 while the read
+       pointer stays at 5, so the core side applies 11 stale words. A core
+       reset strands a waiting AHB read.
+     - high
+     - A reset handshake across the crossing stops the reader first, a
+       waiting read ends with ERROR, and each reset lasts at least 16 cycles
+       of its clock.
+     - ``bus_reset``
+     - not run yet
+   * - R11
+     - A burst limit below the head length stalled the flow for good. With a
+       limit of 1,500 bytes and a 9,000-byte head the deficit stops at 1,500
+       and the flow never commits.
+     - medium
+     - A flow whose deficit has reached its limit may commit a longer head,
+       and its deficit goes negative, as SDRR allows.
+     - ``shaping``
+     - not run yet
+   * - R12
+     - The IR split did not fit the block's power density. The SRAMs alone
+       draw about 176 mW over 0.099 mm² (1.8 W/mm², an estimate), so a top
+       share of 1.6% left almost nothing for the logic, and one source point
+       per bump overstated the drop.
+     - high
+     - The split is 0.5% in the slice and 1.9% in the top at the workload's
+       power, 2.4% in all. Bumps are fed as source points under their pads,
+       the mesh is sized from a floorplan-stage IR run, and the split is
+       revisited once at RTL freeze.
+     - IR runs of the slice and the top
+     - not run yet
+   * - R13
+     - The bump map was twice as dense as the stated pitch. Each rail on a
+       50 um grid of its own, offset from the other, gives about 40 bumps a
+       rail over 520 by 190 um, where one 50 um array of both rails gives
+       about 20.
+     - medium
+     - One 50 um array with the rails in a checkerboard, 71 um between
+       bumps of one rail.
+     - bump list of the floorplan check
+     - not run yet
+   * - R14
+     - ``enq_ready`` was a port-to-port path of about 200 ps. It came from a
+       decode of the slice bits of ``enq_desc`` and an 8:1 select of FIFO
+       flags, with 470 ps taken outside the block on each side of the
+       1,176 ps period.
+     - medium
+     - ``enq_ready`` is a register, low while any slice FIFO is nearly
+       full, and the slice FIFOs sit beside their slices.
+     - placed timing of the enqueue port paths
+     - not run yet
+   * - R15
+     - The reserve bound of 32 assumed one picked packet per flow within the
+       loop window. A pick that empties a flow, an enqueue into it and a slot
+       that credits it let the same flow be picked again four cycles later,
+       so more picks for one port can pass the mask and the port FIFO
+       overflows.
+     - high
+     - R = 8·L = 40, from each slice's pick rate of one a cycle and the
+       loop latency L = 5.
+     - ``credit``, ``enq_flood``, ``random``
+     - not run yet
+   * - S1
+     - A stream of enqueues to one slice took every read of a queue-table
+       bank. Slots for that bank wait, the slot queue fills, and the common
+       slot timer stops, so no slice credits any flow.
+     - high
+     - Enqueues take at most one read of a bank in four while a slot for
+       that bank waits.
+     - ``enq_flood``
+     - not run yet
+   * - S2
+     - Idle slots cost a flow. To leave a slot empty the frame had to name a
+       flow that is never enqueued, so each slice gave up one of its 256
+       flows.
+     - medium
+     - Each frame table has a frame length, and a slot credits only when
+       the bit reversal of its position is below it.
+     - ``idle_slots``
+     - not run yet
+   * - S3
+     - A descriptor could be reused before its link was fetched. Once its
+       packet is read the descriptor is freed and linked into another flow,
+       and the slice's fetch of its address returns the new link.
+     - high
+     - ``deq_desc[46]`` (``fetch_follows``) marks a descriptor whose fetch
+       follows, and such a descriptor is not reused until the fetch is
+       answered.
+     - ``fetch``, Murphi models
+     - not run yet
+   * - S4
+     - The reset rule broke AHB-Lite. Holding ``ahb_hreadyout`` low in a bus
+       reset, as the rule for readies asked, stalls the bus, since AHB-Lite
+       needs HREADYOUT high in reset and for IDLE transfers.
+     - high
+     - ``ahb_hreadyout`` is high in a bus reset and for IDLE transfers, and
+       wait states occur only in the data phase of an accepted transfer.
+     - ``bus_reset``, ``core_reset``
+     - not run yet
+   * - S5
+     - A burst-limit write could still wait for ever. Stopping the timer for
+       one tick leaves the slots already queued in the slice, and they can
+       keep the bank's write port busy back to back.
+     - medium
+     - A pending limit write holds the slice's slot queue for one cycle,
+       which frees the write port.
+     - ``shaping``
+     - not run yet
+   * - S6
+     - Shadow writes after a swap request had no defined table. Software
+       could not tell when the swap was taken, and a write that met the
+       read-ahead on the single-port table could be lost.
+     - medium
+     - A readable swap-pending bit. Writes while it is set change the table
+       about to go active, and a write that meets the read-ahead waits one
+       cycle.
+     - ``swap``
+     - not run yet
