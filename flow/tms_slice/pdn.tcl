@@ -1,0 +1,111 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M6 straps are the partition's supply pins, which the top's M7 straps reach.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+
+# rails and M5 straps
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# extra M5 pair down the middle of each SRAM pin channel, where flops and clock buffers gather
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach left $macros {
+  if {[$left getOrient] ne "MY"} {
+    continue
+  }
+  foreach right $macros {
+    if {[$right getOrient] eq "R0" && [[$right getBBox] xMin] > [[$left getBBox] xMax]
+        && [[$right getBBox] xMin] - [[$left getBBox] xMax] < 20 * $dbu} {
+      set centre [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2.0 / $dbu}]
+      add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10 -number_of_straps 1 \
+        -offset [expr {$centre - [$core xMin] / double($dbu) - 0.156}]
+    }
+  }
+}
+
+# M6 straps, kept out of the reserved bands
+# Pairs stand 5.4 um apart inside each stretch between bands, no closer than 0.5 um to a band.
+set m6_bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M6"} {
+    lappend m6_bands [list [$box yMin] [$box yMax]]
+  }
+}
+set m6_bands [lsort -integer -index 0 $m6_bands]
+set free_from [$core yMin]
+foreach band [concat $m6_bands [list [list [$core yMax] [$core yMax]]]] {
+  lassign $band band_bottom band_top
+  set from [expr {$free_from / double($dbu) + 0.5}]
+  set to [expr {min($band_bottom, [$core yMax]) / double($dbu) - 0.5 - 0.672}]
+  if {$to > $from} {
+    set pairs [expr {int(($to - $from) / 5.4) + 1}]
+    set step [expr {$pairs > 1 ? ($to - $from) / ($pairs - 1) : 0}]
+    for {set pair 0} {$pair < $pairs} {incr pair} {
+      set y [expr {($pairs > 1 ? $from + $pair * $step : ($from + $to) / 2) - [$core yMin] / double($dbu)}]
+      add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10 -number_of_straps 1 \
+        -offset [format %.3f $y]
+    }
+  }
+  set free_from $band_top
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAMs: their supply pins run across them on M4, under the core's M5 straps
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_128x64} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# taps beside the macros
+# Every cell must lie within 30 um of a tap in its own row. A row left without one next to a macro, or with
+# too wide a gap, stops the flow here.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [string match TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set reach [expr {30 * $dbu}]
+set faults 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set xs {}
+  if {[dict exists $taps [$box yMin]]} {
+    foreach x [dict get $taps [$box yMin]] {
+      if {$x >= [$box xMin] && $x <= [$box xMax]} {
+        lappend xs $x
+      }
+    }
+  }
+  set xs [lsort -integer $xs]
+  set last [expr {[$box xMin] - $reach}]
+  foreach x [concat $xs [list [expr {[$box xMax] + $reach}]]] {
+    if {$x - $last > 2 * $reach} {
+      puts [format "tap fault: row %s from %.2f to %.2f um lies over 30 um from a tap" [$row getName] \
+        [expr {double($last) / $dbu}] [expr {double($x) / $dbu}]]
+      incr faults
+    }
+    set last $x
+  }
+}
+if {$faults} {
+  error "$faults rows reach beyond 30 um from a tap"
+}

@@ -1,0 +1,70 @@
+include = "signoff/tms_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tms_top/synth/tms_top.v"
+def = "build/tms_top/reports/final.def"
+gds = "build/tms_top/results/asap7/tms_top/base/6_final.gds"
+
+# ports that the locked limits leave out: the resets take the budgets of their own domain's ports,
+# the scan ports in functional mode and every port in shift mode take the enqueue budget
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "bus_rst_n"
+input_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tms_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tms_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "tms_slice"
+lef = "build/tms_slice/views/tms_slice.lef"
+gds = "build/tms_slice/results/asap7/tms_slice/base/6_final.gds"
+lib = { slow = "build/tms_slice/views/tms_slice_ss.lib", typical = "build/tms_slice/views/tms_slice_tt.lib", fast = "build/tms_slice/views/tms_slice_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after the first placement"
