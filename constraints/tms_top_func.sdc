@@ -84,7 +84,7 @@ set_output_delay {*}$bus -min 0 [get_ports {scan_out[39]}]
 # synchronizer, and the FIFO slots and the reply word are read only after a pointer or toggle has crossed
 # behind them. Each of these paths is held to one core period from launch to capture, with the clock trees
 # left out, and has no hold check, since the clocks keep no phase to each other.
-set sync_first [get_cells -hierarchical *_sync.first*]
+set sync_first [get_pins -hierarchical *_sync.first*/D]
 set fifo_slots [get_cells -hierarchical *u_cfg_crossing.g_slot*.word*]
 set reply_word [get_cells -hierarchical *u_cfg_crossing.reply_hold*]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks bus_clk] -to $sync_first

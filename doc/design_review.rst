@@ -7,7 +7,8 @@ budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Each finding was shown with a failing case, and the
 plan was fixed as the table states. Findings R1 to R14 come from that review.
 R15 was found when the credit reserve was derived (the design plan, section
-Credit reserve). S1 to S6 come from a second review of the revised plan.
+Credit reserve), and R16 in the first placed timing of the top. S1 to S6
+come from a second review of the revised plan.
 
 A case is graded high when it loses, repeats or corrupts packets,
 descriptors or the configuration stream, stops the bus or traffic beyond one
@@ -185,6 +186,19 @@ was written, and the result column says so until each one is.
      - R = 8·L = 40, from each slice's pick rate of one a cycle and the
        loop latency L = 5.
      - ``credit``, ``enq_flood``, ``random``
+     - not run yet
+   * - R16
+     - The plan's rule that no ready output is high in a cycle in which its
+       reset is asserted needs a combinational path from ``core_rst_n`` to
+       each ready. ``fetch_rsp_ready`` sits at the east end of the spine,
+       about 400 um from the reset pin, and the budgets (470 ps in, 640 ps
+       out) leave 31 ps for that path. Placed timing of the first top
+       floorplan missed it by 325 ps.
+     - high
+     - The core-domain readies are registers, low from the first edge at
+       which the reset is sampled low. A transfer at that edge is abandoned
+       by both sides, because the partners are reset on the same edge.
+     - ``core_reset``, placed timing of the top
      - not run yet
    * - S1
      - A stream of enqueues to one slice took every read of a queue-table

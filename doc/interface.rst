@@ -305,9 +305,10 @@ Enqueue
 -------
 
 An enqueue appends the descriptor to its flow's queue. The block never drops
-an accepted enqueue. ``enq_ready`` is low in every cycle in which
-``core_rst_n`` is sampled low, during the table walk (edges 0 to 127 after a
-core reset), and while the enqueue FIFO of any slice is nearly full. The
+an accepted enqueue. ``enq_ready`` is a register. It is low after every edge
+at which ``core_rst_n`` is sampled low, during the table walk (it is first set
+again at edge 128 after a core reset), and while the enqueue FIFO of any slice
+is nearly full. The
 queue manager must write each descriptor's link entry before it presents the
 descriptor that follows it in the same flow.
 
@@ -319,8 +320,8 @@ Link fetch
 ----------
 
 Responses return, for each slice, in the order of that slice's requests.
-``fetch_rsp_ready`` is low while ``core_rst_n`` is sampled low and during the
-table walk, and high otherwise. A response that matches no outstanding request
+``fetch_rsp_ready`` is a register. It is low after every edge at which
+``core_rst_n`` is sampled low and during the table walk, and high otherwise. A response that matches no outstanding request
 of its slice is discarded and counted in ``UNTRACKED_COUNT``. A response with
 a non-zero status is applied as received and counted in ``LINK_ERROR_COUNT``.
 
@@ -497,5 +498,12 @@ notes).
 
 ``ahb_hreadyout`` is high during a bus reset and for IDLE transfers, as
 AHB-Lite requires. It is low only in the data phase of an accepted transfer.
-No other ready output is high in a cycle in which its domain's reset input is
-sampled low.
+
+The core-domain ready outputs are registers, so each is low from the first
+edge at which ``core_rst_n`` is sampled low until the walk ends. In the cycle
+that ends at that first edge a ready output still holds its earlier value. A
+transfer that completes at that edge is abandoned by both sides, because the
+block's partners are reset on the same edge (see the integration notes). A
+combinational path from ``core_rst_n`` to ``fetch_rsp_ready`` could not meet
+the port budgets, since the two ports sit at opposite ends of the block and
+the budgets leave 31 ps between them.

@@ -110,6 +110,12 @@ while they differ. The count is an occupancy figure. It saturates at 127 on
 enqueue, falls by one on a pop that leaves packets (never below 1), and is 0
 exactly when the queue is empty.
 
+A read of a 1R1W register file at the same edge as a write to the same word
+returns the old word, and the simulation models of the macros behave the
+same way. A masked write replaces the masked bits and leaves the others. Each
+pipeline writes its tables two edges after the read, so it forwards the words
+of the two writes still in flight to every read of the same word.
+
 Queue operations
 ~~~~~~~~~~~~~~~~
 
@@ -511,3 +517,47 @@ The IR runs feed each bump as source points on the M9 straps of its rail
 under its pad, and take the pad as 25 um wide at most. M9 is thin, so a
 single source point a bump would draw the current through one strap and
 overstate the drop.
+
+Slice port budgets
+------------------
+
+Every port of the slice is registered inside the slice, and the top's
+register at the other end of each port path stands in the spine beside the
+slice. A path between the two therefore crosses the slice edge once, and the
+two sides share one core period less the setup uncertainty::
+
+   1,176 − 35 = 1,141 ps
+
+The top's side holds its register's clock-to-output or setup time, the wire
+from the spine to the slice pin, and the skew between the top's tree and the
+slice's registers. The slice's side holds a port buffer, the wire from the pin
+to the port register, and that register's setup time or clock-to-output.
+At SS, with buffered wire at about 70 ps per 100 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 16 16
+
+   * - side
+     - contents
+     - need
+     - budget
+   * - top
+     - register (about 60 ps), up to 75 um of wire across the spine and
+       along the slice edge (about 55 ps), skew to the slice's registers
+       (30 ps)
+     - about 150 ps
+     - 500 ps
+   * - slice
+     - port buffer (about 25 ps), up to 80 um of wire from the pin to the
+       register (about 60 ps), register (about 60 ps)
+     - about 150 ps
+     - 641 ps
+
+Every functional port of the slice therefore has an input or output delay of
+500 ps, with a minimum of 0, counted from the mean clock arrival at the
+slice's registers. The slice keeps the larger share, so that its port
+registers can stand back from the pins where the logic needs them, and each
+side keeps about three times its need. In shift mode the scan ports take 40%
+of the 10 ns period, as at the top, and the other ports keep 500 ps. Ports
+are driven by BUFx4_ASAP7_75t_R and loaded with 5 fF, as the top's are.

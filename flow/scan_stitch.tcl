@@ -1,20 +1,31 @@
 # scan chains by location
 # SCAN_CHAINS pairs each clock with the bits of scan_in and scan_out that carry its chains, as in
 # "core_clk {0 1 2 3}". A chain holds flops of one clock only, and no more than SCAN_MAX_FLOPS of them.
+# SCAN_STRIPS is columns (the default), for ports on the south edge, or rows, for ports on the west edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set max_flops $::env(SCAN_MAX_FLOPS)
+set ::scan_strips [expr {[info exists ::env(SCAN_STRIPS)] ? $::env(SCAN_STRIPS) : "columns"}]
+if {$::scan_strips ni {columns rows}} {
+  error "SCAN_STRIPS is $::scan_strips, not columns or rows"
+}
 
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# order in a strip: up its western half and back down its eastern half, in 5 um bands, so that the chain
-# starts and ends by the spine edge
+# a flop's place across its strip, then along it
+proc strip_centre {inst} {
+  lassign [centre $inst] x y
+  return [expr {$::scan_strips eq "rows" ? [list $y $x] : [list $x $y]}]
+}
+
+# order in a strip: along its first half and back along its second half, in 5 um bands, so that the chain
+# starts and ends by the edge of its ports (up and down for columns, east and west for rows)
 proc strip_order {flops} {
   set band [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[centre $inst]}]]
+  set by_x [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[strip_centre $inst]}]]
   set half [expr {[llength $by_x] / 2}]
   set order {}
   foreach side [list [lrange $by_x 0 $half-1] [lrange $by_x $half end]] direction {1 -1} {
@@ -85,7 +96,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# chains: one strip of the die each, west to east, in the order of their port bits
+# chains: one strip of the die each, west to east for columns and south to north for rows, in the order of
+# their port bits
 set record {}
 foreach {clock bits} $::env(SCAN_CHAINS) {
   set flops {}
@@ -94,7 +106,7 @@ foreach {clock bits} $::env(SCAN_CHAINS) {
       lappend flops [$block findInst $name]
     }
   }
-  set flops [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [centre $inst] 0]}]]
+  set flops [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [strip_centre $inst] 0]}]]
   set count [llength $flops]
   set chains [llength $bits]
   if {$count > $chains * $max_flops} {

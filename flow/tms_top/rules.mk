@@ -1,0 +1,74 @@
+# slice views for the top
+# These are trial views, written from the slice's first global placement with ideal clocks and estimated
+# wires, so that the top can be placed before the slice is routed. They serve placement only: timing and
+# hand-off at the top need the views of the routed slice.
+slice_views := $(BUILD)/tms_slice/views
+view_libs_ss = $(ss_libs) $(tms_slice_macros)
+view_libs_tt = $(subst _SS_,_TT_,$(ss_libs)) $(tms_slice_macros)
+view_libs_ff = $(subst _SS_,_FF_,$(ss_libs)) $(tms_slice_macros)
+
+# $(call slice_view,KIND,LIBRARIES,FILE): one view, each in a session of its own
+slice_view = VIEW_KIND=$1 VIEW_LIBS='$2' VIEW_DB=$(call results,tms_slice)/3_3_place_gp.odb \
+  VIEW_SDC=$(slice_views)/tms_slice_views.sdc VIEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl VIEW_OUT=$(slice_views)/$3 \
+  $(PNR_RUN) flow/tms_top/slice_views.tcl > $(slice_views)/$1.log 2>&1 || { tail -20 $(slice_views)/$1.log; exit 1; }
+
+$(slice_views)/views.sha: FORCE $(BUILD)/tms_slice/stamps/place.sha
+	$(call content_hash,$(BUILD)/tms_slice/stamps/place.sha flow/tms_top/slice_views.tcl constraints/tms_slice_func.sdc \
+	  flow/tms_top/rules.mk,$(view_libs_ss) $(view_libs_tt) $(view_libs_ff))
+
+$(slice_views)/views.done: $(slice_views)/views.sha | $(BUILD)/tms_slice/stamps/place.done
+	sed '/set_driving_cell/d' constraints/tms_slice_func.sdc > $(slice_views)/tms_slice_views.sdc
+	$(call slice_view,lef,,tms_slice.lef)
+	$(call slice_view,ss,$(view_libs_ss),tms_slice_ss.lib)
+	$(call slice_view,tt,$(view_libs_tt),tms_slice_tt.lib)
+	$(call slice_view,ff,$(view_libs_ff),tms_slice_ff.lib)
+	touch $@
+
+# top floorplan, with the bump list of its grid
+top_results = $(call results,tms_top)
+
+$(BUILD)/tms_top/stamps/floorplan.sha: FORCE $(BUILD)/tms_top/stamps/synth.sha $(slice_views)/views.sha
+	$(call content_hash,$(BUILD)/tms_top/stamps/synth.sha $(slice_views)/views.sha flow/flow.mk flow/tms_top/rules.mk \
+	  flow/tms_top/config.mk flow/tms_top/floorplan.tcl flow/tms_top/pdn.tcl flow/tms_top/bump_grid.tcl \
+	  flow/tms_top/bumps.tcl flow/tms_top/scan_replace.tcl flow/scan_replace.tcl \
+	  constraints/tms_top_func.sdc)
+
+$(BUILD)/tms_top/stamps/floorplan.done: $(BUILD)/tms_top/stamps/floorplan.sha | $(BUILD)/tms_top/synth/tms_top.v \
+  $(slice_views)/views.done
+	$(call orfs,tms_top) do-yosys do-1_synth do-floorplan
+	BUMP_DB=$(top_results)/2_floorplan.odb BUMP_OUT=$(BUILD)/tms_top/bumps.toml \
+	  $(PNR_RUN) flow/tms_top/bumps.tcl > $(BUILD)/tms_top/bumps.log 2>&1 || { tail -20 $(BUILD)/tms_top/bumps.log; exit 1; }
+	@grep '^bumps:' $(BUILD)/tms_top/bumps.log
+	touch $@
+
+# top placement through global placement, with its checks in both modes
+top_check = CHECK_DB=$(top_results)/3_3_place_gp.odb CHECK_MODE=$1 CHECK_SDC=constraints/tms_top_$1.sdc \
+  CHECK_LIBS='$(ss_libs) $(slice_views)/tms_slice_ss.lib' CHECK_RC=flow/tms_top/layer_rc.tcl \
+  SET_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl CHECK_REPORTS=$(BUILD)/tms_top/reports \
+  $(PNR_RUN) flow/check_placed.tcl > $(BUILD)/tms_top/reports/check_placed_$1.log 2>&1 \
+  || { tail -30 $(BUILD)/tms_top/reports/check_placed_$1.log; exit 1; }
+
+$(BUILD)/tms_top/stamps/place.sha: FORCE $(BUILD)/tms_top/stamps/floorplan.sha
+	$(call content_hash,$(BUILD)/tms_top/stamps/floorplan.sha flow/scan_stitch.tcl flow/check_placed.tcl \
+	  flow/tms_top/layer_rc.tcl constraints/tms_top_shift.sdc)
+
+$(BUILD)/tms_top/stamps/place.done: $(BUILD)/tms_top/stamps/place.sha | $(BUILD)/tms_top/stamps/floorplan.done
+	$(call orfs,tms_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@mkdir -p $(BUILD)/tms_top/reports
+	$(call top_check,func)
+	$(call top_check,shift)
+	touch $@
+
+$(BUILD)/tms_top/reports/placed.def: $(BUILD)/tms_top/stamps/place.done ;
+
+# picture of the placed top
+$(BUILD)/tms_top/placed.png: $(BUILD)/tms_top/stamps/place.done flow/picture.tcl
+	PICTURE_LEFS='$(call lefs,tms_top) $(slice_views)/tms_slice.lef' PICTURE_DEF=$(BUILD)/tms_top/reports/placed.def \
+	  PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(BUILD)/tms_top/reports/picture.log 2>&1 || { tail -20 $(BUILD)/tms_top/reports/picture.log; exit 1; }
+
+.PHONY: views-tms_slice floorplan-tms_top place-tms_top picture-tms_top
+views-tms_slice: $(slice_views)/views.done
+floorplan-tms_top: $(BUILD)/tms_top/stamps/floorplan.done
+place-tms_top: $(BUILD)/tms_top/stamps/place.done
+picture-tms_top: $(BUILD)/tms_top/placed.png
