@@ -84,15 +84,20 @@ set_output_delay {*}$bus -min 0 [get_ports {scan_out[39]}]
 # synchronizer, and the FIFO slots and the reply word are read only after a pointer or toggle has crossed
 # behind them. Each of these paths is held to one core period from launch to capture, with the clock trees
 # left out, and has no hold check, since the clocks keep no phase to each other.
-set sync_first [get_pins -hierarchical *_sync.first*/D]
+# The first stages are named by the domain that captures them, so that each bound covers only paths from the
+# other clock and not the synchronizers' own reset.
+set core_sync_first [get_pins -hierarchical {*u_write_gray_sync.first*/D *u_bus_request_sync.first*/D
+  *u_bus_ack_sync.first*/D}]
+set bus_sync_first [get_pins -hierarchical {*u_read_gray_sync.first*/D *u_core_request_sync.first*/D
+  *u_core_ack_sync.first*/D *u_reply_sync.first*/D}]
 set fifo_slots [get_cells -hierarchical *u_cfg_crossing.g_slot*.word*]
 set reply_word [get_cells -hierarchical *u_cfg_crossing.reply_hold*]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks bus_clk] -to $sync_first
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks bus_clk] -to $core_sync_first
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to $bus_sync_first
 set_max_delay 1176 -ignore_clock_latency -from $fifo_slots -to [get_clocks core_clk]
 set_max_delay 1176 -ignore_clock_latency -from $reply_word -to [get_clocks bus_clk]
 # the hold checks of the same paths, for the reason above
-set_false_path -hold -from [get_clocks bus_clk] -to $sync_first
-set_false_path -hold -from [get_clocks core_clk] -to $sync_first
+set_false_path -hold -from [get_clocks bus_clk] -to $core_sync_first
+set_false_path -hold -from [get_clocks core_clk] -to $bus_sync_first
 set_false_path -hold -from $fifo_slots -to [get_clocks core_clk]
 set_false_path -hold -from $reply_word -to [get_clocks bus_clk]

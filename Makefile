@@ -1,0 +1,63 @@
+BUILD ?= build
+SIGNOFF_CORES ?= 8
+
+include flow/flow.mk
+include flow/tms_top/rules.mk
+include tb/tb.mk
+include formal/formal.mk
+
+levels := tms_slice tms_top
+
+.PHONY: all test ci function early check-floorplan
+all: place-tms_slice
+
+# function checks of sign-off, each level with its own output folder
+function_checks ?= lock,design,bench
+
+define signoff_rules
+.PHONY: function-$1 early-$1
+function-$1:
+	signoff run signoff/$1.toml -j $(SIGNOFF_CORES) --only $(function_checks) --out $(BUILD)/signoff/$1.function
+
+early-$1: $2
+	signoff run signoff/$1.toml -j $(SIGNOFF_CORES) --early $2 --out $(BUILD)/signoff/$1.early
+endef
+
+$(eval $(call signoff_rules,tms_slice,$(BUILD)/tms_slice/reports/placed.def))
+$(eval $(call signoff_rules,tms_top,$(BUILD)/tms_top/reports/placed.def))
+
+function: $(addprefix function-,$(levels))
+early: $(addprefix early-,$(levels))
+
+# floorplan and scan targets of the placed slice, and the same check seen to fail on a damaged copy
+asap7_lef := $(FLOW_HOME)/platforms/asap7/lef
+check_floorplan = python3 scripts/check_floorplan.py --level $1 --def $2 --config flow/$1/config.mk \
+  $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_256x32 fakeregfile_128x64, \
+    --lef $(asap7_lef)/$(lef).lef)
+
+.PHONY: check-floorplan-tms_slice check-floorplan-damaged-tms_slice
+check-floorplan-tms_slice: $(BUILD)/tms_slice/stamps/place.done
+	$(call check_floorplan,tms_slice,$(BUILD)/tms_slice/reports/placed.def)
+
+check-floorplan-damaged-tms_slice: $(BUILD)/tms_slice/stamps/place.done
+	sed -f tests/cases/floorplan_bad.sed $(BUILD)/tms_slice/reports/placed.def > $(BUILD)/tms_slice/reports/damaged.def
+	! $(call check_floorplan,tms_slice,$(BUILD)/tms_slice/reports/damaged.def) > $(BUILD)/tms_slice/reports/damaged.log
+	grep -q 'FAIL  facing pair' $(BUILD)/tms_slice/reports/damaged.log
+	grep -q 'FAIL  clock pin' $(BUILD)/tms_slice/reports/damaged.log
+	grep -q 'FAIL  M6 bands' $(BUILD)/tms_slice/reports/damaged.log
+	@echo "the damaged floorplan fails as it should"
+
+# the test command: each step runs on its own and the tally closes the run
+ci_steps := function-tms_slice function-tms_top place-tms_slice check-floorplan-tms_slice \
+            check-floorplan-damaged-tms_slice \
+            equiv-tms_slice early-tms_slice early-tms_top
+
+ci test:
+	@passed=0; failed=0; \
+	for step in $(ci_steps); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,84 @@
+include tools/tools.mk
+
+BUILD ?= build
+tb_build := $(BUILD)/tb
+tb_tests := workload latency shaping long_queue credit swap core_reset bus_reset enq_flood fetch idle_slots random
+tb_period_ns := 1.176
+tb_entries := 8 16 24
+
+tb_bench := tb/tms_ref_model.sv tb/tms_tb_ahb_master.sv tb/tms_tb_queue_manager.sv tb/tms_tb_link_memory.sv \
+            tb/tms_tb_packet_reader.sv tb/tms_tb_port_fifos.sv tb/tms_tb.sv
+tb_models := $(wildcard tb/models/*.sv)
+tb_rtl := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+tb_threads ?= 4
+
+# the flags of the sign-off bench build, plus the warnings it ignores
+tb_verilator := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+                --top-module tms_tb -j $(tb_threads)
+
+# runs one bench binary over every test and prints each verdict and its time
+define tb_run_all
+	@mkdir -p $(2)
+	@failed=0; all_start=$$(date +%s.%N); \
+	for t in $(tb_tests); do \
+	  start=$$(date +%s.%N); \
+	  $(1) +test=$$t +period_ns=$(tb_period_ns) > $(2)/$$t.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -v '^- ' $(2)/$$t.log | tail -1); \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(2)/$$t.log; then failed=$$((failed + 1)); verdict="BENCH FAIL"; fi; \
+	  printf '%-12s %-10s %6.2f s\n' $$t "$$verdict" $$(echo "$$end - $$start" | bc); \
+	  grep '^FIGURE' $(2)/$$t.log || true; \
+	done; \
+	all_end=$$(date +%s.%N); \
+	printf 'all runs %6.2f s, %d failed\n' $$(echo "$$all_end - $$all_start" | bc) $$failed; \
+	test $$failed -eq 0
+endef
+
+$(tb_build)/verilator/Vtms_tb: $(tb_rtl) $(tb_models) $(tb_bench)
+	@mkdir -p $(tb_build)/verilator
+	$(tb_verilator) --Mdir $(tb_build)/verilator -o Vtms_tb $(tb_models) $(tb_rtl) $(tb_bench) \
+	  > $(tb_build)/verilator/build.log 2>&1 || { grep -A3 '%Error' $(tb_build)/verilator/build.log | head -40; exit 1; }
+
+.PHONY: sim sim-one throughput sim-four-state
+
+sim: $(tb_build)/verilator/Vtms_tb
+	$(call tb_run_all,$(tb_build)/verilator/Vtms_tb,$(tb_build)/logs)
+
+sim-one: $(tb_build)/verilator/Vtms_tb
+	@test -n "$(TEST)" || { echo "name the run: make sim-one TEST=workload"; exit 1; }
+	@mkdir -p $(tb_build)/logs
+	$(tb_build)/verilator/Vtms_tb +test=$(TEST) $(if $(SEED),+seed=$(SEED)) +period_ns=$(tb_period_ns) \
+	  | tee $(tb_build)/logs/$(TEST).log | grep -v '^- '
+
+# the bench cannot set parameters, so each entry count builds from a copy of the
+# slice with its default edited
+$(tb_build)/entries%/Vtms_tb: $(tb_rtl) $(tb_models) $(tb_bench)
+	@mkdir -p $(tb_build)/entries$*
+	sed -E 's/(parameter int FETCH_ENTRIES = )[0-9]+/\1$*/' rtl/tms_slice.sv > $(tb_build)/entries$*/tms_slice.sv
+	grep -q 'parameter int FETCH_ENTRIES = $*$$' $(tb_build)/entries$*/tms_slice.sv \
+	  || { echo "no FETCH_ENTRIES default in rtl/tms_slice.sv"; exit 1; }
+	$(tb_verilator) --Mdir $(tb_build)/entries$* -o Vtms_tb $(tb_models) \
+	  $(filter-out rtl/tms_slice.sv,$(tb_rtl)) $(tb_build)/entries$*/tms_slice.sv $(tb_bench) \
+	  > $(tb_build)/entries$*/build.log 2>&1 || { grep -A3 '%Error' $(tb_build)/entries$*/build.log | head -40; exit 1; }
+
+throughput: $(foreach e,$(tb_entries),$(tb_build)/entries$(e)/Vtms_tb)
+	@failed=0; \
+	for e in $(tb_entries); do \
+	  $(tb_build)/entries$$e/Vtms_tb +test=workload +period_ns=$(tb_period_ns) > $(tb_build)/entries$$e/workload.log 2>&1; \
+	  verdict=$$(grep -v '^- ' $(tb_build)/entries$$e/workload.log | tail -1); \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	  echo "FETCH_ENTRIES $$e: $$(grep '^FIGURE deq_mpps' $(tb_build)/entries$$e/workload.log || echo 'FIGURE deq_mpps missing'), $$verdict"; \
+	done; \
+	test $$failed -eq 0
+
+# the reset run in the four-state simulator: no valid, ready or response output may be unknown after reset
+$(tb_build)/four_state/files.f: $(tb_rtl) $(tb_models) $(tb_bench)
+	@mkdir -p $(tb_build)/four_state
+	printf '%s\n' $(abspath $(tb_models) $(tb_rtl) $(tb_bench)) > $@
+
+sim-four-state: $(tb_build)/four_state/files.f
+	cd $(tb_build)/four_state && $(SIM_RUN) $(SIM_FILES) files.f $(SIM_TOP) tms_tb +test=core_reset \
+	  +period_ns=$(tb_period_ns) > core_reset.log 2>&1; status=$$?; \
+	grep -v '^- ' core_reset.log | tail -5; \
+	test $$status -eq 0 && [ "$$(grep -v '^- ' core_reset.log | tail -1)" = "BENCH PASS" ] \
+	  && ! grep -q 'BENCH FAIL' core_reset.log

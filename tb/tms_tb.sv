@@ -1,0 +1,1544 @@
+module tms_tb;
+
+  // the clocks need nanoseconds whether or not the build sets a time scale
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tms_ref_model::*;
+
+  // clocks and resets
+  logic core_clk;
+  logic bus_clk;
+  logic core_rst_n;
+  logic core_reset_last;
+  logic bus_rst_n;
+  int core_reset_left = 0;
+  real core_period;
+  longint core_edge = 0;
+  longint tick_edge = 0;
+  real deadline_ns;
+
+  // design ports
+  logic        enq_valid;
+  logic        enq_ready;
+  logic [63:0] enq_desc;
+  logic        deq_valid;
+  logic        deq_ready;
+  logic [63:0] deq_desc;
+  logic        fetch_req_valid;
+  logic        fetch_req_ready;
+  logic [23:0] fetch_req_addr;
+  logic        fetch_rsp_valid;
+  logic        fetch_rsp_ready;
+  logic [39:0] fetch_rsp_data;
+  logic [63:0] credit_strobe;
+  logic        ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [2:0]  ahb_hburst;
+  logic [3:0]  ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic        scan_en;
+  logic [39:0] scan_in;
+  logic [39:0] scan_out;
+
+  string test_name;
+  int seed = 0;
+  tms_random random;
+  int table_buffer[SLICES][SLOTS];
+  int skip_slice = -1;
+  int skip_word = -1;
+
+  tms_top dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .bus_clk         (bus_clk),
+    .bus_rst_n       (bus_rst_n),
+    .enq_valid       (enq_valid),
+    .enq_ready       (enq_ready),
+    .enq_desc        (enq_desc),
+    .deq_valid       (deq_valid),
+    .deq_ready       (deq_ready),
+    .deq_desc        (deq_desc),
+    .fetch_req_valid (fetch_req_valid),
+    .fetch_req_ready (fetch_req_ready),
+    .fetch_req_addr  (fetch_req_addr),
+    .fetch_rsp_valid (fetch_rsp_valid),
+    .fetch_rsp_ready (fetch_rsp_ready),
+    .fetch_rsp_data  (fetch_rsp_data),
+    .credit_strobe   (credit_strobe),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hburst      (ahb_hburst),
+    .ahb_hprot       (ahb_hprot),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_hrdata      (ahb_hrdata),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // the block is the only slave on its bus
+  assign ahb_hready = ahb_hreadyout;
+
+  tms_tb_ahb_master ahb (
+    .bus_clk       (bus_clk),
+    .bus_rst_n     (bus_rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  tms_tb_queue_manager queue_manager (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .core_reset_last (core_reset_last),
+    .enq_valid       (enq_valid),
+    .enq_desc        (enq_desc),
+    .enq_ready       (enq_ready)
+  );
+
+  tms_tb_link_memory link_memory (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .core_reset_last (core_reset_last),
+    .fetch_req_valid (fetch_req_valid),
+    .fetch_req_ready (fetch_req_ready),
+    .fetch_req_addr  (fetch_req_addr),
+    .fetch_rsp_valid (fetch_rsp_valid),
+    .fetch_rsp_ready (fetch_rsp_ready),
+    .fetch_rsp_data  (fetch_rsp_data)
+  );
+
+  tms_tb_packet_reader reader (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .deq_valid  (deq_valid),
+    .deq_ready  (deq_ready),
+    .deq_desc   (deq_desc)
+  );
+
+  tms_tb_port_fifos ports (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .core_reset_last (core_reset_last),
+    .credit_strobe   (credit_strobe)
+  );
+
+  // clocks
+
+  initial begin
+    core_clk = 0;
+    bus_clk = 0;
+    scan_en = 0;
+    scan_in = 0;
+    core_rst_n = 0;
+    core_reset_last = 0;
+    core_reset_left = 20;
+    core_edge = -1;
+    tick_edge = -1;
+    deadline_ns = 1.0e6;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.176;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random = new(seed);
+    board = new(test_name);
+    fork
+      forever #(core_period / 2.0) core_clk = !core_clk;
+      forever #1.25 bus_clk = !bus_clk;
+    join_none
+  end
+
+  // core reset: core_reset_last marks the last edge at which the reset is sampled low
+  always @(posedge core_clk) begin
+    if (core_reset_left > 0) begin
+      core_rst_n <= 0;
+      core_reset_last <= (core_reset_left == 1);
+      core_reset_left--;
+    end else begin
+      core_rst_n <= 1;
+      core_reset_last <= 0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_edge = core_rst_n ? core_edge + 1 : -1;
+  end
+
+  // slot ticks at their nominal edges
+  always @(posedge core_clk) begin
+    longint e;
+    e = core_rst_n ? tick_edge + 1 : -1;
+    tick_edge <= e;
+    if (core_rst_n && e >= WALK_EDGES) board.tick(e - WALK_EDGES, e);
+  end
+
+  // watchdog
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > deadline_ns) begin
+        board.fail($sformatf("watchdog: the run did not end within %0.0f ns", deadline_ns));
+        finish_run(0);
+      end
+    end
+  end
+
+  // helpers
+
+  task automatic core_cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic bus_cycles(int n);
+    repeat (n) @(posedge bus_clk);
+  endtask
+
+  function automatic int position_now();
+    if (core_edge < WALK_EDGES) return -1;
+    return int'((core_edge - WALK_EDGES) % SLOTS);
+  endfunction
+
+  task automatic wait_position(int position);
+    while (position_now() != position) @(posedge core_clk);
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(posedge core_clk);
+    core_reset_left = cycles;
+    while (core_rst_n) @(posedge core_clk);
+    board.core_reset();
+  endtask
+
+  task automatic write_reg(int addr, int data);
+    int id;
+    ahb.write(addr, data, id);
+  endtask
+
+  task automatic write_reg_okay(int addr, int data);
+    bit error;
+    ahb.write_wait(addr, data, error);
+    if (error) board.fail($sformatf("write of %04h got an ERROR response", addr));
+  endtask
+
+  task automatic read_reg(int addr, output int data);
+    bit error;
+    ahb.read(addr, data, error);
+    if (error) board.fail($sformatf("read of %04h got an ERROR response", addr));
+  endtask
+
+  task automatic expect_reg(int addr, int expected, string name);
+    int data;
+    read_reg(addr, data);
+    if (data != expected) board.fail($sformatf("%s reads %0d, expected %0d", name, data, expected));
+  endtask
+
+  // core registers answer once the core is out of reset and the handshake is done
+  task automatic wait_configurable();
+    int data;
+    bit error;
+    for (int i = 0; i < 400; i++) begin
+      ahb.read(SLOT_INTERVAL_ADDRESS, data, error);
+      if (!error) return;
+    end
+    board.fail("core registers never answered with OKAY");
+  endtask
+
+  task automatic set_burst_limit(int flow, int value);
+    write_reg(BURST_LIMIT_BASE + 4 * flow, value);
+    board.set_burst_limit(flow, value);
+  endtask
+
+  task automatic set_credit_limit(int p, int value);
+    write_reg(CREDIT_LIMIT_BASE + 4 * p, value);
+    board.set_credit_limit(p, value, core_edge);
+  endtask
+
+  // writes table_buffer[s] into the shadow table, every word or only those that can credit
+  task automatic write_table(int s, int length, bit all_words);
+    for (int w = 0; w < WORDS; w++) begin
+      bit needed;
+      int data;
+      needed = all_words;
+      data = 0;
+      for (int k = 0; k < 4; k++) begin
+        if (bit_reverse(4 * w + k) < length) needed = 1;
+        data |= (table_buffer[s][4 * w + k] & 255) << (8 * k);
+      end
+      if (needed && !(s == skip_slice && w == skip_word)) begin
+        write_reg(frame_word_address(s, w), data);
+        board.frame_word(s, w, data);
+      end
+    end
+    write_reg(FRAME_LENGTH_BASE + 4 * s, length);
+    board.frame_length(s, length);
+  endtask
+
+  task automatic write_frame_length(int s, int length);
+    write_reg(FRAME_LENGTH_BASE + 4 * s, length);
+    board.frame_length(s, length);
+  endtask
+
+  // a swap request kept clear of the window in which its frame is not known
+  task automatic request_swap();
+    while (core_edge >= WALK_EDGES && position_now() + CROSSING_MARGIN + 40 >= SWAP_POSITION &&
+           position_now() <= SWAP_POSITION + 2) begin
+      @(posedge core_clk);
+    end
+    write_reg(SWAP_ADDRESS, 1);
+    if (!board.swap_issued(core_edge)) board.fail("testbench: swap request in the uncertain window");
+  endtask
+
+  task automatic wait_swap_done();
+    int data;
+    for (int i = 0; i < 600; i++) begin
+      read_reg(SWAP_ADDRESS, data);
+      if ((data & 1) == 0) return;
+    end
+    board.fail("the swap-pending bit never cleared");
+  endtask
+
+  task automatic prime_flow(int flow, int packets, bit refill);
+    board.flows[flow].refill = refill;
+    for (int i = 0; i < packets; i++) board.push_request(flow, board.flows[flow].next_length());
+  endtask
+
+  function automatic bit quiet();
+    return board.requests.size() == 0 && board.refills.size() == 0 && queue_manager.presented == null &&
+           board.queued_packets() == 0 && board.open_fetches() == 0 && reader.reads.size() == 0 &&
+           board.pending_expected() == 0 && link_memory.responses.size() == 0 && !link_memory.current_valid &&
+           board.fifo_total() == 0 && !deq_valid;
+  endfunction
+
+  task automatic stop_refills();
+    for (int f = 0; f < FLOWS; f++) board.flows[f].refill = 0;
+    board.refills.delete();
+  endtask
+
+  task automatic wait_drained(int limit_cycles);
+    for (int i = 0; i < limit_cycles; i++) begin
+      if (quiet()) begin
+        core_cycles(8);
+        if (quiet()) return;
+      end
+      @(posedge core_clk);
+    end
+    board.fail($sformatf("traffic did not drain within %0d cycles: %0d packets queued, %0d fetches open",
+                         limit_cycles, board.queued_packets(), board.open_fetches()));
+  endtask
+
+  task automatic finish_run(longint min_dequeues);
+    if (board.dequeues < min_dequeues) begin
+      board.fail($sformatf("only %0d dequeues, the run needs %0d", board.dequeues, min_dequeues));
+    end
+    board.summary();
+    $display("SUMMARY %s AHB okay %0d error %0d aborted %0d, enq_ready low while valid %0d cycles, fetch_req_ready low %0d cycles",
+             test_name, ahb.okay_count, ahb.error_count, ahb.abort_count, queue_manager.throttled_cycles,
+             link_memory.ready_low_cycles);
+    $display("SUMMARY %s core edges %0d, simulated %0.1f us, errors %0d", test_name, core_edge,
+             $realtime / 1000.0, board.errors);
+    if (board.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // common start: both resets done, core registers reachable
+  task automatic start_run(real limit_us);
+    deadline_ns = limit_us * 1000.0;
+    while (!(core_rst_n && bus_rst_n)) @(posedge core_clk);
+    wait_configurable();
+    // configuration during the table walk has a run of its own
+    while (core_edge <= WALK_EDGES + 8) @(posedge core_clk);
+  endtask
+
+  function automatic int flow_id(int s, int local_flow);
+    return s * LOCAL_FLOWS + (local_flow & 255);
+  endfunction
+
+  // a pool of distinct local flows for each slice
+  int pool[SLICES][$];
+
+  task automatic make_pools(int size);
+    for (int s = 0; s < SLICES; s++) begin
+      pool[s].delete();
+      for (int i = 0; i < size; i++) pool[s].push_back((s * 37 + 7 * i + 3) & 255);
+    end
+  endtask
+
+  // active slots of a table name pool flows in turn, so that one flow is
+  // credited at most once in spacing positions of active slots
+  task automatic pool_table(int s, int length);
+    int order[$];
+    int next;
+    for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = pool[s][random.below(pool[s].size())];
+    for (int p = 0; p < SLOTS; p++) if (bit_reverse(p) < length) order.push_back(p);
+    next = random.below(pool[s].size());
+    foreach (order[i]) begin
+      table_buffer[s][order[i]] = pool[s][next];
+      next = (next + 1) % pool[s].size();
+    end
+  endtask
+
+  task automatic set_pool_lengths(int s, int length);
+    for (int i = 0; i < pool[s].size(); i++) begin
+      board.flows[flow_id(s, pool[s][i])].length_pattern.delete();
+      board.flows[flow_id(s, pool[s][i])].length_pattern.push_back(length);
+    end
+  endtask
+
+  task automatic prime_pool(int s, int packets, bit refill);
+    for (int i = 0; i < pool[s].size(); i++) prime_flow(flow_id(s, pool[s][i]), packets, refill);
+  endtask
+
+  task automatic exempt_all();
+    for (int f = 0; f < FLOWS; f++) board.flows[f].exempt = 1;
+  endtask
+
+  // let slot commits already made reach the dequeue port
+  task automatic settle_sequence(int limit_cycles);
+    for (int i = 0; i < limit_cycles && board.pending_expected() > 0; i++) @(posedge core_clk);
+  endtask
+
+  // power virus: every flow backlogged, every slot credits, shadow writes on
+  // every bus cycle and a swap in every frame
+  bit writer_on = 0;
+
+  task automatic shadow_writer();
+    int variant;
+    longint swap_frame_issued;
+    swap_frame_issued = -1;
+    variant = 1;
+    while (writer_on) begin
+      for (int w = 0; w < WORDS && writer_on; w++) begin
+        for (int s = 0; s < SLICES && writer_on; s++) begin
+          int data;
+          int position;
+          longint frame;
+          data = 0;
+          for (int k = 0; k < 4; k++) begin
+            int p;
+            p = 4 * w + k;
+            data |= ((variant != 0 ? ~p : p) & 255) << (8 * k);
+          end
+          write_reg(frame_word_address(s, w), data);
+          board.frame_word(s, w, data);
+          position = position_now();
+          frame = (core_edge - WALK_EDGES) / SLOTS;
+          if (position > 64 && position < 500 && frame != swap_frame_issued) begin
+            write_reg(FRAME_LENGTH_BASE + 4 * s, SLOTS);
+            write_reg(SWAP_ADDRESS, 1);
+            void'(board.swap_issued(core_edge));
+            swap_frame_issued = frame;
+          end
+        end
+      end
+      variant = 1 - variant;
+    end
+  endtask
+
+  task automatic test_workload();
+    int warmup;
+    int window;
+    real rate;
+    real mpps;
+    start_run(200);
+    queue_manager.alternate_reserved = 1;
+
+    // two packets a flow; lengths and flow numbers alternate between low and high patterns
+    for (int f = 0; f < FLOWS; f++) begin
+      board.flows[f].length_pattern.delete();
+      board.flows[f].length_pattern.push_back((f & 1) ? 511 : 0);
+      board.flows[f].length_pattern.push_back((f & 1) ? 0 : 511);
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < FLOWS / 2; i++) begin
+        prime_flow(i, 1, 1);
+        prime_flow(FLOWS - 1 - i, 1, 1);
+      end
+    end
+
+    // every slot of every slice credits, each flow four times a frame
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = p & 255;
+      write_table(s, SLOTS, 1);
+    end
+    request_swap();
+    wait_swap_done();
+
+    writer_on = 1;
+    fork
+      shadow_writer();
+    join_none
+    warmup = 1500;
+    window = 4000;
+    core_cycles(warmup);
+    reader.open_window();
+    core_cycles(window);
+    reader.close_window();
+    writer_on = 0;
+    ahb.drain();
+
+    rate = real'(reader.window_count) / real'(window);
+    mpps = rate * 1000.0 / core_period;
+    $display("FIGURE deq_mpps %0.1f", mpps);
+    $display("SUMMARY %s %0d dequeues in %0d cycles, %0.4f a cycle", test_name, reader.window_count, window, rate);
+    // one dequeue request a cycle, 850 Mpps at 1.176 ns
+    if (rate < 0.9996) board.fail($sformatf("throughput %0.4f dequeues a cycle, below one a cycle", rate));
+    if (board.swaps_seen < 4) board.fail($sformatf("only %0d frame swaps during the run", board.swaps_seen));
+    stop_refills();
+    finish_run(window);
+  endtask
+
+  task automatic test_latency();
+    int first_flow[SLICES];
+    int second_flow[SLICES];
+    int flow;
+    int target;
+    int count_before;
+    start_run(60);
+    for (int s = 0; s < SLICES; s++) begin
+      board.sequence_on[s] = 1;
+      first_flow[s] = (s * 29 + 3) & 255;
+      second_flow[s] = (s * 29 + 130) & 255;
+      for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = 255;
+      table_buffer[s][0] = first_flow[s];
+      table_buffer[s][512] = second_flow[s];
+      write_table(s, 2, 0);
+    end
+    request_swap();
+    wait_swap_done();
+
+    // one packet in flight at a time, each enqueued well ahead of its slot
+    for (int k = 0; k < SLICES; k++) begin
+      flow = flow_id(k, (k & 1) ? second_flow[k] : first_flow[k]);
+      target = (k & 1) ? 512 : 0;
+      wait_position((target + SLOTS - 300) % SLOTS);
+      count_before = board.flows[flow].packets_out;
+      board.push_request(flow, 64 - 9 * k);
+      for (int i = 0; i < 2 * SLOTS && board.flows[flow].packets_out == count_before; i++) @(posedge core_clk);
+      if (board.flows[flow].packets_out == count_before) board.fail($sformatf("flow %03h was never dequeued", flow));
+      core_cycles(20);
+    end
+
+    $display("FIGURE slot_to_deq_cycles %0d", board.latency_max);
+    if (board.latency_samples != SLICES) board.fail($sformatf("%0d latency samples, expected %0d", board.latency_samples, SLICES));
+    // the specification counts to the edge that loads deq_valid, which the bench sees one edge later
+    if (board.latency_max > DEQ_LATENCY + 1) begin
+      board.fail($sformatf("deq_valid seen %0d edges after the tick edge, the limit is %0d", board.latency_max, DEQ_LATENCY + 1));
+    end
+    wait_drained(500);
+    board.drained_checks();
+    finish_run(SLICES);
+  endtask
+
+  // first and last dequeue edge of a flow's next packets
+  task automatic measure_burst(int flow, int packets, int limit_cycles, output longint span);
+    longint first;
+    int count_before;
+    count_before = board.flows[flow].packets_out;
+    first = -1;
+    span = -1;
+    for (int i = 0; i < limit_cycles; i++) begin
+      @(posedge core_clk);
+      if (first < 0 && board.flows[flow].packets_out > count_before) first = core_edge;
+      if (board.flows[flow].packets_out >= count_before + packets) begin
+        span = core_edge - first;
+        return;
+      end
+    end
+    board.fail($sformatf("flow %03h sent %0d of %0d packets within %0d cycles", flow,
+                         board.flows[flow].packets_out - count_before, packets, limit_cycles));
+  endtask
+
+  task automatic test_shaping();
+    int slot_index[6][$];
+    int limit[6];
+    int length[6];
+    int flow_zero;
+    int flow_one;
+    int flow_next;
+    longint span_fast;
+    longint span_control;
+    longint span_slow;
+    int count_before;
+    start_run(100);
+    flow_zero = flow_id(0, 'h10);
+    flow_one = flow_id(1, 'h20);
+    flow_next = flow_id(0, 'h11);
+
+    // slices 2 to 7: six flows of different weights, limits and lengths, checked slot by slot
+    slot_index[0] = {0};
+    slot_index[1] = {1, 33};
+    slot_index[2] = {4, 20, 36, 52};
+    slot_index[3] = {3, 24, 45};
+    slot_index[4] = {2, 34};
+    slot_index[5] = {5, 21, 37, 53};
+    limit = '{0, 4096, 100, 65535, 300, 2000};
+    length = '{64, 200, 1000, 700, 256, 1};
+    for (int s = 2; s < SLICES; s++) begin
+      board.sequence_on[s] = 1;
+      for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = 16 * (p % 6) + s;
+      for (int i = 0; i < 64; i++) table_buffer[s][16 * i] = 'hfe;
+      for (int j = 0; j < 6; j++) begin
+        int f;
+        f = flow_id(s, 16 * j + s);
+        for (int m = 0; m < slot_index[j].size(); m++) table_buffer[s][16 * slot_index[j][m]] = 16 * j + s;
+        set_burst_limit(f, limit[j]);
+        board.flows[f].length_pattern.delete();
+        if (j == 3) begin
+          board.flows[f].length_pattern = {64, 1500, 700, 300};
+        end else begin
+          board.flows[f].length_pattern.push_back(length[j]);
+        end
+        prime_flow(f, 10, 1);
+      end
+      write_table(s, 64, 0);
+    end
+
+    // slices 0 and 1: every slot names one flow of bank 0
+    for (int p = 0; p < SLOTS; p++) begin
+      table_buffer[0][p] = 'h10;
+      table_buffer[1][p] = 'h20;
+    end
+    write_table(0, SLOTS, 1);
+    write_table(1, SLOTS, 1);
+    request_swap();
+    wait_swap_done();
+    core_cycles(200);
+
+    // a burst-limit write against a slot in every cycle: the new limit must hold
+    write_reg_okay(BURST_LIMIT_BASE + 4 * flow_zero, 65535);
+    board.set_burst_limit(flow_zero, 65535);
+    core_cycles(1200);
+    for (int i = 0; i < 4; i++) begin
+      board.push_request(flow_zero, MAX_LENGTH);
+      board.push_request(flow_one, MAX_LENGTH);
+    end
+    fork
+      measure_burst(flow_zero, 4, 4000, span_fast);
+      measure_burst(flow_one, 4, 4000, span_control);
+    join
+    $display("SUMMARY %s saved credit: 4 packets of 16383 bytes in %0d cycles at limit 65535, %0d at limit 0",
+             test_name, span_fast, span_control);
+    if (span_fast < 0 || span_fast > 500) board.fail($sformatf("flow %03h with limit 65535 took %0d cycles for 4 packets", flow_zero, span_fast));
+    if (span_control >= 0 && span_control < 600) board.fail($sformatf("flow %03h with limit 0 took only %0d cycles for 4 packets", flow_one, span_control));
+
+    // and back to 0, again while every slot credits the flow
+    write_reg_okay(BURST_LIMIT_BASE + 4 * flow_zero, 0);
+    board.set_burst_limit(flow_zero, 0);
+    core_cycles(300);
+    for (int i = 0; i < 4; i++) board.push_request(flow_zero, MAX_LENGTH);
+    measure_burst(flow_zero, 4, 4000, span_slow);
+    $display("SUMMARY %s after the limit went back to 0: %0d cycles", test_name, span_slow);
+    if (span_slow >= 0 && span_slow < 600) board.fail($sformatf("flow %03h kept its old limit, 4 packets in %0d cycles", flow_zero, span_slow));
+
+    // configuration goes on: slice 0 swaps to a frame of one slot naming another flow
+    exempt_all();
+    board.flows[flow_next].exempt = 0;
+    table_buffer[0][0] = 'h11;
+    write_table(0, 1, 0);
+    for (int s = 1; s < SLICES; s++) write_frame_length(s, 0);
+    count_before = board.flows[flow_next].packets_out;
+    board.push_request(flow_next, 64);
+    board.push_request(flow_next, 64);
+    request_swap();
+    wait_swap_done();
+    for (int i = 0; i < 2 * SLOTS + 200 && board.flows[flow_next].packets_out < count_before + 2; i++) @(posedge core_clk);
+    if (board.flows[flow_next].packets_out < count_before + 2) board.fail("the swap after the burst-limit writes did not take effect");
+    expect_reg(ACTIVE_LENGTH_BASE, 1, "ACTIVE_LENGTH[0]");
+    stop_refills();
+    settle_sequence(400);
+    finish_run(150);
+  endtask
+  bit racer_on = 0;
+
+  task automatic race_enqueuer(int flows[$]);
+    while (racer_on) begin
+      core_cycles(random.range(3, 25));
+      board.push_request(flows[random.below(flows.size())], 64);
+    end
+  endtask
+
+  task automatic test_long_queue();
+    int long_flow[4];
+    int race_flows[$];
+    int extra;
+    start_run(150);
+    for (int s = 0; s < 4; s++) long_flow[s] = flow_id(s, 'h33 + s);
+
+    // slices 0 and 1: runs of four consecutive slots every 32 positions
+    for (int s = 0; s < 2; s++) begin
+      for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = ((p % 32) < 4) ? ('h33 + s) : ('hf0 + p % 8);
+      write_table(s, SLOTS, 1);
+    end
+
+    // slices 2 and 3: the long flow at every active slot of a 64-slot frame
+    for (int s = 2; s < 4; s++) begin
+      for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = 'h33 + s;
+      write_table(s, 64, 0);
+    end
+
+    // slices 4 to 7: eight flows each, kept near empty so that enqueues meet pops
+    for (int s = 4; s < SLICES; s++) begin
+      for (int i = 0; i < 8; i++) race_flows.push_back(flow_id(s, 'h40 + 9 * i + s));
+      for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = 'h40 + 9 * ((p / 16) % 8) + s;
+      write_table(s, 64, 0);
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      set_burst_limit(long_flow[s], 4096);
+      board.flows[long_flow[s]].length_pattern = {64, 100, 300, 1};
+      prime_flow(long_flow[s], 140, 0);
+    end
+    foreach (race_flows[i]) prime_flow(race_flows[i], 1, 0);
+    reader.ready_mode = 2;
+    reader.low_min = 20;
+    reader.low_max = 80;
+    reader.high_min = 20;
+    reader.high_max = 100;
+    request_swap();
+    wait_swap_done();
+
+    racer_on = 1;
+    fork
+      race_enqueuer(race_flows);
+    join_none
+    core_cycles(3000);
+
+    // more packets while the long queues still hold well over a hundred
+    extra = 20;
+    for (int i = 0; i < extra; i++) begin
+      board.push_request(long_flow[0], 64);
+      board.push_request(long_flow[2], 200);
+    end
+    for (int i = 0; i < 20000; i++) begin
+      int left;
+      left = 0;
+      for (int s = 0; s < 4; s++) left += board.flows[long_flow[s]].queue.size();
+      if (left == 0 && board.requests.size() == 0) break;
+      @(posedge core_clk);
+    end
+    racer_on = 0;
+    wait_drained(4000);
+    board.drained_checks();
+    for (int s = 0; s < 4; s++) begin
+      int want;
+      want = 140 + ((s == 0 || s == 2) ? extra : 0);
+      if (board.flows[long_flow[s]].packets_out != want) begin
+        board.fail($sformatf("flow %03h sent %0d packets, %0d were enqueued", long_flow[s],
+                             board.flows[long_flow[s]].packets_out, want));
+      end
+    end
+    finish_run(600);
+  endtask
+
+  task automatic test_credit();
+    int paused_port;
+    int narrow_port;
+    int wide_port;
+    longint rate_before;
+    longint rate_paused;
+    longint sent_mark;
+    int data;
+    start_run(150);
+    paused_port = 5;
+    narrow_port = 12;
+    wide_port = 9;
+
+    // 128 flows a slice, each once a frame, about one dequeue a cycle in all
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = (p / 8) & 127;
+      write_table(s, 128, 0);
+      for (int l = 0; l < 128; l++) prime_flow(flow_id(s, l), 2, 1);
+    end
+    ports.residence = 6;
+    request_swap();
+    wait_swap_done();
+    core_cycles(1000);
+
+    reader.open_window();
+    core_cycles(2000);
+    reader.close_window();
+    rate_before = reader.window_count;
+
+    // one port stops returning credit; the others keep their rate
+    ports.paused[paused_port] = 1;
+    core_cycles(400);
+    reader.open_window();
+    core_cycles(2000);
+    reader.close_window();
+    rate_paused = reader.window_count;
+    $display("SUMMARY %s dequeues in 2000 cycles: %0d before the pause, %0d with port %0d paused",
+             test_name, rate_before, rate_paused, paused_port);
+    if (real'(rate_paused) < 0.93 * real'(rate_before)) board.fail("the other ports lost their rate while one port was paused");
+
+    // with nothing moving for the paused port, its counter is exact
+    read_reg(CREDIT_COUNT_BASE + 4 * paused_port, data);
+    if (data != board.credit_limit[paused_port] - int'(board.sent[paused_port] - board.strobes[paused_port])) begin
+      board.fail($sformatf("CREDIT_COUNT[%0d] reads %0d with %0d packets in its FIFO", paused_port, data,
+                           board.sent[paused_port] - board.strobes[paused_port]));
+    end
+    if (data > RESERVE || data < 0) board.fail($sformatf("CREDIT_COUNT[%0d] reads %0d while paused", paused_port, data));
+
+    // a limit at the reserve stops a port, and limit changes move the counter
+    set_credit_limit(narrow_port, RESERVE);
+    set_credit_limit(wide_port, 100);
+    core_cycles(600);
+    sent_mark = board.sent[narrow_port];
+    core_cycles(1500);
+    if (board.sent[narrow_port] != sent_mark) board.fail($sformatf("port %0d served with its limit at the reserve", narrow_port));
+    set_credit_limit(narrow_port, RESET_CREDIT_LIMIT);
+    set_credit_limit(wide_port, 48);
+    core_cycles(1500);
+    if (board.sent[narrow_port] == sent_mark) board.fail($sformatf("port %0d not served after its limit came back", narrow_port));
+    expect_reg(CREDIT_LIMIT_BASE + 4 * wide_port, 48, "CREDIT_LIMIT[9]");
+
+    sent_mark = board.sent[paused_port];
+    ports.paused[paused_port] = 0;
+    core_cycles(1000);
+    if (board.sent[paused_port] == sent_mark) board.fail("the paused port was not served after it resumed");
+
+    stop_refills();
+    wait_drained(6000);
+    board.drained_checks();
+
+    // every counter back at its limit
+    for (int p = 0; p < PORTS; p++) begin
+      expect_reg(CREDIT_COUNT_BASE + 4 * p, board.credit_limit[p], $sformatf("CREDIT_COUNT[%0d]", p));
+    end
+    finish_run(4000);
+  endtask
+
+  bit filler_on = 0;
+
+  task automatic filler_writes(int filler_local[SLICES]);
+    while (filler_on) begin
+      int s;
+      s = random.below(SLICES);
+      write_reg(BURST_LIMIT_BASE + 4 * flow_id(s, filler_local[s]), int'(random.next() & 'hffff));
+    end
+  endtask
+
+  // tables alternate between the two halves of each pool, so that no flow is
+  // credited on both sides of a frame boundary
+  task automatic half_pool_table(int s, int length, int half);
+    int order[$];
+    int next;
+    for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = pool[s][20 * half + random.below(20)];
+    for (int p = 0; p < SLOTS; p++) if (bit_reverse(p) < length) order.push_back(p);
+    order.sort();
+    next = random.below(20);
+    foreach (order[i]) begin
+      table_buffer[s][order[i]] = pool[s][20 * half + next];
+      next = (next + 1) % 20;
+    end
+  endtask
+
+  task automatic write_single_word(int s, int w);
+    int data;
+    data = 0;
+    for (int k = 0; k < 4; k++) data |= (table_buffer[s][4 * w + k] & 255) << (8 * k);
+    write_reg(frame_word_address(s, w), data);
+    board.frame_word(s, w, data);
+  endtask
+
+  function automatic bit in_pool(int s, int local_flow);
+    for (int i = 0; i < pool[s].size(); i++) if (pool[s][i] == local_flow) return 1;
+    return 0;
+  endfunction
+
+  task automatic test_swap();
+    int filler_local[SLICES];
+    int data;
+    int later_flow;
+    start_run(150);
+    make_pools(40);
+    for (int s = 0; s < SLICES; s++) begin
+      board.sequence_on[s] = 1;
+      set_pool_lengths(s, 64);
+      prime_pool(s, 3, 1);
+      filler_local[s] = 0;
+      while (in_pool(s, filler_local[s])) filler_local[s]++;
+      half_pool_table(s, 16, 0);
+      write_table(s, 16, 0);
+    end
+    request_swap();
+    wait_swap_done();
+    filler_on = 1;
+    fork
+      filler_writes(filler_local);
+    join_none
+
+    for (int k = 1; k <= 7; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        half_pool_table(s, 16, k % 2);
+        if (k == 4 && s == 1) begin
+          // keep the word written after the previous clear, and name its flow nowhere else
+          for (int p = 0; p < SLOTS; p++) begin
+            if (p != 960 && bit_reverse(p) < 16 && table_buffer[1][p] == later_flow) table_buffer[1][p] = table_buffer[1][960];
+          end
+          table_buffer[1][960] = later_flow;
+          skip_slice = 1;
+          skip_word = 240;
+        end
+        write_table(s, 16, 0);
+        skip_slice = -1;
+        skip_word = -1;
+      end
+      request_swap();
+      if (k == 3) begin
+        read_reg(SWAP_ADDRESS, data);
+        if ((data & 1) == 0) board.fail("SWAP reads 0 while a swap is pending");
+        if (position_now() > 600) board.fail("testbench: writes while pending came too late in the frame");
+
+        // while pending, shadow writes change the table about to become active
+        table_buffer[0][0] = table_buffer[0][960];
+        write_single_word(0, 0);
+        half_pool_table(2, 32, k % 2);
+        write_table(2, 32, 0);
+
+        // a second request while one is pending has no further effect
+        request_swap();
+        wait_swap_done();
+        expect_reg(ACTIVE_LENGTH_BASE + 4 * 2, 32, "ACTIVE_LENGTH[2]");
+
+        // after the clear, writes change the new shadow and not the active table
+        later_flow = pool[1][random.below(20)];
+        table_buffer[1][960] = later_flow;
+        write_single_word(1, 240);
+      end else begin
+        wait_swap_done();
+      end
+      expect_reg(ACTIVE_LENGTH_BASE, 16, "ACTIVE_LENGTH[0]");
+    end
+    core_cycles(600);
+    filler_on = 0;
+    exempt_all();
+    stop_refills();
+    settle_sequence(400);
+    if (board.swaps_seen != 8) board.fail($sformatf("%0d swaps seen by the model, 8 requested", board.swaps_seen));
+    finish_run(7 * 16 * SLICES);
+  endtask
+  // 64 flows a slice, each once a frame
+  task automatic configure_core_traffic(int packets);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = ((p / 16) * 3 + s) & 255;
+      write_table(s, 64, 0);
+      for (int i = 0; i < 64; i++) prime_flow(flow_id(s, 3 * i + s), packets, 1);
+    end
+    request_swap();
+    wait_swap_done();
+  endtask
+
+  task automatic test_core_reset();
+    int data;
+    bit error;
+    bit read_error;
+    bit read_finished;
+    int edge0_flow;
+    int walk_flow;
+    longint span;
+    start_run(200);
+    link_memory.ready_mode = 2;
+    link_memory.low_min = 60;
+    link_memory.low_max = 200;
+    link_memory.high_min = 10;
+    link_memory.high_max = 40;
+
+    // configuration that a core reset must undo
+    write_reg(SLOT_INTERVAL_ADDRESS, 3);
+    set_credit_limit(9, 80);
+    configure_core_traffic(2);
+    core_cycles(2500);
+    $display("SUMMARY %s at the reset: %0d fetches open, %0d responses due, %0d packets queued", test_name,
+             board.open_fetches(), link_memory.responses.size(), board.queued_packets());
+    if (link_memory.responses.size() + board.open_fetches() == 0) board.fail("testbench: no fetch outstanding at the reset");
+
+    // a read waits for the core side when the core reset comes
+    read_finished = 0;
+    fork
+      begin
+        ahb.read(CREDIT_COUNT_BASE + 4 * 5, data, read_error);
+        read_finished = 1;
+      end
+    join_none
+    ahb.wait_accepted(ahb.issued_count - 1);
+    core_reset(40);
+
+    // partners act in the first cycle after the reset
+    edge0_flow = flow_id(2, 3 * 5 + 2);
+    board.push_request(edge0_flow, 64);
+    queue_manager.edge0_enqueue = 1;
+    ports.reset_strobes = 64'h400;
+    ports.edge0_strobes = 64'h200;
+    link_memory.edge0_response = 1;
+    link_memory.edge0_slice = 3;
+    while (!read_finished) @(posedge bus_clk);
+    if (!read_error) board.fail("a read waiting for the core side did not end with ERROR at a core reset");
+
+    // core registers answer ERROR while the core is in reset
+    bus_cycles(2);
+    if (!core_rst_n) begin
+      ahb.write_wait(FRAME_LENGTH_BASE, 7, error);
+      if (!error && !core_rst_n) board.fail("a write during the core reset got OKAY");
+      bus_cycles(1);
+      ahb.read(SWAP_ADDRESS, data, error);
+      if (!error && !core_rst_n) board.fail("a read during the core reset got OKAY");
+    end else begin
+      board.fail("testbench: the core reset ended before the bus accesses");
+    end
+    while (!core_rst_n) @(posedge core_clk);
+    @(posedge core_clk);
+    ports.reset_strobes = 0;
+    wait_configurable();
+
+    // reset values, the strobe of edge 0 counted and those count_before it not
+    expect_reg(SLOT_INTERVAL_ADDRESS, 1, "SLOT_INTERVAL");
+    expect_reg(CREDIT_LIMIT_BASE + 4 * 9, RESET_CREDIT_LIMIT, "CREDIT_LIMIT[9]");
+    expect_reg(CREDIT_COUNT_BASE + 4 * 9, RESET_CREDIT_LIMIT + 1, "CREDIT_COUNT[9]");
+    expect_reg(CREDIT_COUNT_BASE + 4 * 10, RESET_CREDIT_LIMIT, "CREDIT_COUNT[10]");
+    expect_reg(SWAP_ADDRESS, 0, "SWAP");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_reg(ACTIVE_LENGTH_BASE + 4 * s, 0, $sformatf("ACTIVE_LENGTH[%0d]", s));
+      expect_reg(FRAME_LENGTH_BASE + 4 * s, 0, $sformatf("FRAME_LENGTH[%0d]", s));
+      expect_reg(LINK_ERROR_BASE + 4 * s, 0, $sformatf("LINK_ERROR_COUNT[%0d]", s));
+    end
+    while (core_edge < WALK_EDGES + 40) @(posedge core_clk);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_reg(UNTRACKED_BASE + 4 * s, s == 3 ? 1 : 0, $sformatf("UNTRACKED_COUNT[%0d]", s));
+    end
+    if (board.flows[edge0_flow].queue.size() != 1) board.fail("the enqueue presented at edge 0 was not taken");
+
+    // traffic again, and a short reset in the middle of it
+    link_memory.ready_mode = 0;
+    configure_core_traffic(2);
+    core_cycles(2000);
+    core_reset(16);
+    board.push_request(edge0_flow, 100);
+    queue_manager.edge0_enqueue = 1;
+    while (!core_rst_n) @(posedge core_clk);
+    wait_configurable();
+
+    configure_core_traffic(1);
+    core_cycles(1500);
+    stop_refills();
+    wait_drained(6000);
+    board.drained_checks();
+
+    // configuration written as soon as the core registers answer, inside the table walk
+    core_reset(16);
+    while (!core_rst_n) @(posedge core_clk);
+    wait_configurable();
+    if (core_edge >= WALK_EDGES) board.fail("testbench: the reset handshake outlasted the table walk");
+    walk_flow = flow_id(4, 'h10);
+    write_reg(BURST_LIMIT_BASE + 4 * walk_flow, 65535);
+    board.set_burst_limit(walk_flow, 65535);
+    for (int p = 0; p < SLOTS; p++) table_buffer[4][p] = 'h10;
+    write_table(4, SLOTS, 1);
+    request_swap();
+    wait_swap_done();
+    core_cycles(1200);
+    for (int i = 0; i < 4; i++) board.push_request(walk_flow, MAX_LENGTH);
+    measure_burst(walk_flow, 4, 4000, span);
+    $display("SUMMARY %s limit written in the walk: 4 packets of 16383 bytes in %0d cycles", test_name, span);
+    if (span < 0 || span > 500) board.fail("the burst limit written during the table walk did not take effect");
+    wait_drained(2000);
+    board.drained_checks();
+    finish_run(1000);
+  endtask
+
+  // the shadow frame lengths after a bus reset must equal some prefix of the writes
+  function automatic bit prefix_matches(int initial_values[SLICES], int values[SLICES], int registers[$],
+                                        int written[$]);
+    int state[SLICES];
+    for (int k = 0; k <= registers.size(); k++) begin
+      bit same;
+      state = initial_values;
+      for (int i = 0; i < k; i++) state[registers[i]] = written[i];
+      same = 1;
+      for (int s = 0; s < SLICES; s++) if (state[s] != values[s]) same = 0;
+      if (same) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic bus_accesses_after_reset(int ids[$]);
+    foreach (ids[i]) begin
+      bit error;
+      bit aborted;
+      int data;
+      ahb.wait_done(ids[i], error, aborted, data);
+      if (aborted) board.fail("an access in the first cycles after a bus reset was not taken");
+      if (error && ahb.result_accept_edge[ids[i]] >= BUS_HANDSHAKE_CYCLES) begin
+        board.fail($sformatf("an access at bus edge %0d after the bus reset got ERROR", ahb.result_accept_edge[ids[i]]));
+      end
+    end
+  endtask
+
+  bit writes_stop = 0;
+  int write_ids[$];
+
+  task automatic back_to_back_lengths();
+    for (int i = 0; i < 40 && !writes_stop; i++) begin
+      int id;
+      id = ahb.push(1, FRAME_LENGTH_BASE + 4 * (i % SLICES), 100 + i, 2);
+      write_ids.push_back(id);
+      while (ahb.waiting.size() > 1 && !writes_stop) @(posedge bus_clk);
+    end
+  endtask
+
+  task automatic test_bus_reset();
+    int initial_values[SLICES];
+    int values[SLICES];
+    int registers[$];
+    int written[$];
+    int ids[$];
+    int id;
+    int data;
+    bit error;
+    bit aborted;
+    longint dequeues_mark;
+    start_run(150);
+    make_pools(40);
+    for (int s = 0; s < SLICES; s++) begin
+      board.sequence_on[s] = 1;
+      set_pool_lengths(s, 64);
+      prime_pool(s, 3, 1);
+      half_pool_table(s, 16, 0);
+      write_table(s, 16, 0);
+    end
+    request_swap();
+    wait_swap_done();
+
+    // shadow frame lengths are readable and not used again in this run
+    for (int s = 0; s < SLICES; s++) begin
+      initial_values[s] = 5 + s;
+      write_reg_okay(FRAME_LENGTH_BASE + 4 * s, initial_values[s]);
+    end
+    core_cycles(300);
+    dequeues_mark = board.dequeues;
+
+    // a bus reset in the middle of back-to-back writes
+    writes_stop = 0;
+    write_ids.delete();
+    fork
+      back_to_back_lengths();
+    join_none
+    bus_cycles(12);
+    writes_stop = 1;
+    ahb.reset_left = 20;
+    while (bus_rst_n) @(posedge bus_clk);
+
+    // the writes whose address phase the slave took, in order
+    foreach (write_ids[i]) begin
+      if (ahb.result_accept_cycle.exists(write_ids[i])) begin
+        registers.push_back(i % SLICES);
+        written.push_back(100 + i);
+      end
+    end
+
+    // an access to an unlisted address and one to a core register, from the first cycle after
+    ids.delete();
+    ids.push_back(ahb.push(0, 'h6000, 0, 2));
+    ids.push_back(ahb.push(0, FRAME_LENGTH_BASE, 0, 2));
+    for (int i = 0; i < 10; i++) ids.push_back(ahb.push(0, FRAME_LENGTH_BASE + 4 * (i % SLICES), 0, 2));
+    while (!bus_rst_n) @(posedge bus_clk);
+    bus_accesses_after_reset(ids);
+    ahb.wait_done(ids[0], error, aborted, data);
+    if (error || data != 0) board.fail($sformatf("the unlisted address read in the first cycle gave %0d, error %0d", data, error));
+    ahb.drain();
+    for (int s = 0; s < SLICES; s++) read_reg(FRAME_LENGTH_BASE + 4 * s, values[s]);
+    $display("SUMMARY %s %0d writes taken before the bus reset", test_name, registers.size());
+    if (registers.size() == 0) board.fail("testbench: no write was taken before the bus reset");
+    if (!prefix_matches(initial_values, values, registers, written)) begin
+      string seen;
+      seen = "";
+      for (int i = 0; i < SLICES; i++) seen = {seen, $sformatf(" %0d", values[i])};
+      board.fail($sformatf("shadow frame lengths after the bus reset read%s, no prefix of the %0d writes taken before it",
+                           seen, registers.size()));
+    end
+
+    // a bus reset while a read waits for the core side
+    fork
+      begin
+        bit read_error;
+        int read_data;
+        ahb.read(CREDIT_COUNT_BASE + 4 * 3, read_data, read_error);
+      end
+    join_none
+    ahb.wait_accepted(ahb.issued_count - 1);
+    bus_cycles(2);
+    ahb.reset_left = 20;
+    while (bus_rst_n) @(posedge bus_clk);
+    while (!bus_rst_n) @(posedge bus_clk);
+    wait_configurable();
+    read_reg(CREDIT_COUNT_BASE + 4 * 3, data);
+
+    // a write in the first cycle after a bus reset
+    ahb.reset_left = 16;
+    while (bus_rst_n) @(posedge bus_clk);
+    id = ahb.push(1, FRAME_LENGTH_BASE + 4 * 5, 77, 2);
+    while (!bus_rst_n) @(posedge bus_clk);
+    ahb.wait_done(id, error, aborted, data);
+    if (aborted) board.fail("the write in the first cycle after a bus reset was not taken");
+    bus_cycles(BUS_HANDSHAKE_CYCLES);
+    wait_configurable();
+    read_reg(FRAME_LENGTH_BASE + 4 * 5, data);
+    if (!error && data != 77) board.fail($sformatf("the write taken with OKAY in the first cycle was lost, FRAME_LENGTH[5] reads %0d", data));
+    if (error && data != values[5]) board.fail($sformatf("the write answered ERROR changed FRAME_LENGTH[5] to %0d", data));
+
+    // scheduling went on through every bus reset
+    core_cycles(500);
+    $display("SUMMARY %s %0d dequeues during the bus resets", test_name, board.dequeues - dequeues_mark);
+    exempt_all();
+    stop_refills();
+    settle_sequence(400);
+    finish_run(150);
+  endtask
+
+  task automatic test_enq_flood();
+    int flood_flow;
+    int locals[4];
+    int positions[4];
+    longint start_edge;
+    longint throttled_mark;
+    longint matched_mark;
+    longint target;
+    start_run(1200);
+    flood_flow = flow_id(0, 5);
+    positions = '{0, 512, 256, 768};
+    for (int s = 0; s < SLICES; s++) begin
+      board.sequence_on[s] = 1;
+      for (int m = 0; m < 4; m++) locals[m] = (s == 0) ? (m == 0 ? 5 : 'h10 + 17 * m) : (s * 11 + 16 * m) & 255;
+      for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = locals[p % 4];
+      for (int m = 0; m < 4; m++) table_buffer[s][positions[m]] = locals[m];
+      write_table(s, 4, 0);
+      for (int m = 0; m < 4; m++) if (!(s == 0 && m == 0)) prime_flow(flow_id(s, locals[m]), 48, 0);
+    end
+    request_swap();
+    wait_swap_done();
+    core_cycles(300);
+
+    // 10,000 descriptors back to back to one flow of slice 0
+    throttled_mark = queue_manager.throttled_cycles;
+    matched_mark = board.sequence_matched;
+    start_edge = core_edge;
+    target = board.enqueues + 10000;
+    for (int i = 0; i < 10000; i++) board.push_request(flood_flow, 64);
+    while (board.enqueues < target) @(posedge core_clk);
+    $display("SUMMARY %s 10000 enqueues to flow %03h took %0d cycles, enq_ready held them back %0d cycles",
+             test_name, flood_flow, core_edge - start_edge, queue_manager.throttled_cycles - throttled_mark);
+    core_cycles(2100);
+    $display("SUMMARY %s %0d slot commits dequeued in time during and after the flood", test_name,
+             board.sequence_matched - matched_mark);
+    if (queue_manager.throttled_cycles == throttled_mark) board.fail("enq_ready never held back the flood");
+    if (board.sequence_matched - matched_mark < 31 * ((core_edge - start_edge) / SLOTS - 2)) begin
+      board.fail("other flows were not served at their slot rate during the flood");
+    end
+    exempt_all();
+    settle_sequence(400);
+    finish_run(100);
+  endtask
+
+  task automatic test_fetch();
+    int errors_sent;
+    int untracked;
+    start_run(200);
+    board.configure_pool(300);
+    for (int s = 0; s < SLICES - 1; s++) begin
+      for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = (s * 5 + 16 * ((p / 16) % 16)) & 255;
+      write_table(s, 64, 0);
+      for (int i = 0; i < 16; i++) begin
+        int f;
+        f = flow_id(s, s * 5 + 16 * i);
+        board.flows[f].length_pattern.delete();
+        for (int k = 0; k < 4; k++) board.flows[f].length_pattern.push_back(random.range(0, 200));
+        prime_flow(f, 2, 1);
+      end
+    end
+    queue_manager.gap_percent = 40;
+    link_memory.ready_mode = 2;
+    link_memory.low_min = 150;
+    link_memory.low_max = 400;
+    link_memory.high_min = 10;
+    link_memory.high_max = 60;
+    reader.ready_mode = 1;
+    reader.ready_percent = 75;
+    ports.drain_percent = 60;
+    ports.residence = 10;
+    request_swap();
+    wait_swap_done();
+
+    // untracked responses go to idle slice 7, link errors to the others
+    for (int t = 0; t < 6; t++) begin
+      core_cycles(1000);
+      link_memory.inject_untracked(SLICES - 1);
+      link_memory.inject_untracked(SLICES - 1);
+      for (int s = 0; s < SLICES - 1; s++) if (random.chance(50)) link_memory.error_next[s]++;
+    end
+    stop_refills();
+    wait_drained(12000);
+    board.drained_checks();
+    for (int s = 0; s < SLICES - 1; s++) begin
+      link_memory.error_next[s] = 0;
+      link_memory.inject_untracked(s);
+    end
+    core_cycles(300);
+    errors_sent = 0;
+    untracked = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      expect_reg(UNTRACKED_BASE + 4 * s, int'(board.untracked_sent[s]), $sformatf("UNTRACKED_COUNT[%0d]", s));
+      expect_reg(LINK_ERROR_BASE + 4 * s, int'(board.link_errors_sent[s]), $sformatf("LINK_ERROR_COUNT[%0d]", s));
+      errors_sent += int'(board.link_errors_sent[s]);
+      untracked += int'(board.untracked_sent[s]);
+    end
+    $display("SUMMARY %s %0d link errors and %0d untracked responses sent, descriptor pool 300, peak fetches in the link memory %0d",
+             test_name, errors_sent, untracked, link_memory.outstanding_peak);
+    if (errors_sent == 0) board.fail("testbench: no link error was sent");
+    finish_run(800);
+  endtask
+
+  task automatic test_idle_slots();
+    int lengths[SLICES];
+    int served_min;
+    int served_max;
+    int mark[LOCAL_FLOWS];
+    longint start_tick;
+    start_run(120);
+    lengths = '{512, 3, 1, 5, 33, 64, 0, 150};
+    make_pools(40);
+    for (int s = 0; s < SLICES; s++) board.sequence_on[s] = 1;
+
+    // slice 0: 256 flows at half rate, each named twice among the active and
+    // twice among the idle slots; 256-byte packets keep the slice at one
+    // dequeue in eight cycles
+    for (int p = 0; p < SLOTS; p++) table_buffer[0][p] = (p >> 1) & 255;
+    write_table(0, 512, 1);
+    for (int l = 0; l < LOCAL_FLOWS; l++) board.flows[flow_id(0, l)].length_pattern = {256};
+    for (int s = 1; s < SLICES; s++) begin
+      pool_table(s, lengths[s]);
+      write_table(s, lengths[s], 0);
+      set_pool_lengths(s, 128);
+      prime_pool(s, 3, 1);
+    end
+
+    // every flow commits at its first slot and then at every fourth, so each
+    // flow's first packet is timed to spread the commits evenly: a quarter of
+    // the flows commit in each half frame
+    for (int l = 0; l < LOCAL_FLOWS; l += 4) prime_flow(flow_id(0, l), 3, 1);
+    request_swap();
+    wait_swap_done();
+    for (int s = 0; s < SLICES; s++) expect_reg(ACTIVE_LENGTH_BASE + 4 * s, lengths[s], $sformatf("ACTIVE_LENGTH[%0d]", s));
+    start_tick = board.swap_frame * SLOTS;
+    for (longint t = start_tick; t < start_tick + 2 * SLOTS; t++) begin
+      while (core_edge - WALK_EDGES < t) @(posedge core_clk);
+      for (int l = 1; l < LOCAL_FLOWS; l++) begin
+        longint due;
+        case (l % 4)
+          1: due = start_tick + 2 * l + 8;
+          2: due = start_tick + 2 * l + 512 + 8;
+          3: due = start_tick + SLOTS + 2 * l + 8;
+          default: due = -1;
+        endcase
+        if (due == t) prime_flow(flow_id(0, l), 3, 1);
+      end
+    end
+
+    // eight credits in four frames: two packets a flow, four at double rate
+    wait_position(0);
+    for (int l = 0; l < LOCAL_FLOWS; l++) mark[l] = board.flows[flow_id(0, l)].packets_out;
+    core_cycles(3 * SLOTS + 10);
+    wait_position(0);
+    served_min = 1 << 30;
+    served_max = 0;
+    for (int l = 0; l < LOCAL_FLOWS; l++) begin
+      int served;
+      served = board.flows[flow_id(0, l)].packets_out - mark[l];
+      served_min = min_int(served_min, served);
+      served_max = max_int(served_max, served);
+    end
+    $display("SUMMARY %s slice 0 flows sent %0d to %0d packets of 256 bytes in four frames", test_name, served_min, served_max);
+    if (served_min < 1 || served_max > 3) board.fail("slice 0 flows were not served at two slots a frame");
+    exempt_all();
+    stop_refills();
+    settle_sequence(400);
+    finish_run(1500);
+  endtask
+
+  bit poker_on = 0;
+  int poker_interval = 0;
+  int poker_lengths[SLICES][$];
+
+  function automatic bit listed(int values[$], int value);
+    foreach (values[i]) if (values[i] == value) return 1;
+    return 0;
+  endfunction
+
+  // register accesses with known outcomes, beside the traffic
+  task automatic register_poker();
+    int unlisted[6];
+    unlisted = '{'h4208, 'h421c, 'h42a0, 'h5000, 'h8000, 'hfffc};
+    while (poker_on) begin
+      int data;
+      int s;
+      bit error;
+      s = random.below(SLICES);
+      case (random.below(9))
+        0: begin
+          read_reg(unlisted[random.below(6)], data);
+          if (data != 0) board.fail("an unlisted address reads not 0");
+        end
+        1: begin
+          read_reg(frame_word_address(s, random.below(WORDS)), data);
+          if (data != 0) board.fail("FRAME_WORD reads not 0");
+        end
+        2: begin
+          read_reg(BURST_LIMIT_BASE + 4 * random.below(FLOWS), data);
+          if (data != 0) board.fail("BURST_LIMIT reads not 0");
+        end
+        3: write_reg_okay(CREDIT_COUNT_BASE + 4 * random.below(PORTS), int'(random.next()));
+        4: begin
+          write_reg_okay(ACTIVE_LENGTH_BASE + 4 * s, 5);
+          read_reg(ACTIVE_LENGTH_BASE + 4 * s, data);
+          if (!listed(poker_lengths[s], data)) board.fail($sformatf("ACTIVE_LENGTH[%0d] reads %0d", s, data));
+        end
+        5: begin
+          ahb.read_size(SLOT_INTERVAL_ADDRESS + 1, 0, data, error);
+          if (error || data != poker_interval) board.fail($sformatf("a byte read of SLOT_INTERVAL gives %0d", data));
+        end
+        6: begin
+          int wid;
+          ahb.write_size(SLOT_INTERVAL_ADDRESS + 2, poker_interval, 1, wid);
+        end
+        7: begin
+          int p;
+          p = random.below(PORTS);
+          read_reg(CREDIT_LIMIT_BASE + 4 * p, data);
+          if (data != board.credit_limit[p]) board.fail($sformatf("CREDIT_LIMIT[%0d] reads %0d", p, data));
+        end
+        default: begin
+          write_reg_okay(UNTRACKED_BASE + 4 * s, 9);
+          write_reg_okay(unlisted[random.below(6)], 9);
+          read_reg(UNTRACKED_BASE + 4 * s, data);
+          if (data != 0) board.fail($sformatf("UNTRACKED_COUNT[%0d] reads %0d after a write", s, data));
+        end
+      endcase
+      bus_cycles(random.range(0, 20));
+    end
+  endtask
+
+  task automatic random_tables(int lengths[SLICES]);
+    for (int s = 0; s < SLICES; s++) begin
+      pool_table(s, lengths[s]);
+      write_table(s, lengths[s], 0);
+    end
+  endtask
+
+  task automatic test_random();
+    int lengths[SLICES];
+    int limits[6];
+    int choices[7];
+    start_run(300);
+    make_pools(16);
+    limits = '{0, 63, 100, 600, 4096, 65535};
+    choices = '{128, 200, 256, 300, 512, 700, 1024};
+    poker_interval = random.range(1, 2);
+    write_reg_okay(SLOT_INTERVAL_ADDRESS, poker_interval);
+    expect_reg(SLOT_INTERVAL_ADDRESS, poker_interval, "SLOT_INTERVAL");
+    for (int s = 0; s < SLICES; s++) begin
+      lengths[s] = choices[random.below(7)];
+      poker_lengths[s] = {0, lengths[s]};
+      for (int i = 0; i < pool[s].size(); i++) begin
+        int f;
+        f = flow_id(s, pool[s][i]);
+        set_burst_limit(f, limits[random.below(6)]);
+        board.flows[f].length_pattern.delete();
+        for (int k = 0; k < 3; k++) begin
+          board.flows[f].length_pattern.push_back(random.chance(70) ? random.range(0, 128) : random.range(129, 400));
+        end
+        prime_flow(f, random.range(1, 4), 1);
+      end
+    end
+    random_tables(lengths);
+    queue_manager.gap_percent = 20;
+    reader.ready_mode = 1;
+    reader.ready_percent = 80;
+    link_memory.ready_mode = 1;
+    link_memory.ready_percent = 85;
+    ports.drain_percent = 70;
+    ports.residence = random.range(2, 20);
+    request_swap();
+    wait_swap_done();
+
+    poker_on = 1;
+    fork
+      register_poker();
+    join_none
+    core_cycles(3000);
+
+    // new tables, written after the clear as software must, and a few limits changed under traffic
+    for (int s = 0; s < SLICES; s++) begin
+      lengths[s] = choices[random.below(7)];
+      poker_lengths[s].push_back(lengths[s]);
+    end
+    random_tables(lengths);
+    for (int i = 0; i < 6; i++) set_credit_limit(random.below(PORTS), random.range(48, 200));
+    for (int i = 0; i < 6; i++) begin
+      int s;
+      s = random.below(SLICES);
+      set_burst_limit(flow_id(s, pool[s][random.below(16)]), limits[random.below(6)]);
+    end
+    request_swap();
+    wait_swap_done();
+    core_cycles(3000);
+    poker_on = 0;
+    stop_refills();
+    wait_drained(15000);
+    board.drained_checks();
+    finish_run(1000);
+  endtask
+
+  initial begin
+    #1;
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "shaping": test_shaping();
+      "long_queue": test_long_queue();
+      "credit": test_credit();
+      "swap": test_swap();
+      "core_reset": test_core_reset();
+      "bus_reset": test_bus_reset();
+      "enq_flood": test_enq_flood();
+      "fetch": test_fetch();
+      "idle_slots": test_idle_slots();
+      "random": test_random();
+      default: begin
+        board.fail($sformatf("unknown test %s", test_name));
+        finish_run(0);
+      end
+    endcase
+  end
+
+endmodule
