@@ -1,4 +1,5 @@
 BUILD ?= build
+.DEFAULT_GOAL := all
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk

@@ -311,6 +311,9 @@ again at edge 128 after a core reset), and while the enqueue FIFO of any slice
 is nearly full. The
 queue manager must write each descriptor's link entry before it presents the
 descriptor that follows it in the same flow.
+It writes no link entry for a descriptor that has been returned to it: once a
+flow's last descriptor has left, the flow starts a new list, and its next
+descriptor is presented without a link write.
 
 Each slice may spend at most one read of a queue-table bank in four on
 enqueues while a slot for that bank waits, so a stream of enqueues to one

@@ -175,7 +175,7 @@ with four verifier threads and wall-clock times.
      - 3 descriptors, 2 entries, 2 lengths
      - 57,060
      - 170,088
-     - 2 s
+     - 1 s
    * - ``queue_protocol_full_tracker``
      - 4 descriptors, 1 entry, 1 length
      - 73,472
@@ -185,15 +185,15 @@ with four verifier threads and wall-clock times.
      - 3 descriptors, 2 entries, 2 lengths
      - 396,156
      - 2,869,124
-     - 89 s
+     - 81 s
    * - ``queue_pipeline_full_tracker``
      - 4 descriptors, 1 entry, 1 length
      - 305,892
      - 2,289,940
-     - 69 s
+     - 65 s
 
 Every configuration passed, and the whole run with its builds and the
-counterexamples below took 4 minutes 27 seconds. A separate run of the
+counterexamples below took 4 minutes 23 seconds. A separate run of the
 pipeline model at four descriptors and one entry with two lengths passed with
 2,484,312 states in 774 s, past the five-minute limit. Its safety checks were
 done after 146 s and the drain check took the rest. That is why the
@@ -235,12 +235,12 @@ Reuse before the fetch is answered
 
 ``queue_protocol_early_reuse`` lets the queue manager reuse a descriptor as
 soon as its packet is read, whatever ``fetch_follows`` said. Flow 0 holds
-descriptors 2 and 1. Descriptor 2 leaves with ``fetch_follows`` set, is read
+descriptors 1, 2 and 0. Descriptor 1 leaves with ``fetch_follows`` set, is read
 and returned, and its fetch reaches the link memory after the return (error
-"fetch of a free descriptor"). A reuse in that gap rewrites the link entry,
-and the flow then loses its remaining packets. The trace confirms the rule of
-the interface specification, section Link fetch. The testbench's link memory
-must flag a fetch of a returned descriptor, and a bench test must reuse every
+"fetch of a free descriptor"). A reuse in that gap rewrites the link entry, and
+the flow then loses its remaining packets. The trace confirms the rule of the
+interface specification, section Link fetch. The testbench's link memory must
+flag a fetch of a returned descriptor, and a bench test must reuse every
 descriptor at the earliest cycle that the rule allows, with its response still
 on the way to the slice.
 
@@ -248,13 +248,14 @@ Forwarding of the written word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``queue_pipeline_queue_forward`` forwards only the write-back register of the
-queue table. Flow 0 is enqueued with descriptor 1 and, two cycles later,
-with descriptor 0. The second enqueue reads the table at the edge that writes
-the first, gets the empty word, and installs descriptor 0 as the head, so
-descriptor 1 is lost (error "enqueue into an empty queue is not the next
-packet"). ``queue_pipeline_flow_forward`` does the same on the flow table. A
-slot two cycles after a commit of its flow reads the old hold tag and commits
-the same head again (error "commit of a flow that is already eligible").
+queue table. Flow 0 is enqueued with descriptor 1, a slot for flow 0 takes the
+next read, and descriptor 0 of flow 0 takes the read after that. The second
+enqueue reads the table at the edge that writes the first, gets the empty word,
+and installs descriptor 0 as the head, so descriptor 1 is lost (error "enqueue
+into an empty queue is not the next packet"). ``queue_pipeline_flow_forward``
+does the same on the flow table. A slot two cycles after a commit of its flow
+reads the old hold tag and commits the same head again (error "commit of a flow
+that is already eligible").
 
 The design plan (sections Queue operations and Slot operation) says that
 writes in flight are forwarded. It should state that these are the word in the
@@ -279,8 +280,7 @@ packets behind their heads in consecutive cycles.
 Decisions
 ---------
 
-The specification leaves these points open, and both models take them as
-follows.
+The specification leaves these points open. The models take them as follows.
 
 - A descriptor returned while it is its flow's last ends the queue manager's
   list for that flow.

@@ -140,7 +140,13 @@ Queue operations
 Queue operations take a bank's read port ahead of slot lookups, except that
 enqueues take at most one read in four of a bank while a slot for that bank
 waits. Writes in flight are forwarded to slot lookups and to queue
-operations alike.
+operations alike. Because a read at the edge of a write returns the old word,
+the words in flight are both the write-back register and the word being
+written at the read's edge, in the flow table and the queue table alike.
+
+A pick is held while the tracker entries in use, counting pops already past
+the pick, would fill the tracker, so two picks in consecutive cycles cannot
+overflow it.
 
 Slot operation
 ~~~~~~~~~~~~~~
