@@ -400,7 +400,10 @@ write-only registers complete with OKAY; such a read returns 0.
 Addresses not listed read 0 and ignore writes, with OKAY.
 
 Writes to the core registers and tables are applied in the order of the
-writes. A write completes on the bus with no wait state while the
+writes. Frame-word, burst-limit and frame-length writes that reach the
+core side during the table walk after a core reset are held until the walk
+ends, and every access behind them waits too; the bus then sees wait states
+once the crossing is full. A write completes on the bus with no wait state while the
 configuration crossing has room; otherwise the slave inserts wait states in
 the data phase until it has room. A read of a core register waits in the data
 phase until the core side returns the value, typically 8 to 12 bus cycles.

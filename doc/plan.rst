@@ -148,6 +148,12 @@ A pick is held while the tracker entries in use, counting pops already past
 the pick, would fill the tracker, so two picks in consecutive cycles cannot
 overflow it.
 
+A tracked fetch response is applied in the cycle after it is taken, ahead of
+pops and enqueues, and the slice's pick waits in that cycle. The slice can
+therefore take a response in every cycle, which the top needs because its
+response path has no room to buffer. An untracked response is dropped
+without using the table and does not hold the pick.
+
 Slot operation
 ~~~~~~~~~~~~~~
 
@@ -342,8 +348,13 @@ and the testbench's link memory answers in 48 cycles.
 Resets
 ------
 
-Both resets are synchronous inputs used directly. Every register resets
-synchronously, because ASAP7's scan flip-flops have no asynchronous reset.
+Both resets are synchronous inputs used directly by the top. Every register
+resets synchronously, because ASAP7's scan flip-flops have no asynchronous
+reset. Each slice registers ``core_rst_n`` at its boundary like its other
+inputs, because the far slices stand about 300 um from the reset pin and the
+reset's 470 ps budget leaves too little of the period to reach their
+registers directly. A slice therefore enters and leaves reset one edge after
+the top, which its walk absorbs.
 After a core reset each slice walks its flow and queue tables for 128
 cycles to clear them, and its ports stay not ready until the walk ends. The
 frame tables are not cleared, because both frame lengths reset to 0 and no
