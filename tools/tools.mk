@@ -62,6 +62,8 @@ equiv-$1: $3
 	  "clock: [$$(subst $$(space),$$(comma) ,$$(strip $($1_clocks)))]" \
 	  $(if $(word 2,$($1_clocks)),"control_rule: off") \
 	  $(if $4,"constants: {scan_en: 0}") \
+	  "reset: {$$(subst =,: ,$$(subst $$(space),$$(comma) ,$$(patsubst %,%=0,$$(strip $($1_resets)))))}" \
+	  "reset_cycles: 4" \
 	  "hints: ['in/stages']" \
 	  "threads: $(EQUIV_THREADS)" \
 	  "budget_wall_s: 3600" \
