@@ -81,7 +81,8 @@
       "+test=fetch",
       "+test=idle_slots",
       "+test=random"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/tms_ref_model.sv",

@@ -70,7 +70,8 @@
       "+test=idle_slots",
       "+test=random"
     ],
-    "instance": "dut.u_slice0"
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/tms_ref_model.sv",

@@ -23,11 +23,13 @@ tms_slice_rtl = $(wildcard $(RTL_DIR)/tms_slice*.sv) $(addprefix $(RTL_DIR)/,tms
 tms_slice_macros := $(asap7_libs)/fakeram7_256x32.lib $(asap7_libs)/fakeregfile_128x64.lib
 tms_slice_blackbox :=
 tms_slice_clocks := core_clk
+tms_slice_resets := core_rst_n
 
 tms_top_rtl = $(wildcard $(RTL_DIR)/*.sv)
 tms_top_macros :=
 tms_top_blackbox := tms_slice
 tms_top_clocks := core_clk bus_clk
+tms_top_resets := core_rst_n bus_rst_n
 
 # $(call content_hash,FILES,WORDS) writes the target only when the files' content or the words change, so a
 # stage that depends on it reruns on a change of content, never of date. A stage's hash takes in the hash of

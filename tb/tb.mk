@@ -47,8 +47,10 @@ sim: $(tb_build)/verilator/Vtms_tb
 sim-one: $(tb_build)/verilator/Vtms_tb
 	@test -n "$(TEST)" || { echo "name the run: make sim-one TEST=workload"; exit 1; }
 	@mkdir -p $(tb_build)/logs
-	$(tb_build)/verilator/Vtms_tb +test=$(TEST) $(if $(SEED),+seed=$(SEED)) +period_ns=$(tb_period_ns) \
-	  | tee $(tb_build)/logs/$(TEST).log | grep -v '^- '
+	@$(tb_build)/verilator/Vtms_tb +test=$(TEST) $(if $(SEED),+seed=$(SEED)) +period_ns=$(tb_period_ns) \
+	  > $(tb_build)/logs/$(TEST).log 2>&1; \
+	grep -v '^- ' $(tb_build)/logs/$(TEST).log; \
+	[ "$$(grep -v '^- ' $(tb_build)/logs/$(TEST).log | tail -1)" = "BENCH PASS" ]
 
 # the bench cannot set parameters, so each entry count builds from a copy of the
 # slice with its default edited

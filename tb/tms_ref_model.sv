@@ -625,7 +625,7 @@ package tms_ref_model;
       return known;
     endfunction
 
-    // one slot tick at the nominal at_edge 128 + n, slot interval 1
+    // one slot tick at the nominal edge 128 + n, slot interval 1
     function void tick(longint n, longint at_edge);
       longint frame;
       int position;

@@ -1013,7 +1013,7 @@ module tms_tb;
     ports.reset_strobes = 0;
     wait_configurable();
 
-    // reset values, the strobe of edge 0 counted and those count_before it not
+    // reset values, the strobe of edge 0 counted and those before it not
     expect_reg(SLOT_INTERVAL_ADDRESS, 1, "SLOT_INTERVAL");
     expect_reg(CREDIT_LIMIT_BASE + 4 * 9, RESET_CREDIT_LIMIT, "CREDIT_LIMIT[9]");
     expect_reg(CREDIT_COUNT_BASE + 4 * 9, RESET_CREDIT_LIMIT + 1, "CREDIT_COUNT[9]");
@@ -1228,12 +1228,19 @@ module tms_tb;
     start_run(1200);
     flood_flow = flow_id(0, 5);
     positions = '{0, 512, 256, 768};
+    // four backlogged flows a slice, one slot each; slice 0 also credits idle
+    // flows of the flood's bank in every other slot, so that its slots wait
+    // for the queue table while the flood runs, and still leave the slot queue
+    // room to catch up
     for (int s = 0; s < SLICES; s++) begin
       board.sequence_on[s] = 1;
       for (int m = 0; m < 4; m++) locals[m] = (s == 0) ? (m == 0 ? 5 : 'h10 + 17 * m) : (s * 11 + 16 * m) & 255;
-      for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = locals[p % 4];
+      for (int p = 0; p < SLOTS; p++) begin
+        if (s == 0) table_buffer[s][p] = p[0] ? 'hc0 + 2 * ((p / 2) % 16) : 'h81 + 2 * ((p / 2) % 32);
+        else table_buffer[s][p] = locals[p % 4];
+      end
       for (int m = 0; m < 4; m++) table_buffer[s][positions[m]] = locals[m];
-      write_table(s, 4, 0);
+      write_table(s, s == 0 ? SLOTS / 2 : 4, s == 0);
       for (int m = 0; m < 4; m++) if (!(s == 0 && m == 0)) prime_flow(flow_id(s, locals[m]), 48, 0);
     end
     request_swap();

@@ -103,8 +103,10 @@ module tms_tb_link_memory (
     e = core_rst_n ? edge_index + 1 : -1;
     edge_index <= e;
     if (!core_rst_n) begin
+      if (reset_seen && fetch_rsp_ready !== 1'b0) begin
+        board.fail($sformatf("fetch_rsp_ready is high while core_rst_n is sampled low, at the reset edge after edge %0d", edge_index));
+      end
       reset_seen = 1;
-      if (fetch_rsp_ready !== 1'b0) board.fail("fetch_rsp_ready is high while core_rst_n is sampled low");
 
       // the request path of the link memory is reset with the core
       responses.delete();

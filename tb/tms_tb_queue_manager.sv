@@ -57,8 +57,11 @@ module tms_tb_queue_manager (
     e = core_rst_n ? edge_index + 1 : -1;
     edge_index <= e;
     if (!core_rst_n) begin
+      // from the second reset edge after power-up, once the reset has acted
+      if (reset_seen && enq_ready !== 1'b0) begin
+        board.fail($sformatf("enq_ready is high while core_rst_n is sampled low, at the reset edge after edge %0d", edge_index));
+      end
       reset_seen = 1;
-      if (enq_ready !== 1'b0) board.fail("enq_ready is high while core_rst_n is sampled low");
 
       // the queue manager is reset with the core
       if (presented != null) board.drop_presented(presented);

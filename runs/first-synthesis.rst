@@ -1,0 +1,54 @@
+First synthesis and the tracker size
+====================================
+
+Both levels were synthesized at full size at SS with LVT and SLVT cells, the
+slice with its six SRAMs and the top with the slice as a black box. The plan
+sets ``FETCH_ENTRIES`` within 8 to 24 so that the slice lands nearest
+25,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - FETCH_ENTRIES
+     - cells
+     - registers
+     - cell area (um2)
+   * - slice
+     - 8
+     - 7,970
+     -
+     -
+   * - slice
+     - 16
+     - 8,378
+     - 2,056
+     - 1,086
+   * - slice
+     - 24
+     - 8,793
+     -
+     -
+   * - top
+     -
+     - 21,059
+     - 7,173
+     - 3,604
+
+The slice counts come from the slice's own synthesis runs while its RTL was
+written, before the response-path fix. The setting is 24, the nearest to
+25,000 that the accepted range allows. After the fixes of commit 8c15294 the
+slice synthesizes to 9,246 cells (2,264 registers, 3,106 um2 with macros) and
+the top to 21,099 cells, so the block holds about 95,000 cells against the
+plan's 216,000.
+
+The plan's slice figure was an estimate that sized the outline. The RTL holds
+every unit of the plan and was not padded. Flip-flops are 24% of the slice's
+cells, and the tracker at 24 entries adds only about 400 cells over 16, so no
+setting in range reaches the estimate. The slice outline was therefore sized
+from the synthesized area, which makes it 98 by 65 um rather than 120 by 80.
+
+The top is 32% over its 16,000-cell estimate and within the locked ceiling of
+32,000. Most of it is the enqueue FIFOs beside the slices (2,752 storage bits)
+and the 64 credit counters with their pending-pick terms (about 2,200
+flip-flops).

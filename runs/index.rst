@@ -1,0 +1,95 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at SS
+(0.63 V, 100 C) in func mode with 5% OCV, 35 ps setup and 10 ps hold
+uncertainty, and ideal clocks before the clock tree; figures at synthesis are
+the synthesis tool's layout estimate. Overflow and DRC are given once the run
+has routed. The first placements ran on RTL that was committed later in
+changed form, and their records say what it lacked. Area is standard cells plus macros. The RTL commit is the one
+whose sources the run read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 9 12 9 9 8 8 6 13
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - first synthesis
+     - slice
+     - 3f3eab7
+     - synthesis
+     - +11
+     - 0
+     -
+     -
+     -
+     - 3,129 (9,428 cells)
+   * - first synthesis
+     - top
+     - 3f3eab7
+     - synthesis
+     - 0
+     - 0
+     -
+     -
+     -
+     - 3,604 (21,059 cells, slices excluded)
+   * - first slice placement
+     - slice
+     - uncommitted
+     - global placement
+     - +65.9
+     - 0
+     - +18.3
+     -
+     -
+     - 3,232
+   * - first top placement
+     - top
+     - uncommitted
+     - global placement
+     - −324.7
+     - −1,077.7
+     - +30.6
+     -
+     -
+     - 3,334 + 8 slices
+   * - response path and walk fixes
+     - slice
+     - 8c15294
+     - global placement
+     - +163.5
+     - 0
+     - +18.3
+     -
+     -
+     - 3,106 at synthesis (9,246 cells)
+   * - registered readies
+     - top
+     - 8c15294
+     - global placement
+     - +108.3
+     - 0
+     - +17.2
+     -
+     -
+     - 3,609 at synthesis (21,099 cells)
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   first-synthesis
+   slice-placement
+   top-placement
