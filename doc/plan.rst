@@ -409,16 +409,23 @@ Slice
 ~~~~~
 
 The slice outline is sized for 54% utilization of cells and macros at the
-first placement::
+first placement. The floorplan script takes the cell area from synthesis,
+with every flip-flop at the area of its scan twin, and grows a 3:2 die in
+steps of two rows by fifteen sites until the core holds it. At commit 8c15294
+(runs, first synthesis)::
 
-   cells     about 3,400 um² (estimate until synthesis)
+   cells     about 1,400 um² with scan twins (planned 3,400, an estimate)
    macros    2 × 8.36 × 42.0 + 4 × 8.36 × 33.6 = 702 + 1,124 = 1,826 um²
-   outline   (3,400 + 1,826) / 0.54 ≈ 9,680 um²
-   3:2       √(9,680 × 1.5) ≈ 120 um wide, 9,680 / 120 ≈ 80 um high
+   core      (1,400 + 1,826) / 0.54 ≈ 5,970 um²
+   die       98.01 × 65.34 um with 1.08 um around the core (3:2)
+
+The plan's 25,000 cells were an estimate. The slice holds every unit of the
+plan at about 9,200 cells, and ``FETCH_ENTRIES`` at the top of its range
+adds about 400, so the outline follows the synthesized area instead.
 
 The long edge faces the spine. All signal pins, about 350, sit on that
 edge with ``core_clk`` in its middle. On M5 at every fourth track (0.192 um)
-they take about 350 × 0.192 ≈ 67 um of the 120 um edge.
+they take about 350 × 0.192 ≈ 67 um of the 98 um edge.
 
 The six macros stand in one row along the opposite long edge. Their pins are
 on one side, on M4, so they stand in facing pairs that share a pin channel:
@@ -431,7 +438,8 @@ interface registers line the spine edge.
 The slice routes M1 to M6. A third of its M6 tracks stay free for the
 chip's buses across the block, in horizontal bands at fixed heights that run
 the full width of the slice. At the M6 pitch of 0.064 um that is
-80 / 0.064 / 3 ≈ 417 of the 1,250 tracks. The bands hold no signal wire and
+65.3 / 0.064 / 3 ≈ 340 of the 1,020 tracks, in four bands spread
+evenly over the height. The bands hold no signal wire and
 no power strap of the slice, and their positions are set in the floorplan
 script.
 
@@ -440,20 +448,21 @@ Top
 
 The top is two rows of four slices around a horizontal spine. The lower row
 is the slice mirrored about x, so every slice's pins face the spine. Channels
-between slices are at most 12 um and the spine is about 30 um high::
+between slices are at most 12 um. The slices need no cells in their
+channels, so each channel is the 2 um halo, snapped to the 0.432 um grid on
+which sites and M5 tracks meet::
 
-   width    4 × 120 + 3 × 12 = 516 um, about 520 um with the edge margin
-   height   2 × 80 + 30 = 190 um
-   area     520 × 190 ≈ 98,800 um² ≈ 0.099 mm²
+   slice pitch  98.01 + 2 → 100.224 um, channel 2.214 um
+   width        3 × 100.224 + 98.01 + margins = 401.274 um
+   spine        28.08 um, set by the west end's pins (27.8 um needed)
+   height       2 × 65.34 + 28.08 + margins = 160.920 um
 
-The spine holds all of the top's logic. At the slice's mean cell area
-(3,400 / 25,000 ≈ 0.14 um²) its 16,000 cells need about 2,200 um² of the
-spine's 516 × 30 ≈ 15,500 um², so the spine is mostly room for the buses
-along it. The west end of the spine carries the AHB-Lite, clock, reset,
-enqueue and scan ports (about 250 pins), and the east end the dequeue, fetch
-and credit ports (about 200 pins), which puts the merges' roots beside their
-ports. On M4 at every other track (0.096 um) the west end's pins take about
-250 × 0.096 ≈ 24 um of the 30 um.
+The spine holds all of the top's logic, about 21,100 cells and 3,600 um² at
+synthesis. At 50% of its rows that needs 23.1 um of its height, and the
+buses along it about 15.8 um. The west end of the spine carries the AHB-Lite,
+clock, reset, enqueue and scan ports (248 pins), and the east end the
+dequeue, fetch and credit ports (198 pins), which puts the merges' roots
+beside their ports.
 
 The top routes M1 to M7, with M8 and M9 for power. It keeps a third of its
 own M6 tracks free in the same way, in the channels along the slices' bands
@@ -512,10 +521,12 @@ of the busiest instance of its type in the power-virus run, and never less
 than one access per cycle. The 48 SRAMs therefore draw at least::
 
    8 × (2 × 3 + 4 × 4) mW = 176 mW
-   176 mW / 0.099 mm² ≈ 1.8 W/mm²
+   176 mW / (0.401 × 0.161) mm² ≈ 176 / 0.065 ≈ 2.7 W/mm²
 
 These two figures are estimates, because the SRAM power is not
-characterized.
+characterized. The outline that follows the synthesized area is about two
+thirds of the plan's 0.099 mm², so the SRAMs' density is higher than the
+plan's 1.8 W/mm² and the split is to be checked at the first IR runs.
 
 The top's mesh is M9 and M8 straps, sized from an IR run at the floorplan
 stage with the SRAM currents in place. M7 straps carry it down to the
@@ -528,7 +539,7 @@ The bumps sit on a 50 um grid over the whole block, with VDD and VSS in a
 checkerboard::
 
    nearest bumps of one rail   50 × √2 ≈ 71 um
-   bumps over 520 × 190 um     about 10 × 4 = 40, 20 a rail
+   bumps over 401 × 161 um     8 × 3 = 24, 12 a rail
 
 The IR runs feed each bump as source points on the M9 straps of its rail
 under its pad, and take the pad as 25 um wide at most. M9 is thin, so a

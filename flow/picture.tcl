@@ -8,4 +8,5 @@ set hidden {}
 foreach control {Rows/* Nets/Power Nets/Ground Blockages/Placement Blockages/Routing} {
   lappend hidden -display_option [list $control false]
 }
-save_image -resolution 0.08 {*}$hidden $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.08}]
+save_image -resolution $resolution {*}$hidden $::env(PICTURE_PNG)
