@@ -19,6 +19,7 @@ TARGETS = {
         "clock_offset_um": 3.0,
         "macros": 6,
         "halo_um": 1.0,
+        "macro_step_um": 2.16,
         "macro_order": ["frame", "flow", "queue"],
         "chains": 4,
         "chain_max_flops": 1200,
@@ -208,9 +209,11 @@ def main():
     # macros: count, one row along the north edge, facing pairs, order by function
     failures.check(len(macro_boxes) == target["macros"], f"{len(macro_boxes)} macros placed")
     ordered = sorted(macro_boxes.items(), key=lambda item: item[1][2][0])
+    # macros sit on a grid of eight rows (2.16 um), so a top edge may lie up to one step below the core's
     tops = [box[3] for _, (_, _, box) in ordered]
-    failures.check(bool(tops) and max(tops) - min(tops) < 0.5 and die[3] - max(tops) < 3.0,
-                   "macros stand in one row along the north edge")
+    failures.check(bool(tops) and all(core[3] - top < target["macro_step_um"] + 0.01 for top in tops),
+                   "macros stand in one row along the north edge "
+                   f"(top edges {min(tops, default=0):.2f} to {max(tops, default=0):.2f} um, core {core[3]:.2f} um)")
     for left, right in zip(ordered[0::2], ordered[1::2]):
         facing = left[1][1] in ("FN", "MY") and right[1][1] == "N"
         failures.check(facing, f"facing pair {left[0]} ({left[1][1]}) and {right[0]} ({right[1][1]})")
