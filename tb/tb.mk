@@ -84,3 +84,29 @@ sim-four-state: $(tb_build)/four_state/files.f
 	grep -v '^- ' core_reset.log | tail -5; \
 	test $$status -eq 0 && [ "$$(grep -v '^- ' core_reset.log | tail -1)" = "BENCH PASS" ] \
 	  && ! grep -q 'BENCH FAIL' core_reset.log
+
+# fault checks: a copy of the sources holds every fault of tb/faults.tsv, selected by +fault=N, and each
+# must fail its run with the listed text. Assertions are off, so that the bench's own checks are seen.
+tb_fault_build := $(tb_build)/faults
+
+$(tb_fault_build)/Vtms_tb: $(tb_rtl) $(tb_models) $(tb_bench) tb/faults.tsv tb/fault_copy.py
+	@rm -rf $(tb_fault_build)/src && mkdir -p $(tb_fault_build)/src
+	python3 tb/fault_copy.py $(tb_fault_build)/src > $(tb_fault_build)/list.txt
+	$(tb_verilator) --Mdir $(tb_fault_build) -o Vtms_tb $(tb_models) $(tb_fault_build)/src/tms_fault.sv \
+	  $(addprefix $(tb_fault_build)/src/,$(tb_rtl) $(tb_bench)) \
+	  > $(tb_fault_build)/build.log 2>&1 || { grep -A3 '%Error' $(tb_fault_build)/build.log | head -40; exit 1; }
+
+.PHONY: sim-faults
+sim-faults: $(tb_fault_build)/Vtms_tb
+	@failed=0; \
+	while read number run expected; do \
+	  log=$(tb_fault_build)/fault$$number.log; \
+	  $(tb_fault_build)/Vtms_tb +test=$$run +fault=$$number +verilator+noassert +period_ns=$(tb_period_ns) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ] && grep -qF -- "$$expected" $$log; then \
+	    echo "fault $$number, $$run: $$(grep -m1 -F -- "$$expected" $$log)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "fault $$number, $$run: NOT CAUGHT as listed ($$expected)"; \
+	  fi; \
+	done < $(tb_fault_build)/list.txt; \
+	echo "$$failed faults not caught"; \
+	test $$failed -eq 0

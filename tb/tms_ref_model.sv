@@ -26,6 +26,7 @@ package tms_ref_model;
   localparam int FETCH_FLOOR = 40;
   localparam int SEQUENCE_WINDOW = 8;
   localparam int SEQUENCE_TIMEOUT = 64;
+  localparam int FETCH_AFTER_ENQUEUE = 10;
 
   // register map
   localparam int FRAME_WORD_BASE = 'h0000;
@@ -103,6 +104,7 @@ package tms_ref_model;
     int addr = 0;
     int length = 0;
     int serial = 0;
+    longint present_edge = 0;
     longint enq_edge = 0;
     bit accepted = 0;
     bit dequeued = 0;
@@ -169,9 +171,11 @@ package tms_ref_model;
     longint tick;
   } tms_credit;
 
+  // reuse_flow names a flow whose last descriptor this request must take again
   typedef struct {
     int flow;
     int length;
+    int reuse_flow;
   } tms_request;
 
   class tms_scoreboard;
@@ -192,6 +196,7 @@ package tms_ref_model;
     int serial = 0;
     int link_next[int];
     int link_length[int];
+    longint freed_edge[int];
 
     // fetch matching, per slice and address
     tms_descriptor fetch_expected[SLICES][int];
@@ -222,6 +227,11 @@ package tms_ref_model;
     longint swap_frame = 0;
     bit sequence_on[SLICES];
     tms_credit expected[SLICES][$];
+
+    // registers that the bench can predict
+    int active_length[SLICES];
+    int shadow_length[SLICES];
+    int slot_interval = 1;
 
     // statistics
     longint enqueues = 0;
@@ -289,6 +299,7 @@ package tms_ref_model;
       live.delete();
       link_next.delete();
       link_length.delete();
+      freed_edge.delete();
       configure_pool(pool);
       requests.delete();
       refills.delete();
@@ -306,6 +317,10 @@ package tms_ref_model;
         credit_on[s] = 0;
         table_length[s][0] = 0;
         table_length[s][1] = 0;
+        active_length[s] = 0;
+        shadow_length[s] = 0;
+        untracked_sent[s] = 0;
+        link_errors_sent[s] = 0;
         // the frame tables keep their words through a core reset, but which one
         // is active is not given, so every word must be written again
         for (int t = 0; t < 2; t++) begin
@@ -323,44 +338,77 @@ package tms_ref_model;
       end
       fifo_sum = 0;
       swap_pending = 0;
+      slot_interval = 1;
     endfunction
 
     // queue manager side
 
-    function tms_descriptor new_descriptor(int flow, int length);
+    function tms_descriptor new_descriptor(int flow, int length, int reuse_flow);
       tms_descriptor d;
       int addr;
-      if (free_low.size() == 0 && free_high.size() == 0) return null;
-      if ((take_high && free_high.size() > 0) || free_low.size() == 0) begin
-        addr = free_high.pop_back();
+      if (reuse_flow >= 0) begin
+        // the last descriptor of reuse_flow, taken again as soon as it is returned
+        tms_descriptor last;
+        last = flows[reuse_flow].tail;
+        if (last == null || !last.released || live.exists(last.addr)) return null;
+        addr = last.addr;
+        if (!take_free(addr)) return null;
       end else begin
-        addr = free_low.pop_back();
+        if (free_low.size() == 0 && free_high.size() == 0) return null;
+        if ((take_high && free_high.size() > 0) || free_low.size() == 0) begin
+          addr = free_high.pop_back();
+        end else begin
+          addr = free_low.pop_back();
+        end
+        take_high = !take_high;
       end
-      take_high = !take_high;
       d = new();
       d.flow = flow;
       d.addr = addr;
       d.length = length;
       d.serial = serial++;
+      d.present_edge = now_edge;
       live[addr] = d;
       return d;
     endfunction
 
+    function bit take_free(int addr);
+      int found[$];
+      if (addr >= 'h10_0000) begin
+        found = free_high.find_first_index(a) with (a == addr);
+        if (found.size() == 0) return 0;
+        free_high.delete(found[0]);
+      end else begin
+        found = free_low.find_first_index(a) with (a == addr);
+        if (found.size() == 0) return 0;
+        free_low.delete(found[0]);
+      end
+      return 1;
+    endfunction
+
     // the link entry of the flow's last descriptor is written before the next
-    // one is presented, unless that descriptor has already been reused
+    // one is presented, unless that descriptor has been returned
     function void link_before_present(tms_descriptor d);
       tms_descriptor last;
       last = flows[d.flow].tail;
-      if (last != null && !last.released) begin
-        link_next[last.addr] = d.addr;
-        link_length[last.addr] = d.length;
+      if (last != null && !last.released) write_link(last, d);
+    endfunction
+
+    // link memory: an entry belongs to the present use of its descriptor
+    function void write_link(tms_descriptor from, tms_descriptor to);
+      if (from.released || !live.exists(from.addr) || live[from.addr] != from) begin
+        fail($sformatf("link write to addr %06h of flow %03h, a descriptor that has been returned", from.addr, from.flow));
+        return;
       end
+      link_next[from.addr] = to.addr;
+      link_length[from.addr] = to.length;
     endfunction
 
     function void drop_presented(tms_descriptor d);
       if (d != null && !d.accepted && live.exists(d.addr)) begin
         live.delete(d.addr);
         d.released = 1;
+        freed_edge[d.addr] = now_edge;
         give_back(d.addr);
       end
     endfunction
@@ -382,9 +430,14 @@ package tms_ref_model;
     endfunction
 
     function void push_request(int flow, int length);
+      push_reuse(flow, length, -1);
+    endfunction
+
+    function void push_reuse(int flow, int length, int reuse_flow);
       tms_request r;
       r.flow = flow;
       r.length = length;
+      r.reuse_flow = reuse_flow;
       requests.push_back(r);
     endfunction
 
@@ -394,6 +447,7 @@ package tms_ref_model;
       d.released = 1;
       if (live.exists(d.addr) && live[d.addr] == d) begin
         live.delete(d.addr);
+        freed_edge[d.addr] = now_edge;
         give_back(d.addr);
       end
     endfunction
@@ -499,6 +553,7 @@ package tms_ref_model;
       tms_request r;
       r.flow = flow;
       r.length = flows[flow].next_length();
+      r.reuse_flow = -1;
       refills.push_back(r);
     endfunction
 
@@ -515,8 +570,21 @@ package tms_ref_model;
       if (fetch_expected[s].exists(addr)) begin
         d = fetch_expected[s][addr];
         fetch_expected[s].delete(addr);
+        if (d.released) begin
+          fail($sformatf("slice %0d fetches addr %06h, a descriptor freed at edge %0d", s, addr, freed_edge[addr]));
+          return null;
+        end
       end else if (fetch_early[s].exists(addr)) begin
         fail($sformatf("slice %0d: second fetch of addr %06h", s, addr));
+        return null;
+      end else if (!live.exists(addr) && freed_edge.exists(addr)) begin
+        fail($sformatf("slice %0d fetches addr %06h, a descriptor freed at edge %0d", s, addr, freed_edge[addr]));
+        return null;
+      end else if (live.exists(addr) && freed_edge.exists(addr) &&
+                   (!live[addr].accepted || live[addr].enq_edge + FETCH_AFTER_ENQUEUE > at_edge)) begin
+        // no pop of the new use can have reached the fetch port yet
+        fail($sformatf("slice %0d fetches addr %06h, a descriptor freed at edge %0d and presented again at edge %0d",
+                       s, addr, freed_edge[addr], live[addr].present_edge));
         return null;
       end else if (live.exists(addr) && !live[addr].dequeued && live[addr].accepted) begin
         d = live[addr];
@@ -582,6 +650,17 @@ package tms_ref_model;
     function void frame_length(int s, int length);
       length_max[s] = max_int(length_max[s], length);
       table_length[s][1 - active] = length;
+      shadow_length[s] = length;
+    endfunction
+
+    // the swap-pending bit was seen to clear
+    function void swap_done();
+      for (int s = 0; s < SLICES; s++) begin
+        int held;
+        held = active_length[s];
+        active_length[s] = shadow_length[s];
+        shadow_length[s] = held;
+      end
     endfunction
 
     // a swap reaches the timer within the crossing margin; for a request that

@@ -225,6 +225,7 @@ module tms_tb;
   endtask
 
   task automatic core_reset(int cycles);
+    ahb.error_allowed = 1;
     @(posedge core_clk);
     core_reset_left = cycles;
     while (core_rst_n) @(posedge core_clk);
@@ -260,7 +261,11 @@ module tms_tb;
     bit error;
     for (int i = 0; i < 400; i++) begin
       ahb.read(SLOT_INTERVAL_ADDRESS, data, error);
-      if (!error) return;
+      if (!error) begin
+        ahb.error_allowed = 0;
+        if (data != board.slot_interval) board.fail($sformatf("SLOT_INTERVAL reads %0d, expected %0d", data, board.slot_interval));
+        return;
+      end
     end
     board.fail("core registers never answered with OKAY");
   endtask
@@ -314,7 +319,11 @@ module tms_tb;
     int data;
     for (int i = 0; i < 600; i++) begin
       read_reg(SWAP_ADDRESS, data);
-      if ((data & 1) == 0) return;
+      if (data == 0) begin
+        board.swap_done();
+        return;
+      end
+      if (data != 1) board.fail($sformatf("SWAP reads %08h", data));
     end
     board.fail("the swap-pending bit never cleared");
   endtask
@@ -348,14 +357,44 @@ module tms_tb;
                          limit_cycles, board.queued_packets(), board.open_fetches()));
   endtask
 
+  // registers whose values the bench knows; credit counters only when nothing is in flight
+  task automatic audit_registers();
+    bit drained;
+    int offset;
+    drained = 0;
+    if (quiet()) begin
+      core_cycles(8);
+      drained = quiet();
+    end
+    ahb.drain();
+    expect_reg(SWAP_ADDRESS, 0, "SWAP");
+    expect_reg(SLOT_INTERVAL_ADDRESS, board.slot_interval, "SLOT_INTERVAL");
+    for (int s = 0; s < SLICES; s++) begin
+      expect_reg(ACTIVE_LENGTH_BASE + 4 * s, board.active_length[s], $sformatf("ACTIVE_LENGTH[%0d]", s));
+      expect_reg(FRAME_LENGTH_BASE + 4 * s, board.shadow_length[s], $sformatf("FRAME_LENGTH[%0d]", s));
+      expect_reg(UNTRACKED_BASE + 4 * s, int'(board.untracked_sent[s]), $sformatf("UNTRACKED_COUNT[%0d]", s));
+      expect_reg(LINK_ERROR_BASE + 4 * s, int'(board.link_errors_sent[s]), $sformatf("LINK_ERROR_COUNT[%0d]", s));
+    end
+    offset = random.below(4);
+    for (int p = offset; p < PORTS; p += 4) begin
+      expect_reg(CREDIT_LIMIT_BASE + 4 * p, board.credit_limit[p], $sformatf("CREDIT_LIMIT[%0d]", p));
+      if (drained) begin
+        expect_reg(CREDIT_COUNT_BASE + 4 * p, board.credit_limit[p] - int'(board.sent[p] - board.strobes[p]),
+                   $sformatf("CREDIT_COUNT[%0d]", p));
+      end
+    end
+    $display("SUMMARY %s registers checked at the end, credit counters %0s", test_name, drained ? "included" : "left out");
+  endtask
+
   task automatic finish_run(longint min_dequeues);
+    if (board.errors == 0) audit_registers();
     if (board.dequeues < min_dequeues) begin
       board.fail($sformatf("only %0d dequeues, the run needs %0d", board.dequeues, min_dequeues));
     end
     board.summary();
-    $display("SUMMARY %s AHB okay %0d error %0d aborted %0d, enq_ready low while valid %0d cycles, fetch_req_ready low %0d cycles",
+    $display("SUMMARY %s AHB okay %0d error %0d aborted %0d, enq_ready low while valid %0d cycles (longest %0d), fetch_req_ready low %0d cycles",
              test_name, ahb.okay_count, ahb.error_count, ahb.abort_count, queue_manager.throttled_cycles,
-             link_memory.ready_low_cycles);
+             queue_manager.throttle_longest, link_memory.ready_low_cycles);
     $display("SUMMARY %s core edges %0d, simulated %0.1f us, errors %0d", test_name, core_edge,
              $realtime / 1000.0, board.errors);
     if (board.errors == 0) $display("BENCH PASS");
@@ -421,7 +460,10 @@ module tms_tb;
   endtask
 
   // power virus: every flow backlogged, every slot credits, shadow writes on
-  // every bus cycle and a swap in every frame
+  // every bus cycle and a swap in every frame. A pass over the tables takes
+  // about four frames, so a swap brings in a table that the writer has only
+  // partly rewritten. Both tables are filled before the writer starts, and
+  // every word that it writes names four flows.
   bit writer_on = 0;
 
   task automatic shadow_writer();
@@ -446,7 +488,7 @@ module tms_tb;
           position = position_now();
           frame = (core_edge - WALK_EDGES) / SLOTS;
           if (position > 64 && position < 500 && frame != swap_frame_issued) begin
-            write_reg(FRAME_LENGTH_BASE + 4 * s, SLOTS);
+            for (int l = 0; l < SLICES; l++) write_frame_length(l, SLOTS);
             write_reg(SWAP_ADDRESS, 1);
             void'(board.swap_issued(core_edge));
             swap_frame_issued = frame;
@@ -462,6 +504,7 @@ module tms_tb;
     int window;
     real rate;
     real mpps;
+    longint slice_mark[SLICES];
     start_run(200);
     queue_manager.alternate_reserved = 1;
 
@@ -485,6 +528,7 @@ module tms_tb;
     end
     request_swap();
     wait_swap_done();
+    for (int s = 0; s < SLICES; s++) write_table(s, SLOTS, 1);
 
     writer_on = 1;
     fork
@@ -494,10 +538,21 @@ module tms_tb;
     window = 4000;
     core_cycles(warmup);
     reader.open_window();
+    slice_mark = board.dequeues_per_slice;
     core_cycles(window);
     reader.close_window();
+
+    // every slice is backlogged, so the round-robin merge gives each an eighth
+    for (int s = 0; s < SLICES; s++) begin
+      longint share;
+      share = board.dequeues_per_slice[s] - slice_mark[s];
+      if (share * SLICES * 20 < window * 19 || share * SLICES * 20 > window * 21) begin
+        board.fail($sformatf("slice %0d sent %0d of %0d dequeues in the window", s, share, reader.window_count));
+      end
+    end
     writer_on = 0;
     ahb.drain();
+    wait_swap_done();
 
     rate = real'(reader.window_count) / real'(window);
     mpps = rate * 1000.0 / core_period;
@@ -517,6 +572,9 @@ module tms_tb;
     int target;
     int count_before;
     start_run(60);
+    // an interval of 0 is taken as 1, so the slot-exact checks hold
+    write_reg_okay(SLOT_INTERVAL_ADDRESS, 0);
+    board.slot_interval = 0;
     for (int s = 0; s < SLICES; s++) begin
       board.sequence_on[s] = 1;
       first_flow[s] = (s * 29 + 3) & 255;
@@ -616,10 +674,12 @@ module tms_tb;
       write_table(s, 64, 0);
     end
 
-    // slices 0 and 1: every slot names one flow of bank 0
+    // slice 0: every slot names one flow of bank 0. Slice 1: every other
+    // slot, so that each slot of the flow reads its flow word at the edge that
+    // writes the word of its slot two cycles earlier
     for (int p = 0; p < SLOTS; p++) begin
       table_buffer[0][p] = 'h10;
-      table_buffer[1][p] = 'h20;
+      table_buffer[1][p] = p[0] ? 'h22 : 'h20;
     end
     write_table(0, SLOTS, 1);
     write_table(1, SLOTS, 1);
@@ -653,6 +713,15 @@ module tms_tb;
     $display("SUMMARY %s after the limit went back to 0: %0d cycles", test_name, span_slow);
     if (span_slow >= 0 && span_slow < 600) board.fail($sformatf("flow %03h kept its old limit, 4 packets in %0d cycles", flow_zero, span_slow));
 
+    // credit saved at every other slot: 1,100 slots fill the limit of 65535
+    write_reg_okay(BURST_LIMIT_BASE + 4 * flow_one, 65535);
+    board.set_burst_limit(flow_one, 65535);
+    core_cycles(2300);
+    for (int i = 0; i < 4; i++) board.push_request(flow_one, MAX_LENGTH);
+    measure_burst(flow_one, 4, 4000, span_fast);
+    $display("SUMMARY %s saved credit at every other slot: 4 packets of 16383 bytes in %0d cycles", test_name, span_fast);
+    if (span_fast < 0 || span_fast > 500) board.fail($sformatf("flow %03h with limit 65535 took %0d cycles for 4 packets", flow_one, span_fast));
+
     // configuration goes on: slice 0 swaps to a frame of one slot naming another flow
     exempt_all();
     board.flows[flow_next].exempt = 0;
@@ -680,12 +749,37 @@ module tms_tb;
     end
   endtask
 
+  bit bursts_done = 0;
+
+  // three enqueues to two empty flows of one bank, the first flow's two
+  // packets two queue-table reads apart, away from the slots of that bank
+  task automatic forwarding_bursts(int first, int second, int rounds);
+    for (int r = 0; r < rounds; r++) begin
+      int first_mark;
+      int second_mark;
+      while (position_now() % 256 < 100 || position_now() % 256 > 140) @(posedge core_clk);
+      first_mark = board.flows[first].packets_out;
+      second_mark = board.flows[second].packets_out;
+      board.push_request(first, 64);
+      board.push_request(second, 64);
+      board.push_request(first, 64);
+      while (board.flows[first].packets_out < first_mark + 2 || board.flows[second].packets_out < second_mark + 1) begin
+        @(posedge core_clk);
+      end
+    end
+    bursts_done = 1;
+  endtask
+
   task automatic test_long_queue();
     int long_flow[4];
     int race_flows[$];
     int extra;
+    int burst_first;
+    int burst_second;
     start_run(150);
     for (int s = 0; s < 4; s++) long_flow[s] = flow_id(s, 'h33 + s);
+    burst_first = flow_id(2, 'h50);
+    burst_second = flow_id(2, 'h52);
 
     // slices 0 and 1: runs of four consecutive slots every 32 positions
     for (int s = 0; s < 2; s++) begin
@@ -693,9 +787,16 @@ module tms_tb;
       write_table(s, SLOTS, 1);
     end
 
-    // slices 2 and 3: the long flow at every active slot of a 64-slot frame
+    // slices 2 and 3: the long flow at every active slot of a 64-slot frame,
+    // except four slots of slice 2 for two flows of the other bank
     for (int s = 2; s < 4; s++) begin
       for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = 'h33 + s;
+      if (s == 2) begin
+        table_buffer[s][0] = 'h50;
+        table_buffer[s][512] = 'h50;
+        table_buffer[s][256] = 'h52;
+        table_buffer[s][768] = 'h52;
+      end
       write_table(s, 64, 0);
     end
 
@@ -721,8 +822,10 @@ module tms_tb;
     wait_swap_done();
 
     racer_on = 1;
+    bursts_done = 0;
     fork
       race_enqueuer(race_flows);
+      forwarding_bursts(burst_first, burst_second, 3);
     join_none
     core_cycles(3000);
 
@@ -740,6 +843,7 @@ module tms_tb;
       @(posedge core_clk);
     end
     racer_on = 0;
+    while (!bursts_done) @(posedge core_clk);
     wait_drained(4000);
     board.drained_checks();
     for (int s = 0; s < 4; s++) begin
@@ -801,6 +905,12 @@ module tms_tb;
     end
     if (data > RESERVE || data < 0) board.fail($sformatf("CREDIT_COUNT[%0d] reads %0d while paused", paused_port, data));
 
+    // a limit below the packets in the port's FIFO leaves its counter negative
+    set_credit_limit(paused_port, 0);
+    expect_reg(CREDIT_COUNT_BASE + 4 * paused_port, -int'(board.sent[paused_port] - board.strobes[paused_port]),
+               $sformatf("CREDIT_COUNT[%0d] at limit 0", paused_port));
+    set_credit_limit(paused_port, RESET_CREDIT_LIMIT);
+
     // a limit at the reserve stops a port, and limit changes move the counter
     set_credit_limit(narrow_port, RESERVE);
     set_credit_limit(wide_port, 100);
@@ -832,10 +942,12 @@ module tms_tb;
 
   bit filler_on = 0;
 
+  // the filler takes only the bus cycles that no other access waits for
   task automatic filler_writes(int filler_local[SLICES]);
     while (filler_on) begin
       int s;
       s = random.below(SLICES);
+      while (ahb.waiting.size() > 0) @(posedge bus_clk);
       write_reg(BURST_LIMIT_BASE + 4 * flow_id(s, filler_local[s]), int'(random.next() & 'hffff));
     end
   endtask
@@ -867,6 +979,20 @@ module tms_tb;
     for (int i = 0; i < pool[s].size(); i++) if (pool[s][i] == local_flow) return 1;
     return 0;
   endfunction
+
+  // while a swap is pending, words of the table about to become active are
+  // written again with their own values across the end of the frame, where
+  // the read-ahead takes the port of the same table. The writes are queued
+  // at once, so that they take consecutive bus cycles.
+  task automatic rewrite_across_frame_end(int s);
+    while (position_now() < 990 || position_now() > 1000) @(posedge core_clk);
+    for (int i = 0; i < 16; i++) begin
+      int data;
+      data = 0;
+      for (int k = 0; k < 4; k++) data |= (table_buffer[s][4 * (i % 4) + k] & 255) << (8 * k);
+      void'(ahb.push(1, frame_word_address(s, i % 4), data, 2));
+    end
+  endtask
 
   task automatic test_swap();
     int filler_local[SLICES];
@@ -928,6 +1054,7 @@ module tms_tb;
         table_buffer[1][960] = later_flow;
         write_single_word(1, 240);
       end else begin
+        if (k != 4) rewrite_across_frame_end(k);
         wait_swap_done();
       end
       expect_reg(ACTIVE_LENGTH_BASE, 16, "ACTIVE_LENGTH[0]");
@@ -968,6 +1095,7 @@ module tms_tb;
 
     // configuration that a core reset must undo
     write_reg(SLOT_INTERVAL_ADDRESS, 3);
+    board.slot_interval = 3;
     set_credit_limit(9, 80);
     configure_core_traffic(2);
     core_cycles(2500);
@@ -1030,11 +1158,15 @@ module tms_tb;
     end
     if (board.flows[edge0_flow].queue.size() != 1) board.fail("the enqueue presented at edge 0 was not taken");
 
-    // traffic again, and a short reset in the middle of it
+    // traffic again, and a short reset in the middle of it, with the fetch
+    // trackers full and committed flows waiting in the bitmaps
     link_memory.ready_mode = 0;
     configure_core_traffic(2);
-    core_cycles(2000);
+    core_cycles(1300);
+    link_memory.hold_responses = 1;
+    core_cycles(700);
     core_reset(16);
+    link_memory.hold_responses = 0;
     board.push_request(edge0_flow, 100);
     queue_manager.edge0_enqueue = 1;
     while (!core_rst_n) @(posedge core_clk);
@@ -1147,6 +1279,7 @@ module tms_tb;
     join_none
     bus_cycles(12);
     writes_stop = 1;
+    ahb.error_allowed = 1;
     ahb.reset_left = 20;
     while (bus_rst_n) @(posedge bus_clk);
 
@@ -1169,6 +1302,7 @@ module tms_tb;
     if (error || data != 0) board.fail($sformatf("the unlisted address read in the first cycle gave %0d, error %0d", data, error));
     ahb.drain();
     for (int s = 0; s < SLICES; s++) read_reg(FRAME_LENGTH_BASE + 4 * s, values[s]);
+    board.shadow_length = values;
     $display("SUMMARY %s %0d writes taken before the bus reset", test_name, registers.size());
     if (registers.size() == 0) board.fail("testbench: no write was taken before the bus reset");
     if (!prefix_matches(initial_values, values, registers, written)) begin
@@ -1189,6 +1323,7 @@ module tms_tb;
     join_none
     ahb.wait_accepted(ahb.issued_count - 1);
     bus_cycles(2);
+    ahb.error_allowed = 1;
     ahb.reset_left = 20;
     while (bus_rst_n) @(posedge bus_clk);
     while (!bus_rst_n) @(posedge bus_clk);
@@ -1196,6 +1331,7 @@ module tms_tb;
     read_reg(CREDIT_COUNT_BASE + 4 * 3, data);
 
     // a write in the first cycle after a bus reset
+    ahb.error_allowed = 1;
     ahb.reset_left = 16;
     while (bus_rst_n) @(posedge bus_clk);
     id = ahb.push(1, FRAME_LENGTH_BASE + 4 * 5, 77, 2);
@@ -1207,6 +1343,7 @@ module tms_tb;
     read_reg(FRAME_LENGTH_BASE + 4 * 5, data);
     if (!error && data != 77) board.fail($sformatf("the write taken with OKAY in the first cycle was lost, FRAME_LENGTH[5] reads %0d", data));
     if (error && data != values[5]) board.fail($sformatf("the write answered ERROR changed FRAME_LENGTH[5] to %0d", data));
+    board.shadow_length[5] = error ? values[5] : 77;
 
     // scheduling went on through every bus reset
     core_cycles(500);
@@ -1268,11 +1405,55 @@ module tms_tb;
     finish_run(100);
   endtask
 
+  // a flow's last descriptor leaves with fetch_follows clear and becomes at
+  // once the head of another flow, which is then followed by a new packet of
+  // the first flow
+  task automatic reuse_last_descriptors();
+    for (int s = 0; s < SLICES - 1; s++) begin
+      int first;
+      int second;
+      first = flow_id(s, s * 5);
+      second = flow_id(s, s * 5 + 16);
+      board.push_request(first, 64);
+      while (board.flows[first].queue.size() == 0) @(posedge core_clk);
+      board.push_reuse(second, 64, first);
+      board.push_request(second, 100);
+      board.push_request(first, 64);
+    end
+  endtask
+
+  // responses held back while the picks of slice 7 fill its fetch tracker, so
+  // that picks in consecutive cycles meet its last free entry
+  task automatic fill_tracker();
+    int held;
+    for (int p = 0; p < SLOTS; p++) table_buffer[SLICES - 1][p] = p % 64;
+    write_table(SLICES - 1, SLOTS, 1);
+    request_swap();
+    wait_swap_done();
+    link_memory.hold_responses = 1;
+    reader.hold = 1;
+    for (int l = 0; l < 64; l++) begin
+      board.flows[flow_id(SLICES - 1, l)].length_pattern = {64};
+      prime_flow(flow_id(SLICES - 1, l), 3, 0);
+    end
+    while (board.requests.size() > 0 || queue_manager.presented != null) @(posedge core_clk);
+    core_cycles(SLOTS);
+    reader.hold = 0;
+    core_cycles(300);
+    held = link_memory.responses.size();
+    $display("SUMMARY %s %0d fetches of slice %0d outstanding while responses were held back", test_name, held, SLICES - 1);
+    if (held < 8) board.fail($sformatf("testbench: only %0d fetches outstanding with responses held back", held));
+    link_memory.hold_responses = 0;
+  endtask
+
   task automatic test_fetch();
     int errors_sent;
     int untracked;
     start_run(200);
-    board.configure_pool(300);
+    // fewer descriptors than the flows hold, so each is taken again as soon as
+    // the rule of the link fetch allows
+    board.configure_pool(200);
+    reader.read_delay = 0;
     for (int s = 0; s < SLICES - 1; s++) begin
       for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = (s * 5 + 16 * ((p / 16) % 16)) & 255;
       write_table(s, 64, 0);
@@ -1284,7 +1465,6 @@ module tms_tb;
         prime_flow(f, 2, 1);
       end
     end
-    queue_manager.gap_percent = 40;
     link_memory.ready_mode = 2;
     link_memory.low_min = 150;
     link_memory.low_max = 400;
@@ -1307,10 +1487,11 @@ module tms_tb;
     stop_refills();
     wait_drained(12000);
     board.drained_checks();
-    for (int s = 0; s < SLICES - 1; s++) begin
-      link_memory.error_next[s] = 0;
-      link_memory.inject_untracked(s);
-    end
+    for (int s = 0; s < SLICES - 1; s++) link_memory.error_next[s] = 0;
+    reuse_last_descriptors();
+    wait_drained(4000);
+    board.drained_checks();
+    for (int s = 0; s < SLICES - 1; s++) link_memory.inject_untracked(s);
     core_cycles(300);
     errors_sent = 0;
     untracked = 0;
@@ -1320,10 +1501,13 @@ module tms_tb;
       errors_sent += int'(board.link_errors_sent[s]);
       untracked += int'(board.untracked_sent[s]);
     end
-    $display("SUMMARY %s %0d link errors and %0d untracked responses sent, descriptor pool 300, peak fetches in the link memory %0d",
+    $display("SUMMARY %s %0d link errors and %0d untracked responses sent, peak fetches in the link memory %0d",
              test_name, errors_sent, untracked, link_memory.outstanding_peak);
     if (errors_sent == 0) board.fail("testbench: no link error was sent");
-    finish_run(800);
+    fill_tracker();
+    wait_drained(4000);
+    board.drained_checks();
+    finish_run(1000);
   endtask
 
   task automatic test_idle_slots();
@@ -1472,6 +1656,7 @@ module tms_tb;
     choices = '{128, 200, 256, 300, 512, 700, 1024};
     poker_interval = random.range(1, 2);
     write_reg_okay(SLOT_INTERVAL_ADDRESS, poker_interval);
+    board.slot_interval = poker_interval;
     expect_reg(SLOT_INTERVAL_ADDRESS, poker_interval, "SLOT_INTERVAL");
     for (int s = 0; s < SLICES; s++) begin
       lengths[s] = choices[random.below(7)];

@@ -42,9 +42,15 @@ module tms_tb_ahb_master (
   bit address_valid = 0;
   bit address_write = 0;
   int address_write_data = 0;
+  int address_addr = 0;
   int data_id = 0;
+  int data_addr = 0;
+  bit data_write = 0;
   bit data_valid = 0;
   int data_cycles = 0;
+
+  // ERROR is a failure unless a test expects it, around a reset
+  bit error_allowed = 1;
 
   int reset_left = 0;
   longint bus_edge = 0;
@@ -104,6 +110,7 @@ module tms_tb_ahb_master (
       next_drive_id++;
       address_write = t.write;
       address_write_data = t.data;
+      address_addr = t.addr;
       ahb_hsel <= 1;
       ahb_haddr <= 16'(t.addr);
       ahb_htrans <= 2'b10;
@@ -145,6 +152,9 @@ module tms_tb_ahb_master (
       if (data_valid) begin
         data_cycles++;
         if (ahb_hreadyout) begin
+          if (ahb_hresp && !error_allowed) begin
+            board.fail($sformatf("%s of %04h got an ERROR response", data_write ? "write" : "read", data_addr));
+          end
           finish_transfer(data_id, ahb_hresp, 0, ahb_hrdata);
           data_valid = 0;
         end else if (data_cycles > STALL_LIMIT) begin
@@ -158,6 +168,8 @@ module tms_tb_ahb_master (
       if (address_valid && ahb_hready) begin
         data_valid = 1;
         data_id = address_id;
+        data_addr = address_addr;
+        data_write = address_write;
         data_cycles = 0;
         address_valid = 0;
         accepted_count = address_id + 1;

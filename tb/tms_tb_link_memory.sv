@@ -39,10 +39,12 @@ module tms_tb_link_memory (
   int latency = 0;
   int error_next[SLICES];
   bit edge0_response = 0;
+  bit hold_responses = 0;
   int edge0_slice = 0;
 
   longint edge_index = 0;
   bit reset_seen = 0;
+  bit reset_sampled = 0;
   bit request_seen = 0;
   logic [23:0] request_addr_seen = 0;
   bit request_taken_seen = 0;
@@ -102,10 +104,11 @@ module tms_tb_link_memory (
     longint e;
     e = core_rst_n ? edge_index + 1 : -1;
     edge_index <= e;
+    if (reset_sampled && fetch_rsp_ready !== 1'b0) begin
+      board.fail($sformatf("fetch_rsp_ready is %b in the cycle after a reset edge, edge index %0d", fetch_rsp_ready, e));
+    end
+    reset_sampled = !core_rst_n;
     if (!core_rst_n) begin
-      if (reset_seen && fetch_rsp_ready !== 1'b0) begin
-        board.fail($sformatf("fetch_rsp_ready is high while core_rst_n is sampled low, at the reset edge after edge %0d", edge_index));
-      end
       reset_seen = 1;
 
       // the request path of the link memory is reset with the core
@@ -173,7 +176,7 @@ module tms_tb_link_memory (
         current_valid = 0;
         fetch_rsp_valid <= 0;
       end
-      if (!current_valid && responses.size() > 0 && responses[0].due <= e + 1) begin
+      if (!current_valid && !hold_responses && responses.size() > 0 && responses[0].due <= e + 1) begin
         drive_response(responses.pop_front());
       end
 

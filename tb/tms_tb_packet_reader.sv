@@ -25,6 +25,7 @@ module tms_tb_packet_reader (
   int stretch_left = 0;
   bit stretch_level = 0;
   int read_delay = 0;
+  bit hold = 0;
 
   longint edge_index = 0;
   bit reset_seen = 0;
@@ -75,6 +76,7 @@ module tms_tb_packet_reader (
       deq_ready <= 0;
     end else begin
       if (reset_seen && $isunknown(deq_valid)) board.fail("deq_valid is unknown after reset");
+      if (reset_seen && deq_desc[63:47] !== '0) board.fail($sformatf("deq_desc[63:47] is %05h with deq_valid %b", deq_desc[63:47], deq_valid));
       if (deq_valid && e <= WALK_EDGES) board.fail($sformatf("deq_valid is high at edge %0d, inside the table walk", e));
 
       // a request, once valid, holds until it is taken
@@ -105,7 +107,7 @@ module tms_tb_packet_reader (
         void'(reads.pop_front());
       end
 
-      deq_ready <= next_ready();
+      deq_ready <= !hold && next_ready();
     end
   end
 

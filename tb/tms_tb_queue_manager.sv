@@ -12,8 +12,11 @@ module tms_tb_queue_manager (
   tms_descriptor presented;
   longint edge_index = 0;
   longint throttled_cycles = 0;
+  int throttle_run = 0;
+  int throttle_longest = 0;
   bit edge0_enqueue = 0;
   bit reset_seen = 0;
+  bit reset_sampled = 0;
   bit alternate_reserved = 0;
   int gap_percent = 0;
   tms_random random;
@@ -45,7 +48,7 @@ module tms_tb_queue_manager (
     if (board.requests.size() == 0 && board.refills.size() == 0) return;
     if (board.requests.size() > 0) r = board.requests[0];
     else r = board.refills[0];
-    d = board.new_descriptor(r.flow, r.length);
+    d = board.new_descriptor(r.flow, r.length, r.reuse_flow);
     if (d == null) return;
     if (board.requests.size() > 0) void'(board.requests.pop_front());
     else void'(board.refills.pop_front());
@@ -56,11 +59,12 @@ module tms_tb_queue_manager (
     longint e;
     e = core_rst_n ? edge_index + 1 : -1;
     edge_index <= e;
+    // low after every edge that samples the reset low
+    if (reset_sampled && enq_ready !== 1'b0) begin
+      board.fail($sformatf("enq_ready is %b in the cycle after a reset edge, edge index %0d", enq_ready, e));
+    end
+    reset_sampled = !core_rst_n;
     if (!core_rst_n) begin
-      // from the second reset edge after power-up, once the reset has acted
-      if (reset_seen && enq_ready !== 1'b0) begin
-        board.fail($sformatf("enq_ready is high while core_rst_n is sampled low, at the reset edge after edge %0d", edge_index));
-      end
       reset_seen = 1;
 
       // the queue manager is reset with the core
@@ -84,7 +88,10 @@ module tms_tb_queue_manager (
         enq_valid <= 0;
       end else if (enq_valid && e > WALK_EDGES + 2) begin
         throttled_cycles++;
+        throttle_run++;
+        throttle_longest = max_int(throttle_longest, throttle_run);
       end
+      if (!enq_valid || enq_ready) throttle_run = 0;
       if (presented == null) try_present();
     end
   end
