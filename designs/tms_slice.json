@@ -41,6 +41,7 @@
       "rtl/tms_top_enq_router.sv",
       "rtl/tms_top_fetch_merge.sv",
       "rtl/tms_top_fetch_steer.sv",
+      "rtl/tms_top_merge_leaf.sv",
       "rtl/tms_top_merge_node.sv",
       "rtl/tms_top_port_stage.sv",
       "rtl/tms_top_regs.sv",

@@ -20,8 +20,9 @@ Bench runs are named as the testbench selects them on its command line. The
 other checks are the throughput target at ``FETCH_ENTRIES`` of 8, 16 and 24,
 the Murphi models (``make model``), placed timing of the enqueue port paths,
 the IR runs of the slice and the top on the power-virus activity, and the
-bump list of the floorplan check. None of them had been run when this table
-was written, and the result column says so until each one is.
+bump list of the floorplan check. The result column gives the outcome at
+commit 1e0b2d2 (bench runs) and 6ec627a (layout runs), as the run records
+give them.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +41,7 @@ was written, and the result column says so until each one is.
      - high
      - The count is cut to 7 bits and saturates. Bit 63 holds the head tag.
      - ``long_queue``
-     - not run yet
+     - long_queue passes
    * - R2
      - A full count dropped a linked descriptor. The queue manager has
        already linked D256 behind D255 when the slice drops D256 at a count
@@ -50,7 +51,7 @@ was written, and the result column says so until each one is.
      - The list is walked by head and tail addresses. The count saturates
        at 127 and reports occupancy only, and no enqueue is dropped.
      - ``long_queue``, Murphi models
-     - not run yet
+     - long_queue passes; make model passes
    * - R3
      - Credit checked at the dequeue merge stalled every port. Port-ready
        lags the counter by 6 to 8 cycles, so up to 32 picks for one port
@@ -61,7 +62,7 @@ was written, and the result column says so until each one is.
        top. Port-ready is set above a reserve R, and the merge never checks
        credit.
      - ``credit``
-     - not run yet
+     - credit passes
    * - R4
      - The frame swap raced the read-ahead and late shadow writes. A swap
        taken while slots 1,020 to 1,023 are read gives slots 0 to 3 of the
@@ -72,7 +73,7 @@ was written, and the result column says so until each one is.
        crossing and broadcast and is taken at frame position 1,008. A later
        request waits a frame.
      - ``swap``
-     - not run yet
+     - swap passes
    * - R5
      - The fetch bound left out the block's own path. A tracker entry lives
        for the link round trip plus about 10 cycles inside the block. With a
@@ -82,7 +83,7 @@ was written, and the result column says so until each one is.
      - The bound is 8·E ≥ round trip + 10, which allows 54 cycles at 8
        entries. The link memory must answer within 48 cycles.
      - throughput at 8, 16 and 24 entries
-     - not run yet
+     - workload 850.3 Mpps at 16 entries
    * - R6
      - A slot's write-back undid a burst-limit write. The slot reads the old
        limit, the limit write lands, and the slot writes the old limit back
@@ -91,7 +92,7 @@ was written, and the result column says so until each one is.
      - Slot write-backs mask out the burst limit, and limit writes update
        the copies in the forwarding registers.
      - ``shaping``
-     - not run yet
+     - shaping passes
    * - R7
      - A burst-limit write could wait for ever. A frame that names only
        bank-0 flows, at one slot a cycle, keeps that bank's write port busy,
@@ -101,7 +102,7 @@ was written, and the result column says so until each one is.
        AHB slave inserts wait states while the crossing is full. S5
        replaced the first part.
      - ``shaping``
-     - not run yet
+     - shaping passes
    * - R8
      - Reset synchronizers lost the first access after a reset. With
        ``bus_rst_n`` released at edge n, the master's NONSEQ in cycle n is
@@ -111,7 +112,7 @@ was written, and the result column says so until each one is.
      - Resets are synchronous inputs used directly, and no ready is high
        while its reset is asserted. S4 amends this for ``ahb_hreadyout``.
      - ``core_reset``, ``bus_reset``
-     - not run yet
+     - core_reset and bus_reset pass
    * - R9
      - A core reset left stale fetch responses and lost credit strobes.
        With 16 fetches outstanding in a slice, a stale response is matched
@@ -123,7 +124,7 @@ was written, and the result column says so until each one is.
        (the integration notes, section Resets). Responses that match no
        request are discarded and counted.
      - ``core_reset``
-     - not run yet
+     - core_reset passes
    * - R10
      - A reset of one domain corrupted the configuration crossing. A bus
        reset clears the write pointer from Gray 0111 to 0000 while the read
@@ -134,7 +135,7 @@ was written, and the result column says so until each one is.
        waiting read ends with ERROR, and each reset lasts at least 16 cycles
        of its clock.
      - ``bus_reset``
-     - not run yet
+     - bus_reset passes
    * - R11
      - A burst limit below the head length stalled the flow for good. With a
        limit of 1,500 bytes and a 9,000-byte head the deficit stops at 1,500
@@ -143,7 +144,7 @@ was written, and the result column says so until each one is.
      - A flow whose deficit has reached its limit may commit a longer head,
        and its deficit goes negative, as SDRR allows.
      - ``shaping``
-     - not run yet
+     - shaping passes
    * - R12
      - The IR split did not fit the block's power density. The SRAMs alone
        draw about 176 mW over 0.099 mm² (1.8 W/mm², an estimate), so a top
@@ -165,7 +166,7 @@ was written, and the result column says so until each one is.
      - One 50 um array with the rails in a checkerboard, 71 um between
        bumps of one rail.
      - bump list of the floorplan check
-     - not run yet
+     - bump list of the top floorplan: 12 a rail; not yet held by the floorplan check
    * - R14
      - ``enq_ready`` was a port-to-port path of about 200 ps. It came from a
        decode of the slice bits of ``enq_desc`` and an 8:1 select of FIFO
@@ -175,7 +176,7 @@ was written, and the result column says so until each one is.
      - ``enq_ready`` is a register, low while any slice FIFO is nearly
        full, and the slice FIFOs sit beside their slices.
      - placed timing of the enqueue port paths
-     - not run yet
+     - enqueue port paths +485.9 ps at global placement
    * - R15
      - The reserve bound of 32 assumed one picked packet per flow within the
        loop window. A pick that empties a flow, an enqueue into it and a slot
@@ -186,7 +187,7 @@ was written, and the result column says so until each one is.
      - R = 8·L = 40, from each slice's pick rate of one a cycle and the
        loop latency L = 5.
      - ``credit``, ``enq_flood``, ``random``
-     - not run yet
+     - credit, enq_flood and random pass
    * - R16
      - The plan's rule that no ready output is high in a cycle in which its
        reset is asserted needs a combinational path from ``core_rst_n`` to
@@ -199,7 +200,7 @@ was written, and the result column says so until each one is.
        which the reset is sampled low. A transfer at that edge is abandoned
        by both sides, because the partners are reset on the same edge.
      - ``core_reset``, placed timing of the top
-     - not run yet
+     - core_reset passes; top +132.9 ps at global placement
    * - S1
      - A stream of enqueues to one slice took every read of a queue-table
        bank. Slots for that bank wait, the slot queue fills, and the common
@@ -208,7 +209,7 @@ was written, and the result column says so until each one is.
      - Enqueues take at most one read of a bank in four while a slot for
        that bank waits.
      - ``enq_flood``
-     - not run yet
+     - enq_flood passes
    * - S2
      - Idle slots cost a flow. To leave a slot empty the frame had to name a
        flow that is never enqueued, so each slice gave up one of its 256
@@ -217,7 +218,7 @@ was written, and the result column says so until each one is.
      - Each frame table has a frame length, and a slot credits only when
        the bit reversal of its position is below it.
      - ``idle_slots``
-     - not run yet
+     - idle_slots passes
    * - S3
      - A descriptor could be reused before its link was fetched. Once its
        packet is read the descriptor is freed and linked into another flow,
@@ -227,7 +228,7 @@ was written, and the result column says so until each one is.
        follows, and such a descriptor is not reused until the fetch is
        answered.
      - ``fetch``, Murphi models
-     - not run yet
+     - fetch passes; make model passes
    * - S4
      - The reset rule broke AHB-Lite. Holding ``ahb_hreadyout`` low in a bus
        reset, as the rule for readies asked, stalls the bus, since AHB-Lite
@@ -236,7 +237,7 @@ was written, and the result column says so until each one is.
      - ``ahb_hreadyout`` is high in a bus reset and for IDLE transfers, and
        wait states occur only in the data phase of an accepted transfer.
      - ``bus_reset``, ``core_reset``
-     - not run yet
+     - bus_reset and core_reset pass
    * - S5
      - A burst-limit write could still wait for ever. Stopping the timer for
        one tick leaves the slots already queued in the slice, and they can
@@ -245,7 +246,7 @@ was written, and the result column says so until each one is.
      - A pending limit write holds the slice's slot queue for one cycle,
        which frees the write port.
      - ``shaping``
-     - not run yet
+     - shaping passes
    * - S6
      - Shadow writes after a swap request had no defined table. Software
        could not tell when the swap was taken, and a write that met the
@@ -255,4 +256,4 @@ was written, and the result column says so until each one is.
        about to go active, and a write that meets the read-ahead waits one
        cycle.
      - ``swap``
-     - not run yet
+     - swap passes

@@ -1,7 +1,7 @@
 Rhodesite-TMS integration notes
 ===============================
 
-Rhodesite-TMS (``tms_top``) is a hardened block of 401.3 by 160.9 um,
+Rhodesite-TMS (``tms_top``) is a hardened block of 397.9 by 159.8 um,
 placed once in each of the chip's four egress pipelines. It schedules the
 2,048 flows of one pipeline and works with four partners in the core clock
 domain: the queue manager, the descriptor link memory, the packet-buffer read

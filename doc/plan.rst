@@ -411,21 +411,21 @@ Slice
 The slice outline is sized for 54% utilization of cells and macros at the
 first placement. The floorplan script takes the cell area from synthesis,
 with every flip-flop at the area of its scan twin, and grows a 3:2 die in
-steps of two rows by fifteen sites until the core holds it. At commit 8c15294
+steps of two rows by fifteen sites until the core holds it. At commit 6ec627a
 (runs, first synthesis)::
 
-   cells     about 1,400 um² with scan twins (planned 3,400, an estimate)
+   cells     about 1,360 um² with scan twins (planned 3,400, an estimate)
    macros    2 × 8.36 × 42.0 + 4 × 8.36 × 33.6 = 702 + 1,124 = 1,826 um²
-   core      (1,400 + 1,826) / 0.54 ≈ 5,970 um²
-   die       98.01 × 65.34 um with 1.08 um around the core (3:2)
+   core      (1,360 + 1,826) / 0.54 ≈ 5,900 um²
+   die       97.20 × 64.80 um with 1.08 um around the core (3:2)
 
 The plan's 25,000 cells were an estimate. The slice holds every unit of the
-plan at about 9,200 cells, and ``FETCH_ENTRIES`` at the top of its range
+plan at about 8,900 cells, and ``FETCH_ENTRIES`` at the top of its range
 adds about 400, so the outline follows the synthesized area instead.
 
 The long edge faces the spine. All signal pins, about 350, sit on that
 edge with ``core_clk`` in its middle. On M5 at every fourth track (0.192 um)
-they take about 350 × 0.192 ≈ 67 um of the 98 um edge.
+they take about 350 × 0.192 ≈ 67 um of the 97 um edge.
 
 The six macros stand in one row along the opposite long edge. Their pins are
 on one side, on M4, so they stand in facing pairs that share a pin channel:
@@ -452,10 +452,10 @@ between slices are at most 12 um. The slices need no cells in their
 channels, so each channel is the 2 um halo, snapped to the 0.432 um grid on
 which sites and M5 tracks meet::
 
-   slice pitch  98.01 + 2 → 100.224 um, channel 2.214 um
-   width        3 × 100.224 + 98.01 + margins = 401.274 um
+   slice pitch  97.20 + 2 → 99.360 um, channel 2.160 um
+   width        3 × 99.360 + 97.20 + margins = 397.872 um
    spine        28.08 um, set by the west end's pins (27.8 um needed)
-   height       2 × 65.34 + 28.08 + margins = 160.920 um
+   height       2 × 64.80 + 28.08 + margins = 159.840 um
 
 The spine holds all of the top's logic, about 21,100 cells and 3,600 um² at
 synthesis. At 50% of its rows that needs 23.1 um of its height, and the
@@ -521,7 +521,7 @@ of the busiest instance of its type in the power-virus run, and never less
 than one access per cycle. The 48 SRAMs therefore draw at least::
 
    8 × (2 × 3 + 4 × 4) mW = 176 mW
-   176 mW / (0.401 × 0.161) mm² ≈ 176 / 0.065 ≈ 2.7 W/mm²
+   176 mW / (0.398 × 0.160) mm² ≈ 176 / 0.064 ≈ 2.8 W/mm²
 
 These two figures are estimates, because the SRAM power is not
 characterized. The outline that follows the synthesized area is about two
@@ -539,7 +539,7 @@ The bumps sit on a 50 um grid over the whole block, with VDD and VSS in a
 checkerboard::
 
    nearest bumps of one rail   50 × √2 ≈ 71 um
-   bumps over 401 × 161 um     8 × 3 = 24, 12 a rail
+   bumps over 398 × 160 um     8 × 3 = 24, 12 a rail
 
 The IR runs feed each bump as source points on the M9 straps of its rail
 under its pad, and take the pad as 25 um wide at most. M9 is thin, so a

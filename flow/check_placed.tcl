@@ -105,6 +105,17 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# worst setup slack through the ports of each interface
+foreach prefix {enq_ deq_ fetch_ credit_ ahb_ scan_} {
+  set ports [get_ports -quiet ${prefix}*]
+  if {[llength $ports]} {
+    set path [lindex [find_timing_paths -through $ports -path_delay max] 0]
+    if {$path ne ""} {
+      puts [format "port slack %s* %.1f" $prefix [get_property $path slack]]
+    }
+  }
+}
+
 # views for the picture and for equivalence, which compares functional mode only
 if {$mode eq "func"} {
   write_def $reports/placed.def

@@ -83,6 +83,26 @@ whose sources the run read.
      -
      -
      - 3,609 at synthesis (21,099 cells)
+   * - tracker at 16 entries
+     - slice
+     - 6ec627a
+     - global placement
+     - +111.1
+     - 0
+     - +17.4
+     -
+     -
+     - 3,021 at synthesis (8,915 cells)
+   * - slice views at 16 entries
+     - top
+     - 6ec627a
+     - global placement
+     - +132.9
+     - 0
+     - +17.2
+     -
+     -
+     - 3,609 at synthesis (21,099 cells)
 
 Records
 -------

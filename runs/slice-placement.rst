@@ -1,7 +1,7 @@
 Slice through global placement
 ==============================
 
-The slice was floorplanned at 54% starting utilization in a 98.01 by
+The slice was first floorplanned at 54% starting utilization in a 98.01 by
 65.34 um outline (3:2), scan flops were swapped in after the floorplan, and
 global placement ran with timing and routability driven. Four chains of 516
 to 517 flops were stitched by location.
@@ -32,5 +32,14 @@ constraint, illegal macro or unconnected supply in either mode.
      - +163.5
      - 0
      - +18.3
+   * - 16 entries, 6ec627a
+     - +111.1
+     - 0
+     - +17.4
+
+With the tracker at 16 entries (runs, first synthesis) the slice
+synthesizes to 8,915 cells, its die shrinks to 97.20 by 64.80 um at 55.2%,
+and four chains of 507 to 508 flops hold its 2,029 flops. The placed
+netlist proves equal to the RTL in about a minute, with scan held off.
 
 Not run: clock tree, routing, parasitics extraction and the fast corner.

@@ -2,8 +2,10 @@ Top through global placement
 ============================
 
 The top was floorplanned as two rows of four slices around a 28.08 um spine,
-the lower row mirrored about x, in a 401.3 by 160.9 um outline. The slices
-stand every 100.224 um, so the channels are 2.2 um. The slices were placed
+the lower row mirrored about x, first in a 401.3 by 160.9 um outline with
+the slices every 100.224 um (channels of 2.2 um), and at commit 6ec627a in
+a 397.9 by 159.8 um outline with the slices every 99.360 um (channels of
+2.16 um). The slices were placed
 from trial views written from their placed database.
 
 The first placement missed by 324.7 ps (TNS −1,077.7 ps). Every failing path
@@ -43,5 +45,14 @@ bounded read of a FIFO slot. Shift mode met with +652.8 ps.
      - +108.3
      - 0
      - +17.2
+   * - slice at 16 entries, 6ec627a
+     - +132.9
+     - 0
+     - +17.2
+
+The last run also reported the worst setup slack through each interface's
+ports at SS: enqueue +485.9 ps, dequeue +462.9 ps, fetch +336.6 ps, credit
++292.0 ps and AHB-Lite +979.1 ps, so the enqueue paths that review finding
+R14 concerned have room at this stage.
 
 Not run: clock tree, routing, IR drop and flat timing through the slices.
