@@ -13,7 +13,7 @@ levels := tms_slice tms_top
 all: place-tms_slice
 
 # function checks of sign-off, each level with its own output folder
-function_checks ?= lock,design,bench
+function_checks ?= lock,design,bench,mutants
 
 define signoff_rules
 .PHONY: function-$1 early-$1

@@ -83,7 +83,7 @@ give them.
      - The bound is 8·E ≥ round trip + 10, which allows 54 cycles at 8
        entries. The link memory must answer within 48 cycles.
      - throughput at 8, 16 and 24 entries
-     - workload 850.3 Mpps at 16 entries
+     - 850.3 Mpps at 8, 16 and 24 entries
    * - R6
      - A slot's write-back undid a burst-limit write. The slot reads the old
        limit, the limit write lands, and the slot writes the old limit back

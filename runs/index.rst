@@ -113,3 +113,4 @@ Records
    first-synthesis
    slice-placement
    top-placement
+   mutants

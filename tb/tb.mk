@@ -85,11 +85,11 @@ sim-four-state: $(tb_build)/four_state/files.f
 	test $$status -eq 0 && [ "$$(grep -v '^- ' core_reset.log | tail -1)" = "BENCH PASS" ] \
 	  && ! grep -q 'BENCH FAIL' core_reset.log
 
-# fault checks: a copy of the sources holds every fault of tb/faults.tsv, selected by +fault=N, and each
+# fault checks: a copy of the sources holds every fault of tests/cases/bench_faults.tsv, selected by +fault=N, and each
 # must fail its run with the listed text. Assertions are off, so that the bench's own checks are seen.
 tb_fault_build := $(tb_build)/faults
 
-$(tb_fault_build)/Vtms_tb: $(tb_rtl) $(tb_models) $(tb_bench) tb/faults.tsv tb/fault_copy.py
+$(tb_fault_build)/Vtms_tb: $(tb_rtl) $(tb_models) $(tb_bench) tests/cases/bench_faults.tsv tb/fault_copy.py
 	@rm -rf $(tb_fault_build)/src && mkdir -p $(tb_fault_build)/src
 	python3 tb/fault_copy.py $(tb_fault_build)/src > $(tb_fault_build)/list.txt
 	$(tb_verilator) --Mdir $(tb_fault_build) -o Vtms_tb $(tb_models) $(tb_fault_build)/src/tms_fault.sv \
