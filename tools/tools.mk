@@ -18,6 +18,10 @@ SIM_FLAGS :=
 SIM_RUN = $(SIM) sim $(SIM_FLAGS) --timescale 1ns/1ps
 SIM_FILES = -f
 SIM_TOP = --top
+# the short checks of scripts/checks.mk: threads pinned, cell models without their timing
+SIM_THREADS ?= 4
+SIM_CHECK_FLAGS = --threads $(SIM_THREADS)
+SIM_NO_TIMING = -nospecify
 
 # synthesis of a level: $(BUILD)/LEVEL/synth/LEVEL.v with reports beside it
 define synth_rules
