@@ -4,8 +4,11 @@ set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # scan held off
-# Nothing shifts in functional mode, so scan_en is held low here. The shift mode times it as an input.
-set_case_analysis 0 [get_ports scan_en]
+# Nothing shifts in functional mode, so scan_en is held low here. The layout flow sets LAYOUT_SCAN_EN_FREE and
+# times scan_en as an input instead, so that its repair also meets hold on the shift paths.
+if {![info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -77,3 +80,9 @@ set_input_delay {*}$core -max $budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# scan enable, in the layout flow only
+if {[info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
+  set_input_delay {*}$core -max $budget [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+}

@@ -5,8 +5,11 @@ set_clock_uncertainty -setup 35 [get_clocks {core_clk bus_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk bus_clk}]
 
 # scan held off
-# Nothing shifts in functional mode, so scan_en is held low here. The shift mode times it as an input.
-set_case_analysis 0 [get_ports scan_en]
+# Nothing shifts in functional mode, so scan_en is held low here. The layout flow sets LAYOUT_SCAN_EN_FREE and
+# times scan_en as an input instead, so that its repair also meets hold on the shift paths.
+if {![info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -78,6 +81,14 @@ set_input_delay {*}$bus -max 1000 [get_ports {scan_in[39]}]
 set_input_delay {*}$bus -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$bus -max 1000 [get_ports {scan_out[39]}]
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[39]}]
+
+# scan enable, in the layout flow only
+if {[info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
+  set_input_delay {*}$core -max 470 [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+  set_input_delay {*}$bus -max 1000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$bus -min 0 -add_delay [get_ports scan_en]
+}
 
 # configuration crossing
 # The two clocks meet only here. The Gray pointers and the reset handshake reach the first stage of a

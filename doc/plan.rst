@@ -531,9 +531,12 @@ plan's 1.8 W/mm² and the split is to be checked at the first IR runs.
 The top's mesh is M9 and M8 straps, sized from an IR run at the floorplan
 stage with the SRAM currents in place. M7 straps carry it down to the
 slices' M6 power pins. Inside the slice, M5 and M6 straps feed the M1 and M2
-rails, with extra straps over the SRAM pin channels, where the flip-flops
-and clock buffers around the macros crowd and the current peaks. The slice's
-M6 straps stay out of the chip's bands.
+rails. The regular 5.4 um pitch puts one or two M5 pairs across each SRAM
+pin channel, where the flip-flops and clock buffers around the macros crowd
+and the current peaks. A third pair down the middle of each channel was
+tried and taken out, because its via stacks closed the M4 tracks that the
+SRAM pins need (see the record of the first routed slice). The slice's M6
+straps stay out of the chip's bands.
 
 The bumps sit on a 50 um grid over the whole block, with VDD and VSS in a
 checkerboard::

@@ -57,8 +57,8 @@ results = $(BUILD)/$1/results/asap7/$1/base
 
 define flow_rules
 $(BUILD)/$1/stamps/floorplan.sha: FORCE $(BUILD)/$1/stamps/synth.sha
-	$$(call content_hash,$(BUILD)/$1/stamps/synth.sha flow/flow.mk flow/$1/config.mk flow/$1/floorplan.tcl \
-	  flow/$1/pdn.tcl flow/scan_replace.tcl constraints/$1_func.sdc)
+	$$(call content_hash,$(BUILD)/$1/stamps/synth.sha flow/$1/config.mk flow/$1/floorplan.tcl \
+	  flow/$1/pdn.tcl flow/scan_replace.tcl flow/rows_under_blockages.tcl constraints/$1_func.sdc,$(dont_use_cells))
 
 $(BUILD)/$1/stamps/floorplan.done: $(BUILD)/$1/stamps/floorplan.sha | $(BUILD)/$1/synth/$1.v
 	$(call orfs,$1) do-yosys do-1_synth do-floorplan
@@ -97,3 +97,30 @@ check_placed = CHECK_DB=$2 CHECK_MODE=$3 CHECK_SDC=constraints/$1_$3.sdc \
   || { tail -30 $(BUILD)/$1/reports/check_placed_$3.log; exit 1; }
 
 $(eval $(call flow_rules,tms_slice))
+
+# from global placement to GDS, each stage from the database of the stage before
+# $(call layout_rules,LEVEL,STAGE,FILES,ORFS STEPS,STAGE BEFORE)
+define layout_rules
+$(BUILD)/$1/stamps/$2.sha: FORCE $(BUILD)/$1/stamps/$5.sha
+	$$(call content_hash,$(BUILD)/$1/stamps/$5.sha $3)
+
+$(BUILD)/$1/stamps/$2.done: $(BUILD)/$1/stamps/$2.sha | $(BUILD)/$1/stamps/$5.done
+	$(call orfs,$1) $4
+	touch $$@
+
+.PHONY: $2-$1
+$2-$1: $(BUILD)/$1/stamps/$2.done
+endef
+
+define route_rules
+$(call layout_rules,$1,detail_place,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,place)
+$(call layout_rules,$1,cts,flow/cts_prepare.tcl flow/cts_repair.tcl flow/$1/route.mk,do-4_1_cts do-4_cts,detail_place)
+$(call layout_rules,$1,global_route,flow/sram_pin_edges.tcl,do-5_1_grt,cts)
+$(call layout_rules,$1,route,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,global_route)
+$(call layout_rules,$1,final,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,route)
+endef
+
+$(eval $(call route_rules,tms_slice))
+
+$(BUILD)/tms_slice/reports/final.def: $(BUILD)/tms_slice/stamps/final.done
+	cp $(call results,tms_slice)/6_final.def $@

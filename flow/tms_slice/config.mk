@@ -8,6 +8,8 @@ project_dir := $(realpath $(level_dir)/../..)
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/tms_slice.v
 export SDC_FILE = $(project_dir)/constraints/tms_slice_func.sdc
+export FLOW_SDC_FILE = $(project_dir)/constraints/tms_slice_func.sdc
+export LAYOUT_SCAN_EN_FREE = 1
 
 # libraries
 # LVT comes first: it gives the flops and the clock buffers. The RVT buffer is the port driver of the
@@ -28,6 +30,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export PRE_FLOORPLAN_TCL = $(level_dir)/floorplan.tcl
 export FOOTPRINT_TCL = $(level_dir)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(project_dir)/flow/scan_replace.tcl
+export POST_TAPCELL_TCL = $(project_dir)/flow/rows_under_blockages.tcl
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(level_dir)/pdn.tcl
@@ -42,3 +45,6 @@ export POST_GLOBAL_PLACE_TCL = $(project_dir)/flow/scan_stitch.tcl
 export SCAN_CHAINS = core_clk {0 1 2 3}
 export SCAN_MAX_FLOPS = 1200
 export SKIP_REPORT_METRICS = 1
+
+# clock tree and routing
+include $(level_dir)/route.mk

@@ -104,9 +104,26 @@ foreach {place pair} $pairs {
       [microns [expr {max([$box xMin] - $halo, [$core xMin])}]] [microns [expr {[$box yMin] - $halo}]] \
       [microns [expr {min([$box xMax] + $halo, [$core xMax])}]] [microns [$core yMax]]]
   }
+  # The channel's row ends hold end caps, which the detailed placer refuses under any blockage, so the
+  # blockage stops half a micron short of them.
+  set inset [expr {$halo + round(0.5 * $dbu)}]
   create_blockage -max_density 50 -region [list \
-    [microns [expr {[[$left getBBox] xMax] + $halo}]] [microns $y] \
-    [microns [expr {[[$right getBBox] xMin] - $halo}]] [microns [$core yMax]]]
+    [microns [expr {[[$left getBBox] xMax] + $inset}]] [microns $y] \
+    [microns [expr {[[$right getBBox] xMin] - $inset}]] [microns [$core yMax]]]
+}
+
+# no cells behind the macros
+# Between two pairs the macros turn their backs to each other. A cell there could reach its SRAM's pins only
+# over a macro, on the M5 and M6 tracks that the pins themselves need, so the strip is blocked and its rows are
+# taken out after the end caps go in.
+foreach {west_pair east_pair} [list [dict get $pairs west] [dict get $pairs middle] \
+                                    [dict get $pairs middle] [dict get $pairs east]] {
+  set back_west [[[lindex $west_pair 1] getBBox] xMax]
+  set back_east [[[lindex $east_pair 0] getBBox] xMin]
+  set bottom [expr {max([[[lindex $west_pair 1] getBBox] yMin], [[[lindex $east_pair 0] getBBox] yMin]) - $halo}]
+  set bottom [expr {[$core yMin] + [snap_up [expr {$bottom - [$core yMin]}] 270]}]
+  create_blockage -region [list [microns [expr {$back_west + $halo}]] [microns $bottom] \
+    [microns [expr {$back_east - $halo}]] [microns [$core yMax]]]
 }
 
 # spine pins
@@ -170,7 +187,9 @@ place_row $east [expr {$middle + $gap}] [expr {[$core xMax] - $gap}]
 # A third of the M6 tracks stays free for the chip's buses, in four bands spread evenly over the height.
 set m6 [[$db getTech] findLayer M6]
 set period [expr {[$die dy] / 4}]
-set tracks [expr {int(round($period / 3.0 / 64))}]
+# Each band is rounded up to whole tracks, so that the four hold at least a third of them.
+set all_tracks [expr {([$die dy] - 16 - 1) / 64 + 1}]
+set tracks [expr {int(ceil($all_tracks / 12.0))}]
 for {set band 0} {$band < 4} {incr band} {
   set centre [expr {[$die yMin] + $band * $period + $period / 2}]
   set first [expr {($centre - 16) / 64 - $tracks / 2}]

@@ -16,27 +16,6 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# extra M5 pair down the middle of each SRAM pin channel, where flops and clock buffers gather
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
-foreach left $macros {
-  if {[$left getOrient] ne "MY"} {
-    continue
-  }
-  foreach right $macros {
-    if {[$right getOrient] eq "R0" && [[$right getBBox] xMin] > [[$left getBBox] xMax]
-        && [[$right getBBox] xMin] - [[$left getBBox] xMax] < 20 * $dbu} {
-      set centre [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2.0 / $dbu}]
-      add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10 -number_of_straps 1 \
-        -offset [expr {$centre - [$core xMin] / double($dbu) - 0.156}]
-    }
-  }
-}
-
 # M6 straps, kept out of the reserved bands
 # Pairs stand 5.4 um apart inside each stretch between bands, no closer than 0.5 um to a band.
 set m6_bands {}

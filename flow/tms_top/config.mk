@@ -9,6 +9,8 @@ slice_views = $(WORK_HOME)/../tms_slice/views
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/tms_top.v
 export SDC_FILE = $(project_dir)/constraints/tms_top_func.sdc
+export FLOW_SDC_FILE = $(project_dir)/constraints/tms_top_func.sdc
+export LAYOUT_SCAN_EN_FREE = 1
 
 # libraries
 # LVT comes first: it gives the flops and the clock buffers. The RVT buffer is the port driver of the
@@ -22,12 +24,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5
                         $(slice_views)/tms_slice_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
                         $(slice_views)/tms_slice_ff.lib
+export ADDITIONAL_GDS = $(WORK_HOME)/../tms_slice/results/asap7/tms_slice/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(level_dir)/floorplan.tcl
 export FOOTPRINT_TCL = $(level_dir)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(level_dir)/scan_replace.tcl
-export TOP_SDC_FILE = $(project_dir)/constraints/tms_top_func.sdc
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(level_dir)/pdn.tcl
@@ -47,3 +50,6 @@ export SKIP_REPORT_METRICS = 1
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(level_dir)/layer_rc.tcl
+
+# clock tree and routing
+include $(level_dir)/route.mk

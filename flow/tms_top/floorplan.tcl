@@ -218,7 +218,7 @@ foreach band $slice_bands {
 }
 set spine_height [expr {$spine_top - $spine_bottom}]
 set spine_bands [expr {max(1, round(double($spine_height) * [llength $slice_bands] / $slice_height))}]
-set spine_tracks [expr {int(round(double($spine_height) / $spine_bands / 3 / 64))}]
+set spine_tracks [expr {int(ceil(double($spine_height) / $spine_bands / 3 / 64))}]
 for {set band 0} {$band < $spine_bands} {incr band} {
   set centre [expr {$spine_bottom + (2 * $band + 1) * $spine_height / (2 * $spine_bands)}]
   set bottom [expr {$centre - $spine_tracks * 32}]

@@ -1,22 +1,20 @@
-# slice views for the top
-# These are trial views, written from the slice's first global placement with ideal clocks and estimated
-# wires, so that the top can be placed before the slice is routed. They serve placement only: timing and
-# hand-off at the top need the views of the routed slice.
+# slice views for the top, from the routed slice
 slice_views := $(BUILD)/tms_slice/views
 view_libs_ss = $(ss_libs) $(tms_slice_macros)
 view_libs_tt = $(subst _SS_,_TT_,$(ss_libs)) $(tms_slice_macros)
 view_libs_ff = $(subst _SS_,_FF_,$(ss_libs)) $(tms_slice_macros)
 
 # $(call slice_view,KIND,LIBRARIES,FILE): one view, each in a session of its own
-slice_view = VIEW_KIND=$1 VIEW_LIBS='$2' VIEW_DB=$(call results,tms_slice)/3_3_place_gp.odb \
-  VIEW_SDC=$(slice_views)/tms_slice_views.sdc VIEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl VIEW_OUT=$(slice_views)/$3 \
+slice_view = VIEW_KIND=$1 VIEW_LIBS='$2' LAYOUT_SCAN_EN_FREE=1 VIEW_DB=$(call results,tms_slice)/6_final.odb \
+  VIEW_SPEF=$(call results,tms_slice)/6_final.spef VIEW_SDC=$(slice_views)/tms_slice_views.sdc \
+  VIEW_OUT=$(slice_views)/$3 \
   $(PNR_RUN) flow/tms_top/slice_views.tcl > $(slice_views)/$1.log 2>&1 || { tail -20 $(slice_views)/$1.log; exit 1; }
 
-$(slice_views)/views.sha: FORCE $(BUILD)/tms_slice/stamps/place.sha
-	$(call content_hash,$(BUILD)/tms_slice/stamps/place.sha flow/tms_top/slice_views.tcl constraints/tms_slice_func.sdc \
-	  flow/tms_top/rules.mk,$(view_libs_ss) $(view_libs_tt) $(view_libs_ff))
+$(slice_views)/views.sha: FORCE $(BUILD)/tms_slice/stamps/final.sha
+	$(call content_hash,$(BUILD)/tms_slice/stamps/final.sha flow/tms_top/slice_views.tcl \
+	  constraints/tms_slice_func.sdc,$(view_libs_ss) $(view_libs_tt) $(view_libs_ff))
 
-$(slice_views)/views.done: $(slice_views)/views.sha | $(BUILD)/tms_slice/stamps/place.done
+$(slice_views)/views.done: $(slice_views)/views.sha | $(BUILD)/tms_slice/stamps/final.done
 	sed '/set_driving_cell/d' constraints/tms_slice_func.sdc > $(slice_views)/tms_slice_views.sdc
 	$(call slice_view,lef,,tms_slice.lef)
 	$(call slice_view,ss,$(view_libs_ss),tms_slice_ss.lib)
@@ -28,7 +26,7 @@ $(slice_views)/views.done: $(slice_views)/views.sha | $(BUILD)/tms_slice/stamps/
 top_results = $(call results,tms_top)
 
 $(BUILD)/tms_top/stamps/floorplan.sha: FORCE $(BUILD)/tms_top/stamps/synth.sha $(slice_views)/views.sha
-	$(call content_hash,$(BUILD)/tms_top/stamps/synth.sha $(slice_views)/views.sha flow/flow.mk flow/tms_top/rules.mk \
+	$(call content_hash,$(BUILD)/tms_top/stamps/synth.sha $(slice_views)/views.sha \
 	  flow/tms_top/config.mk flow/tms_top/floorplan.tcl flow/tms_top/pdn.tcl flow/tms_top/bump_grid.tcl \
 	  flow/tms_top/bumps.tcl flow/tms_top/scan_replace.tcl flow/scan_replace.tcl \
 	  constraints/tms_top_func.sdc)
@@ -72,3 +70,9 @@ views-tms_slice: $(slice_views)/views.done
 floorplan-tms_top: $(BUILD)/tms_top/stamps/floorplan.done
 place-tms_top: $(BUILD)/tms_top/stamps/place.done
 picture-tms_top: $(BUILD)/tms_top/placed.png
+
+# clock tree, routing and GDS
+$(eval $(call route_rules,tms_top))
+
+$(BUILD)/tms_top/reports/final.def: $(BUILD)/tms_top/stamps/final.done
+	cp $(call results,tms_top)/6_final.def $@

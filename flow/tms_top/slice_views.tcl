@@ -1,5 +1,5 @@
-# Trial views of the placed slice, for the top's placement only. Each corner runs in a session of its own,
-# because with several corners loaded every view takes the slow clock-to-output.
+# Views of the routed slice. Each corner runs in a session of its own, because with several corners loaded
+# every view takes the slow clock-to-output.
 set view $::env(VIEW_KIND)
 
 foreach lib $::env(VIEW_LIBS) {
@@ -55,9 +55,13 @@ if {$view eq "lef"} {
   exit
 }
 
-# the constraints come without set_driving_cell, which would add the port driver to every arc
+# The constraints come without set_driving_cell, which would add the port driver to every arc. The clock
+# is propagated through the built tree, so the view carries the slice's insertion delay, which the top's
+# tree balances against.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(VIEW_RC)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
+report_parasitic_annotation
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name tms_slice_$view -cell_name tms_slice $::env(VIEW_OUT)
