@@ -6,6 +6,8 @@ include flow/flow.mk
 include flow/tms_top/rules.mk
 include tb/tb.mk
 include formal/formal.mk
+include scripts/checks.mk
+include scripts/targets.mk
 
 levels := tms_slice tms_top
 

@@ -147,7 +147,8 @@ Ports
      - core_clk, bus_clk
      - scan chains: bits [31:0] are the slices' chains (slice s, chain c at
        bit 4s+c), bits [38:32] the top's core chains and bit 39 the top's
-       bus chain
+       bus chain. With scan_en low, each scan_out shows the last flop of its
+       chain, so its value is not specified, even after a reset
 
 Descriptor formats
 ------------------

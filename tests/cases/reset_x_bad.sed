@@ -1,0 +1,2 @@
+# the top's fetch response ready loses its reset
+/fetch_rsp_ready <= 1'b0;/d
