@@ -52,7 +52,7 @@ check-floorplan-damaged-tms_slice: $(BUILD)/tms_slice/stamps/place.done
 
 # the test command: each step runs on its own and the tally closes the run
 ci_steps := function-tms_slice function-tms_top place-tms_slice check-floorplan-tms_slice \
-            check-floorplan-damaged-tms_slice \
+            check-floorplan-damaged-tms_slice scan-shift-tms_slice scan-shift-damaged reset-x-rtl reset-x-damaged \
             equiv-tms_slice early-tms_slice early-tms_top
 
 ci test:
@@ -60,6 +60,30 @@ ci test:
 	for step in $(ci_steps); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# sign-off: every level to GDS, sign-off at each level, then the own checks on the routed netlists
+routed_netlist = $(BUILD)/$1/results/asap7/$1/base/6_final.v
+routed_checks = SCAN_NETLIST_tms_slice=$(call routed_netlist,tms_slice) SCAN_NETLIST_tms_top=$(call routed_netlist,tms_top) \
+  RESET_NETLIST_tms_slice=$(call routed_netlist,tms_slice) RESET_NETLIST_tms_top=$(call routed_netlist,tms_top) \
+  SLICE_IR=$(BUILD)/signoff/tms_slice/report.json TOP_IR=$(BUILD)/signoff/tms_top/report.json
+signoff_steps := signoff-tms_slice signoff-tms_top scan-shift-tms_slice scan-shift-tms_top reset-x-rtl \
+                 reset-x-netlist flat-timing check-targets
+
+.PHONY: signoff layout signoff-tms_slice signoff-tms_top
+layout: $(BUILD)/tms_slice/reports/final.def $(BUILD)/tms_top/reports/final.def
+
+signoff-tms_slice signoff-tms_top: signoff-%: layout
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*
+
+signoff: layout
+	@passed=0; failed=0; \
+	for step in $(signoff_steps); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step $(routed_checks); then passed=$$((passed + 1)); echo "=== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

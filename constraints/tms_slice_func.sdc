@@ -82,7 +82,9 @@ set_output_delay {*}$core -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # scan enable, in the layout flow only
+# scan_en is static in functional mode, so it gets the whole cycle for its buffer tree. It is timed here only
+# so that repair meets hold on the shift paths.
 if {[info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
-  set_input_delay {*}$core -max $budget [get_ports scan_en]
+  set_input_delay {*}$core -max 0 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
 }

@@ -83,11 +83,11 @@ set_output_delay {*}$bus -max 1000 [get_ports {scan_out[39]}]
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[39]}]
 
 # scan enable, in the layout flow only
+# scan_en is static in functional mode and reaches registers of both clocks, whose edges come as close as
+# 148 ps, so the layout flow leaves its paths untimed. It is free here only so that repair meets hold on the
+# shift paths between registers.
 if {[info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
-  set_input_delay {*}$core -max 470 [get_ports scan_en]
-  set_input_delay {*}$core -min 0 [get_ports scan_en]
-  set_input_delay {*}$bus -max 1000 -add_delay [get_ports scan_en]
-  set_input_delay {*}$bus -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 
 # configuration crossing

@@ -39,7 +39,13 @@ foreach line [split $sdc_output \n] {
 
 # unconstrained endpoints and other gaps in the constraints
 tee -variable setup_output [list check_setup -verbose]
+# The slice views keep their scan arcs for shift mode, so in func mode the timer warns that scan_en is tied
+# at the slices' pins (STA-3793). That warning, naming those pins alone, is expected.
 foreach line [split $setup_output \n] {
+  if {[regexp {STA-3793\].*unseen here: (.*)\.$} $line -> pins]
+      && [llength [lsearch -all -inline -not -regexp [split [string map {", " ,} $pins] ,] {^u_slice[0-7]/scan_en$}]] == 0} {
+    continue
+  }
   if {[string trim $line] ne ""} {
     lappend faults "check_setup: $line"
   }

@@ -122,5 +122,6 @@ endef
 
 $(eval $(call route_rules,tms_slice))
 
-$(BUILD)/tms_slice/reports/final.def: $(BUILD)/tms_slice/stamps/final.done
-	cp $(call results,tms_slice)/6_final.def $@
+$(BUILD)/tms_slice/reports/final.def: $(BUILD)/tms_slice/stamps/final.done flow/write_def.tcl
+	DEF_DB=$(call results,tms_slice)/6_final.odb DEF_OUT=$@ $(PNR_RUN) flow/write_def.tcl > $(BUILD)/tms_slice/reports/write_def.log 2>&1 \
+	  || { tail -5 $(BUILD)/tms_slice/reports/write_def.log; exit 1; }

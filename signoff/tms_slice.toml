@@ -43,3 +43,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first placement"
+
+# SRAM power for IR, from the statement of work's section Targets, at one access per cycle
+[power]
+macro_mw.fakeram7_256x32 = 3.0
+macro_mw.fakeregfile_128x64 = 4.0

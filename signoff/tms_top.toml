@@ -1,4 +1,4 @@
-include = "signoff/tms_top.limits.toml"
+include = ["signoff/tms_top.limits.toml", "signoff/tms_top_bumps.toml"]
 design = "design.json"
 
 [files]
@@ -68,3 +68,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first placement"
+
+# the bump source points, generated from the floorplan and committed
+[[rebuilt]]
+committed = "signoff/tms_top_bumps.toml"
+built = "build/tms_top/bumps.toml"

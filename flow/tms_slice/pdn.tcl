@@ -14,7 +14,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 # rails and M5 straps
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 pairs stand 2.7 um apart, so that three cross each SRAM, whose whole current comes in where they
+# cross its M4 supply pins, and so that the rows under the M6 bands, which carry no M6 strap, reach one within
+# 1.35 um.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 
 # M6 straps, kept out of the reserved bands
 # Pairs stand 5.4 um apart inside each stretch between bands, no closer than 0.5 um to a band.
@@ -30,13 +33,13 @@ set free_from [$core yMin]
 foreach band [concat $m6_bands [list [list [$core yMax] [$core yMax]]]] {
   lassign $band band_bottom band_top
   set from [expr {$free_from / double($dbu) + 0.5}]
-  set to [expr {min($band_bottom, [$core yMax]) / double($dbu) - 0.5 - 0.672}]
+  set to [expr {min($band_bottom, [$core yMax]) / double($dbu) - 0.5 - 1.248}]
   if {$to > $from} {
     set pairs [expr {int(($to - $from) / 5.4) + 1}]
     set step [expr {$pairs > 1 ? ($to - $from) / ($pairs - 1) : 0}]
     for {set pair 0} {$pair < $pairs} {incr pair} {
       set y [expr {($pairs > 1 ? $from + $pair * $step : ($from + $to) / 2) - [$core yMin] / double($dbu)}]
-      add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10 -number_of_straps 1 \
+      add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 10 -number_of_straps 1 \
         -offset [format %.3f $y]
     }
   }

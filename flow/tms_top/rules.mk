@@ -74,5 +74,6 @@ picture-tms_top: $(BUILD)/tms_top/placed.png
 # clock tree, routing and GDS
 $(eval $(call route_rules,tms_top))
 
-$(BUILD)/tms_top/reports/final.def: $(BUILD)/tms_top/stamps/final.done
-	cp $(call results,tms_top)/6_final.def $@
+$(BUILD)/tms_top/reports/final.def: $(BUILD)/tms_top/stamps/final.done flow/write_def.tcl
+	DEF_DB=$(call results,tms_top)/6_final.odb DEF_OUT=$@ $(PNR_RUN) flow/write_def.tcl > $(BUILD)/tms_top/reports/write_def.log 2>&1 \
+	  || { tail -5 $(BUILD)/tms_top/reports/write_def.log; exit 1; }
