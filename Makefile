@@ -79,7 +79,7 @@ layout: $(BUILD)/tms_slice/reports/final.def $(BUILD)/tms_top/reports/final.def
 signoff-tms_slice signoff-tms_top: signoff-%: layout
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*
 
-signoff: layout
+signoff: layout handoff
 	@passed=0; failed=0; \
 	for step in $(signoff_steps); do \
 	  echo "=== $$step"; \
@@ -88,3 +88,17 @@ signoff: layout
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# hand-off views of the slice and the top: GDS, LEF, Liberty, netlist, SPEF and SDC
+handoff := $(BUILD)/handoff
+.PHONY: handoff
+handoff: layout $(slice_views)/views.done
+	mkdir -p $(handoff)
+	$(foreach level,$(levels),cp $(call results,$(level))/6_final.gds $(handoff)/$(level).gds && \
+	  cp $(call results,$(level))/6_final.v $(handoff)/$(level).v && \
+	  cp $(call results,$(level))/6_final.spef $(handoff)/$(level).spef && \
+	  cp $(BUILD)/$(level)/reports/final.def $(handoff)/$(level).def && \
+	  cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(handoff)/ &&) true
+	cp $(slice_views)/tms_slice.lef $(slice_views)/tms_slice_ss.lib $(slice_views)/tms_slice_tt.lib \
+	  $(slice_views)/tms_slice_ff.lib $(handoff)/
+	@ls $(handoff)

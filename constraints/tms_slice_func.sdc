@@ -4,9 +4,9 @@ set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # scan held off
-# Nothing shifts in functional mode, so scan_en is held low here. The layout flow sets LAYOUT_SCAN_EN_FREE and
+# Nothing shifts in functional mode, so scan_en is held low here. The layout flow sets LAYOUT_FLOW and
 # times scan_en as an input instead, so that its repair also meets hold on the shift paths.
-if {![info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
+if {![info exists ::env(LAYOUT_FLOW)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -84,7 +84,7 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # scan enable, in the layout flow only
 # scan_en is static in functional mode, so it gets the whole cycle for its buffer tree. It is timed here only
 # so that repair meets hold on the shift paths.
-if {[info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
+if {[info exists ::env(LAYOUT_FLOW)]} {
   set_input_delay {*}$core -max 0 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
 }

@@ -5,9 +5,9 @@ set_clock_uncertainty -setup 35 [get_clocks {core_clk bus_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk bus_clk}]
 
 # scan held off
-# Nothing shifts in functional mode, so scan_en is held low here. The layout flow sets LAYOUT_SCAN_EN_FREE and
+# Nothing shifts in functional mode, so scan_en is held low here. The layout flow sets LAYOUT_FLOW and
 # times scan_en as an input instead, so that its repair also meets hold on the shift paths.
-if {![info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
+if {![info exists ::env(LAYOUT_FLOW)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -82,12 +82,21 @@ set_input_delay {*}$bus -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$bus -max 1000 [get_ports {scan_out[39]}]
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[39]}]
 
-# scan enable, in the layout flow only
+# layout flow only
 # scan_en is static in functional mode and reaches registers of both clocks, whose edges come as close as
 # 148 ps, so the layout flow leaves its paths untimed. It is free here only so that repair meets hold on the
 # shift paths between registers.
-if {[info exists ::env(LAYOUT_SCAN_EN_FREE)]} {
+if {[info exists ::env(LAYOUT_FLOW)]} {
   set_false_path -from [get_ports scan_en]
+}
+
+# The budgets count from the mean arrival at all registers of a clock, the slices' own included, which the
+# layout sees only through their views. The slices' registers come up to 35 ps ahead of the top's (flat
+# timing of the first routed top), so repair pads the core inputs' hold by 40 ps more.
+if {[info exists ::env(LAYOUT_FLOW)]} {
+  set core_inputs [get_ports {core_rst_n enq_valid enq_desc[*] deq_ready fetch_req_ready fetch_rsp_valid
+    fetch_rsp_data[*] credit_strobe[*]}]
+  set_input_delay {*}$core -min -40 $core_inputs
 }
 
 # configuration crossing

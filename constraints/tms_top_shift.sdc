@@ -61,10 +61,10 @@ set_output_delay {*}$bus -max 1000 $ahb_outputs
 set_output_delay {*}$bus -min 0 $ahb_outputs
 
 # scan: 40% of the shift period on each side, scan_en included
+# Both clocks shift at the tester's one period, so scan_en is timed against core_clk alone. Timed against
+# bus_clk as well, its early bus arrival was held against the slices' late core registers.
 set_input_delay {*}$core -max 4000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$bus -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$bus -min 0 -add_delay [get_ports scan_en]
 set core_scan_in {}
 set core_scan_out {}
 for {set bit 0} {$bit < 39} {incr bit} {

@@ -471,29 +471,28 @@ and in the spine.
 Clock structure
 ---------------
 
-``core_clk`` enters at the west end of the spine and runs along it to the
-spine's centre. From there a balanced tree reaches the eight slice clock pins
-and the top's own sinks. The two slices of a column mirror each other about
-the spine, so their clock pins face each other at the same x, and the tree
-needs one tap per column::
-
-   slice k        x = 2 + 132·k to 122 + 132·k, clock pin at 62 + 132·k
-   taps           x = 62, 194, 326, 458
-   centre         x = 260
-   branch points  x = 128 and 392, 132 um from the centre, 66 um from each tap
-
-The top balances its tree against the slices' insertion delay, read from the
-slice's timing views, so that a top register that exchanges data with a
-slice is clocked with the slice's own registers. The views must be those of
-the routed slice, because the slice's latency changes from clock tree to
-routing.
+``core_clk`` enters each slice at the middle of its spine edge and the top
+at the west end of the spine. At both levels the layout's tree builder makes
+a buffered tree, sized for wires on M5, whose resistance is a third of the
+platform's default estimate for clock wires. The top's tree reaches the
+eight slice clock pins and the top's own registers, and balances the slice
+pins against the insertion delay that the routed slice's timing views carry,
+so that a top register that exchanges data with a slice is clocked with the
+slice's own registers. The views must be those of the routed slice, because
+the slice's latency changes from clock tree to routing.
 
 ``bus_clk`` serves only the AHB-Lite slave and the bus side of the
 configuration crossing, both near the west end, and its tree stays there.
-The SRAM clock pins hang on the register tree of their slice rather than on
-a tree of their own. A macro is then clocked with the flip-flops that drive
-and capture it, which keeps hold repair at the macro pins small. In shift
-mode both clocks use the same trees at 100 MHz.
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+because the tree builder would otherwise put them on a tree of their own
+that clocks them well ahead of the flip-flops. Once the tree stands, each
+SRAM gets a buffer beside its clock pins, a copy of the nearest leaf buffer
+that reaches the clock root through buffers alone, fed from that buffer's
+input. The SRAM is then clocked at the depth of the flip-flops that drive
+and capture it, which keeps hold repair at the macro pins small, and no SRAM
+can land behind a clock gate. In shift mode both clocks use the same trees
+at 100 MHz.
 
 Power grid and IR drop
 ----------------------
@@ -531,12 +530,13 @@ plan's 1.8 W/mm² and the split is to be checked at the first IR runs.
 The top's mesh is M9 and M8 straps, sized from an IR run at the floorplan
 stage with the SRAM currents in place. M7 straps carry it down to the
 slices' M6 power pins. Inside the slice, M5 and M6 straps feed the M1 and M2
-rails. The regular 5.4 um pitch puts one or two M5 pairs across each SRAM
-pin channel, where the flip-flops and clock buffers around the macros crowd
-and the current peaks. A third pair down the middle of each channel was
-tried and taken out, because its via stacks closed the M4 tracks that the
-SRAM pins need (see the record of the first routed slice). The slice's M6
-straps stay out of the chip's bands.
+rails. The M5 pairs, 0.216 um wide, stand 2.7 um apart, so that three
+cross each SRAM, whose whole current enters where they cross its M4 supply
+pins, and so that every row under an M6 band, where no M6 strap may run, has
+an M5 pair within 1.35 um. The M6 straps are 0.576 um wide and stay out of
+the chip's bands. At the first IR run a 5.4 um pitch with 0.12 um M5 and
+0.288 um M6 straps dropped 1.4% on VDD and 1.6% on VSS, three times the
+slice's share (runs, slice through routing).
 
 The bumps sit on a 50 um grid over the whole block, with VDD and VSS in a
 checkerboard::

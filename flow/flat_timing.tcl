@@ -84,7 +84,7 @@ if {[llength $unannotated]} {
 
 # constraints
 # The layout's setting that frees scan_en is dropped, so that the constraints read as they do at sign-off.
-unset -nocomplain ::env(LAYOUT_SCAN_EN_FREE)
+unset -nocomplain ::env(LAYOUT_FLOW)
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]

@@ -112,5 +112,6 @@ Records
 
    first-synthesis
    slice-placement
+   slice-route
    top-placement
    mutants

@@ -76,3 +76,14 @@ flat-timing:
 	    || tail -5 $(FLAT_REPORTS)/$${mode}_$$corner.log; \
 	done; \
 	test $$failed -eq 0
+
+# IR maps of both rails at both levels, from the full sign-off runs, drawn into doc/images
+ir_map = python3 scripts/ir_map.py --voltages $(BUILD)/signoff/$1/ir/$2.voltage.csv --net $2 --width $3 --height $4 \
+  --supply 0.7 --scale $5 --output doc/images/$1_ir_$2.png
+
+.PHONY: ir-maps
+ir-maps:
+	$(call ir_map,tms_slice,VDD,97.2,64.8,0.5)
+	$(call ir_map,tms_slice,VSS,97.2,64.8,0.5)
+	$(call ir_map,tms_top,VDD,397.872,159.84,1.9)
+	$(call ir_map,tms_top,VSS,397.872,159.84,1.9)

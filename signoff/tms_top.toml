@@ -73,3 +73,23 @@ reason = "scan flops are swapped in after the floorplan and chained after the fi
 [[rebuilt]]
 committed = "signoff/tms_top_bumps.toml"
 built = "build/tms_top/bumps.toml"
+
+# fields that the interface specification leaves unused
+[[allow]]
+what = "constant_output"
+names = ["deq_desc[47]", "deq_desc[48]", "deq_desc[49]", "deq_desc[50]", "deq_desc[51]", "deq_desc[52]",
+         "deq_desc[53]", "deq_desc[54]", "deq_desc[55]", "deq_desc[56]", "deq_desc[57]", "deq_desc[58]",
+         "deq_desc[59]", "deq_desc[60]", "deq_desc[61]", "deq_desc[62]", "deq_desc[63]"]
+reason = "bits 63 to 47 of the dequeue descriptor are reserved and driven low (interface specification, Descriptor formats)"
+
+[[allow]]
+what = "unread_input"
+names = ["enq_desc[46]", "enq_desc[47]", "enq_desc[48]", "enq_desc[49]", "enq_desc[50]", "enq_desc[51]",
+         "enq_desc[52]", "enq_desc[53]", "enq_desc[54]", "enq_desc[55]", "enq_desc[56]", "enq_desc[57]",
+         "enq_desc[58]", "enq_desc[59]", "enq_desc[60]", "enq_desc[61]", "enq_desc[62]", "enq_desc[63]"]
+reason = "bits 63 to 46 of the enqueue descriptor are reserved and ignored (interface specification, Descriptor formats)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hsize", "ahb_hburst", "ahb_hprot"]
+reason = "every register access is a word access to the aligned address, NONSEQ and SEQ are served alike, and bursts and protection are ignored (interface specification, Configuration registers)"

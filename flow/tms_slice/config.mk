@@ -9,7 +9,7 @@ project_dir := $(realpath $(level_dir)/../..)
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/tms_slice.v
 export SDC_FILE = $(project_dir)/constraints/tms_slice_func.sdc
 export FLOW_SDC_FILE = $(project_dir)/constraints/tms_slice_func.sdc
-export LAYOUT_SCAN_EN_FREE = 1
+export LAYOUT_FLOW = 1
 
 # libraries
 # LVT comes first: it gives the flops and the clock buffers. The RVT buffer is the port driver of the

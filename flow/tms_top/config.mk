@@ -10,7 +10,7 @@ slice_views = $(WORK_HOME)/../tms_slice/views
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/tms_top.v
 export SDC_FILE = $(project_dir)/constraints/tms_top_func.sdc
 export FLOW_SDC_FILE = $(project_dir)/constraints/tms_top_func.sdc
-export LAYOUT_SCAN_EN_FREE = 1
+export LAYOUT_FLOW = 1
 
 # libraries
 # LVT comes first: it gives the flops and the clock buffers. The RVT buffer is the port driver of the

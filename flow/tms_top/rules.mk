@@ -5,7 +5,7 @@ view_libs_tt = $(subst _SS_,_TT_,$(ss_libs)) $(tms_slice_macros)
 view_libs_ff = $(subst _SS_,_FF_,$(ss_libs)) $(tms_slice_macros)
 
 # $(call slice_view,KIND,LIBRARIES,FILE): one view, each in a session of its own
-slice_view = VIEW_KIND=$1 VIEW_LIBS='$2' LAYOUT_SCAN_EN_FREE=1 VIEW_DB=$(call results,tms_slice)/6_final.odb \
+slice_view = VIEW_KIND=$1 VIEW_LIBS='$2' LAYOUT_FLOW=1 VIEW_DB=$(call results,tms_slice)/6_final.odb \
   VIEW_SPEF=$(call results,tms_slice)/6_final.spef VIEW_SDC=$(slice_views)/tms_slice_views.sdc \
   VIEW_OUT=$(slice_views)/$3 \
   $(PNR_RUN) flow/tms_top/slice_views.tcl > $(slice_views)/$1.log 2>&1 || { tail -20 $(slice_views)/$1.log; exit 1; }
