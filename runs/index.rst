@@ -113,5 +113,6 @@ Records
    first-synthesis
    slice-placement
    slice-route
+   top-route
    top-placement
    mutants
