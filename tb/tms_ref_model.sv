@@ -228,6 +228,10 @@ package tms_ref_model;
     bit sequence_on[SLICES];
     tms_credit expected[SLICES][$];
 
+    // round-robin order that a slice must follow, as local flows, and the pick it starts from
+    int pick_order[SLICES][$];
+    int pick_from[SLICES];
+
     // registers that the bench can predict
     int active_length[SLICES];
     int shadow_length[SLICES];
@@ -313,6 +317,7 @@ package tms_ref_model;
         fetch_expected[s].delete();
         fetch_early[s].delete();
         expected[s].delete();
+        pick_order[s].delete();
         length_max[s] = 0;
         credit_on[s] = 0;
         table_length[s][0] = 0;
@@ -468,6 +473,15 @@ package tms_ref_model;
       dequeues++;
       dequeues_per_slice[s]++;
       if (reserved != 0) fail($sformatf("deq_desc[63:47] is %05h, not 0", reserved));
+      if (pick_order[s].size() > 0) begin
+        int want;
+        want = pick_order[s].pop_front();
+        if ((flow & 255) != want) begin
+          fail($sformatf("slice %0d picked local flow %0d after %0d, round-robin order gives %0d",
+                         s, flow & 255, pick_from[s], want));
+        end
+        pick_from[s] = flow & 255;
+      end
       if (fl.queue.size() == 0) begin
         fail($sformatf("dequeue of flow %03h addr %06h, but the flow holds no packet", flow, addr));
         return null;
@@ -790,6 +804,21 @@ package tms_ref_model;
       for (int i = expected[s].size() - 1; i >= 0; i--) begin
         if (expected[s][i].flow == flow) expected[s].delete(i);
       end
+    endfunction
+
+    // the members are picked in the order of local flow number, starting after the last pick
+    function void expect_round_robin(int s, int members[$], int last);
+      pick_order[s].delete();
+      pick_from[s] = last;
+      for (int k = 1; k <= LOCAL_FLOWS; k++) begin
+        foreach (members[i]) if (members[i] == (last + k) % LOCAL_FLOWS) pick_order[s].push_back(members[i]);
+      end
+    endfunction
+
+    function int pick_orders_open();
+      int total = 0;
+      for (int s = 0; s < SLICES; s++) total += pick_order[s].size();
+      return total;
     endfunction
 
     function int pending_expected();

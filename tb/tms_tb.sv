@@ -561,8 +561,179 @@ module tms_tb;
     // one dequeue request a cycle, 850 Mpps at 1.176 ns
     if (rate < 0.9996) board.fail($sformatf("throughput %0.4f dequeues a cycle, below one a cycle", rate));
     if (board.swaps_seen < 4) board.fail($sformatf("only %0d frame swaps during the run", board.swaps_seen));
+
+    // every packet still queued must leave, so a commit lost from a bitmap or a queue word spoilt by a pop shows
     stop_refills();
+    wait_drained(20000);
+    board.drained_checks();
     finish_run(window);
+  endtask
+
+  // round-robin sweeps: the flows of one port commit while a limit at the reserve
+  // holds the port, each slice then picks one flow of another port, and a limit
+  // write releases the waiting flows in one cycle
+  localparam int SWEEPS = 8;
+  int sweep_port[SWEEPS];
+  // one queue per sweep and slice, at sweep * SLICES + slice, and filled by whole
+  // assignments: pushes into a two-dimensional array of queues went astray in the simulator
+  int sweep_members[SWEEPS * SLICES][$];
+  int sweep_last[SWEEPS][SLICES];
+  int limit_flow[SLICES];
+
+  function automatic bit sweep_uses_port(int port);
+    foreach (sweep_port[k]) if (sweep_port[k] == port) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit named_in_sweeps(int s, int local_flow);
+    for (int k = 0; k < SWEEPS; k++) begin
+      if (sweep_last[k][s] == local_flow || listed(sweep_members[k * SLICES + s], local_flow)) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic plan_sweeps();
+    sweep_port = '{18, 60, 54, 35, 61, 33, 5, 29};
+    for (int k = 0; k < SWEEPS; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        int last;
+        sweep_members[k * SLICES + s] = {sweep_port[k], sweep_port[k] + 64, sweep_port[k] + 128, sweep_port[k] + 192};
+        last = (s * 53 + k * 97 + 11) & 255;
+        while (sweep_uses_port(last & 63)) last = (last + 1) & 255;
+        sweep_last[k][s] = last;
+      end
+    end
+
+    // last picks a few flows above a waiting flow, in the third quarter, below
+    // every waiting flow and above all but one of them, and waiting flows alone
+    // below the last pick
+    sweep_last[0][0] = 85;
+    sweep_last[1][0] = 150;
+    sweep_last[1][5] = 10;
+    sweep_last[2][0] = 200;
+    sweep_members[3 * SLICES + 5] = {227};
+    sweep_last[3][5] = 240;
+    sweep_last[4][0] = 20;
+    sweep_members[5 * SLICES + 5] = {225};
+    sweep_last[5][5] = 250;
+    sweep_members[7 * SLICES + 5] = {221};
+    sweep_last[7][5] = 230;
+
+    for (int s = 0; s < SLICES; s++) begin
+      limit_flow[s] = 'h99;
+      while (named_in_sweeps(s, limit_flow[s])) limit_flow[s] = (limit_flow[s] + 2) & 255;
+    end
+  endtask
+
+  // a 64-slot frame: the limit flow at slots 0, 21 and 42, the sweep flows in turn at the others
+  task automatic sweep_tables();
+    for (int s = 0; s < SLICES; s++) begin
+      int named[$];
+      int next;
+      for (int k = 0; k < SWEEPS; k++) begin
+        int members[$];
+        members = sweep_members[k * SLICES + s];
+        foreach (members[i]) if (!listed(named, members[i])) named.push_back(members[i]);
+        if (!listed(named, sweep_last[k][s])) named.push_back(sweep_last[k][s]);
+      end
+      next = 0;
+      for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = limit_flow[s];
+      for (int k = 0; k < 64; k++) begin
+        if (k != 0 && k != 21 && k != 42) begin
+          table_buffer[s][16 * k] = named[next];
+          next = (next + 1) % named.size();
+        end
+      end
+      write_table(s, 64, 0);
+    end
+    request_swap();
+    wait_swap_done();
+  endtask
+
+  // a limit of 64 and packets of 65 and 64 bytes: the deficit left by the first
+  // commit is -1, so the second packet must wait two slots, and a limit read
+  // even 8 bytes high commits it one slot early
+  task automatic limit_step_case();
+    int marks[SLICES];
+    bit waiting;
+    longint matched_mark;
+    matched_mark = board.sequence_matched;
+    for (int s = 0; s < SLICES; s++) set_burst_limit(flow_id(s, limit_flow[s]), 64);
+    core_cycles(SLOTS + 100);
+    wait_position(16 * 21 + 8);
+    for (int s = 0; s < SLICES; s++) begin
+      marks[s] = board.flows[flow_id(s, limit_flow[s])].packets_out;
+      board.push_request(flow_id(s, limit_flow[s]), 65);
+    end
+    for (int step = 1; step <= 2; step++) begin
+      waiting = 1;
+      for (int i = 0; i < 2 * SLOTS && waiting; i++) begin
+        @(posedge core_clk);
+        waiting = 0;
+        for (int s = 0; s < SLICES; s++) begin
+          if (board.flows[flow_id(s, limit_flow[s])].packets_out < marks[s] + step) waiting = 1;
+        end
+      end
+      if (waiting) board.fail($sformatf("packet %0d of the limit-64 flows was not dequeued within two frames", step));
+      if (step == 1) for (int s = 0; s < SLICES; s++) board.push_request(flow_id(s, limit_flow[s]), 64);
+    end
+    settle_sequence(400);
+    for (int s = 0; s < SLICES; s++) begin
+      if (!board.flows[flow_id(s, limit_flow[s])].exact) board.fail($sformatf("testbench: flow %03h lost its exact sequence", flow_id(s, limit_flow[s])));
+    end
+    if (board.sequence_matched - matched_mark < 2 * SLICES) board.fail("testbench: the limit-64 packets were not matched to slots");
+  endtask
+
+  task automatic pick_sweep(int k);
+    int port;
+    int member_mark;
+    int member_count;
+    int last_mark[SLICES];
+    int members[$];
+    port = sweep_port[k];
+    set_credit_limit(port, RESERVE);
+    expect_reg(CREDIT_LIMIT_BASE + 4 * port, RESERVE, $sformatf("CREDIT_LIMIT[%0d]", port));
+    core_cycles(8);
+    member_mark = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      members = sweep_members[k * SLICES + s];
+      foreach (members[i]) begin
+        member_mark += board.flows[flow_id(s, members[i])].packets_out;
+        board.push_request(flow_id(s, members[i]), 64);
+      end
+      last_mark[s] = board.flows[flow_id(s, sweep_last[k][s])].packets_out;
+      board.push_request(flow_id(s, sweep_last[k][s]), 64);
+    end
+    while (board.requests.size() > 0 || queue_manager.presented != null) @(posedge core_clk);
+    core_cycles(SLOTS + 64);
+
+    // every slot has passed: the members wait in the bitmaps and each slice's last pick is known
+    member_count = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (board.flows[flow_id(s, sweep_last[k][s])].packets_out == last_mark[s]) begin
+        board.fail($sformatf("testbench: flow %03h was not dequeued before the release of port %0d", flow_id(s, sweep_last[k][s]), port));
+      end
+      members = sweep_members[k * SLICES + s];
+      foreach (members[i]) member_count += board.flows[flow_id(s, members[i])].packets_out;
+      board.expect_round_robin(s, members, sweep_last[k][s]);
+    end
+    if (member_count != member_mark) board.fail($sformatf("flows of port %0d were picked while a limit at the reserve held it", port));
+    set_credit_limit(port, RESET_CREDIT_LIMIT);
+    for (int i = 0; i < 2000 && board.pick_orders_open() > 0; i++) @(posedge core_clk);
+    if (board.pick_orders_open() > 0) begin
+      board.fail($sformatf("%0d flows of port %0d were not picked after its release", board.pick_orders_open(), port));
+    end
+    for (int s = 0; s < SLICES; s++) board.pick_order[s].delete();
+  endtask
+
+  task automatic sweep_cases();
+    plan_sweeps();
+    sweep_tables();
+    limit_step_case();
+    for (int s = 0; s < SLICES; s++) board.sequence_on[s] = 0;
+    for (int k = 0; k < SWEEPS; k++) pick_sweep(k);
+    wait_drained(2000);
+    board.drained_checks();
   endtask
 
   task automatic test_latency();
@@ -607,6 +778,7 @@ module tms_tb;
     end
     wait_drained(500);
     board.drained_checks();
+    sweep_cases();
     finish_run(SLICES);
   endtask
 
@@ -1399,6 +1571,21 @@ module tms_tb;
     if (queue_manager.throttled_cycles == throttled_mark) board.fail("enq_ready never held back the flood");
     if (board.sequence_matched - matched_mark < 31 * ((core_edge - start_edge) / SLOTS - 2)) begin
       board.fail("other flows were not served at their slot rate during the flood");
+    end
+
+    // slice 7 has four slots a frame, so almost no enqueue meets a waiting slot and a
+    // stream to two flows of either bank must pass at the full rate
+    throttled_mark = queue_manager.throttled_cycles;
+    start_edge = core_edge;
+    target = board.enqueues + 2000;
+    for (int i = 0; i < 2000; i++) board.push_request(flow_id(SLICES - 1, 'h40 + i % 2), 64);
+    while (board.enqueues < target) @(posedge core_clk);
+    $display("SUMMARY %s 2000 enqueues to slice %0d took %0d cycles, enq_ready held them back %0d cycles",
+             test_name, SLICES - 1, core_edge - start_edge, queue_manager.throttled_cycles - throttled_mark);
+    // a slot holds enqueues of its bank back for a few cycles at most
+    if (queue_manager.throttled_cycles - throttled_mark > 8 * ((core_edge - start_edge) / 256 + 2)) begin
+      board.fail($sformatf("enq_ready held back a stream to slice %0d for %0d cycles in %0d, with four slots a frame",
+                           SLICES - 1, queue_manager.throttled_cycles - throttled_mark, core_edge - start_edge));
     end
     exempt_all();
     settle_sequence(400);
