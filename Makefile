@@ -102,3 +102,13 @@ handoff: layout $(slice_views)/views.done
 	cp $(slice_views)/tms_slice.lef $(slice_views)/tms_slice_ss.lib $(slice_views)/tms_slice_tt.lib \
 	  $(slice_views)/tms_slice_ff.lib $(handoff)/
 	@ls $(handoff)
+
+# pictures of the routed levels, drawn into doc/images
+routed_picture = PICTURE_LEFS='$2' PICTURE_DEF=$(BUILD)/$1/reports/final.def PICTURE_PNG=doc/images/$1_routed.png \
+  PICTURE_RESOLUTION=$3 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+  > $(BUILD)/$1/reports/picture_routed.log 2>&1 || { tail -20 $(BUILD)/$1/reports/picture_routed.log; exit 1; }
+
+.PHONY: picture-routed
+picture-routed: layout
+	$(call routed_picture,tms_slice,$(call lefs,tms_slice),0.12)
+	$(call routed_picture,tms_top,$(call lefs,tms_top) $(slice_views)/tms_slice.lef,0.4)

@@ -51,3 +51,52 @@ The survivors fall into four groups, each a gap in the bench:
 Each needs a directed case or a cycle-exact check in the bench; none is a
 change to the design. Not run yet: a second draw (``--seed``) and the
 coverage check.
+
+Second round
+------------
+
+The bench then gained a pick-by-pick check of the round-robin order (eight
+sweeps, each on a port held at the credit reserve and then released), a
+burst-limit case whose second packet must commit exactly two slots after
+the first, a bound on how long the enqueue stream of one bank may be held
+while slots wait, and a drain at the end of the workload. Four planted
+faults were added, and each fails its run (``make sim-faults``: 23 of 23
+caught). The twelve runs take 22.0 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+     - coverage (lines, branches)
+   * - slice
+     - 22 of 30 (one set aside)
+     - passes
+     - 99.0%, 99.5%
+   * - top
+     - 26 of 30
+     - 15 of 20
+     - 98.8%, 98.9%
+
+The top meets both bars. The slice misses by four, and its survivors are
+these:
+
+- 11, 13, 14 and 15 sit in the frame reader's second waiting entry for
+  shadow writes that meet the read-ahead. A copy of the RTL with messages
+  where the queue changes ran all twelve runs, and the queue held one entry
+  eight times and two never. A table is read at most once in four cycles,
+  so a write waits one cycle at most. No input reaches the second entry, so
+  the entry is logic that serves no function, and no test can kill these
+  mutants. It stays in the RTL until a reviewed change takes it out.
+- 26 changes a step counter's code 1 into 3, which decodes alike, and is
+  equivalent. 29 reaches only a pop of an empty queue, which the pick never
+  makes.
+- 25 and 28 change a burst-limit write that meets its own flow's slot in the
+  same cycle. The specification lets such a slot use the old limit, and the
+  8 bytes that 28 adds show only as a commit one cycle early, which the
+  latency rule, given as a bound, cannot see.
+
+The control-logic survivors of the slice (93, 101, 105, 108, 96) are in the
+same waiting queue, in a rewrite of unchanged table data, and in the end of
+the walk, which the top's own walk counter hides from every port.

@@ -57,8 +57,14 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# The slice's routed netlist stands in for each instance in the top's netlist simulations. Its power at the
+# top is then given here, as the slice's own sign-off records it.
+[power]
+macro_mw.tms_slice = 47.86
+
 [[macro]]
 name = "tms_slice"
+model = ["build/tms_slice/results/asap7/tms_slice/base/6_final.v"]
 lef = "build/tms_slice/views/tms_slice.lef"
 gds = "build/tms_slice/results/asap7/tms_slice/base/6_final.gds"
 lib = { slow = "build/tms_slice/views/tms_slice_ss.lib", typical = "build/tms_slice/views/tms_slice_tt.lib", fast = "build/tms_slice/views/tms_slice_ff.lib" }
@@ -93,3 +99,19 @@ reason = "bits 63 to 46 of the enqueue descriptor are reserved and ignored (inte
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hsize", "ahb_hburst", "ahb_hprot"]
 reason = "every register access is a word access to the aligned address, NONSEQ and SEQ are served alike, and bursts and protection are ignored (interface specification, Configuration registers)"
+
+# configuration crossing between bus_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_crossing.bus_ack", "u_cfg_crossing.bus_request", "u_cfg_crossing.core_ack", "u_cfg_crossing.core_request", "u_cfg_crossing.read_gray", "u_cfg_crossing.reply_toggle", "u_cfg_crossing.write_gray"]
+reason = "the FIFO's Gray-coded pointers, the reset handshake's request and acknowledge, and the reply toggle each enter the other domain through a two-flop synchroniser (design plan, section Clocks and modes)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_crossing.g_slot[*].word"]
+reason = "a FIFO slot is read on the core side only once the synchronised write pointer has passed it, and is not written again until the synchronised read pointer has left it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_crossing.reply_hold"]
+reason = "the read reply is loaded a cycle before its toggle flips and holds until the next read, which the bus side issues only after it has taken the reply on the synchronised toggle"

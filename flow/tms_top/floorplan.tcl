@@ -52,18 +52,24 @@ set slice_pitch [snap_up [expr {$slice_width + $halo}] $x_grid]
 
 # ports of the spine's two ends
 # Each list runs from the south end of its edge to the north end. core_clk sits near the middle of the west
-# edge, between the core domain's ports and the bus domain's.
+# edge, between the core domain's ports and the bus domain's. Each slice's scan chains end at the nearer end
+# of the spine: slices 0, 1, 4 and 5 (bits 0 to 7 and 16 to 23) and the top's own chains (32 to 39) at the
+# west, slices 2, 3, 6 and 7 at the east.
 set west_pins {
-  enq_desc* enq_valid enq_ready core_rst_n scan_en scan_in*
+  enq_desc* enq_valid enq_ready core_rst_n scan_en
+  {scan_in\[1[6-9]\]} {scan_in\[2[0-3]\]} {scan_in\[[0-7]\]} {scan_in\[3[2-9]\]}
   core_clk
-  scan_out* bus_clk bus_rst_n
+  {scan_out\[1[6-9]\]} {scan_out\[2[0-3]\]} {scan_out\[[0-7]\]} {scan_out\[3[2-9]\]}
+  bus_clk bus_rst_n
   ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready
   ahb_hreadyout ahb_hresp ahb_hrdata*
 }
 set east_pins {
+  {scan_in\[2[4-9]\]} {scan_in\[3[01]\]} {scan_out\[2[4-9]\]} {scan_out\[3[01]\]}
   fetch_rsp_data* fetch_rsp_valid fetch_rsp_ready fetch_req_addr* fetch_req_valid fetch_req_ready
   credit_strobe*
   deq_valid deq_ready deq_desc*
+  {scan_in\[[89]\]} {scan_in\[1[0-5]\]} {scan_out\[[89]\]} {scan_out\[1[0-5]\]}
 }
 
 proc port_names {patterns} {

@@ -18,12 +18,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 # rails and M5 straps in the spine
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 
 # M6 straps in the spine, kept out of its bands
 # Pairs stand about 5.4 um apart in each stretch between bands, no closer than 0.5 um to a band or to the
-# rows' ends. An offset places the centre line of a pair's first strap, which lies 0.144 um above its lower
-# edge and 0.528 um below the pair's upper edge.
+# rows' ends. An offset places the centre line of a pair's first strap, which lies 0.288 um above its lower
+# edge and 0.96 um below the pair's upper edge.
 set rows_bottom [$core yMax]
 set rows_top [$core yMin]
 foreach row [$block getRows] {
@@ -40,14 +40,14 @@ foreach obstruction [$block getObstructions] {
 set free_from $rows_bottom
 foreach band [concat [lsort -integer -index 0 $spine_bands] [list [list $rows_top $rows_top]]] {
   lassign $band band_bottom band_top
-  set from [expr {$free_from / double($dbu) + 0.5 + 0.144}]
-  set to [expr {$band_bottom / double($dbu) - 0.5 - 0.528}]
+  set from [expr {$free_from / double($dbu) + 0.5 + 0.288}]
+  set to [expr {$band_bottom / double($dbu) - 0.5 - 0.96}]
   if {$to > $from} {
     set pairs [expr {int(($to - $from) / 5.4) + 1}]
     set step [expr {$pairs > 1 ? ($to - $from) / ($pairs - 1) : 0}]
     for {set pair 0} {$pair < $pairs} {incr pair} {
       set y [expr {($pairs > 1 ? $from + $pair * $step : ($from + $to) / 2) - $core_y}]
-      add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10 -number_of_straps 1 \
+      add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 10 -number_of_straps 1 \
         -offset [format %.3f $y]
     }
   }
@@ -55,12 +55,14 @@ foreach band [concat [lsort -integer -index 0 $spine_bands] [list [list $rows_to
 }
 
 # M7, M8 and M9 over the whole block
-# M9 and M8 pairs repeat every 10 um, five to a bump pitch. The rails alternate every 5 um, 2.5 um off the
-# bumps' centre lines, so that a 20 um pad covers two straps of each rail. The M7 straps lie under the M9
-# straps and reach the slices' M6 pins. An offset here places a strap's centre line.
+# M9 and M8 pairs repeat every 5 um, ten to a bump pitch, and their straps are 2 um wide, the widest the
+# layers allow, so that each layer is 80% metal. The block draws about 6 W/mm2, and 1.6 um straps every 10 um
+# dropped 6% at the first IR run. The rails alternate every 2.5 um, so that a 20 um pad covers four straps of
+# each rail. The M7 straps lie under the M9 straps and reach the slices' M6 pins. An offset here places a
+# strap's centre line.
 lassign [bump_grid] columns rows bump_x bump_y
-set mesh_pitch [expr {$bump_pitch / 5}]
-set mesh_width 1.6
+set mesh_pitch [expr {$bump_pitch / 10}]
+set mesh_width 2.0
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 set vertical_offset [expr {fmod($bump_x - 0.75 * $mesh_pitch - $core_x + 10 * $mesh_pitch, $mesh_pitch)}]
 set horizontal_offset [expr {fmod($bump_y - 0.75 * $mesh_pitch - $core_y + 10 * $mesh_pitch, $mesh_pitch)}]
