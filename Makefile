@@ -15,7 +15,7 @@ levels := tms_slice tms_top
 all: place-tms_slice
 
 # function checks of sign-off, each level with its own output folder
-function_checks ?= lock,design,bench,mutants
+function_checks ?= lock,design,bench,mutants,coverage
 
 define signoff_rules
 .PHONY: function-$1 early-$1

@@ -6,19 +6,17 @@ import sys
 import zlib
 
 
-def read_drops(path, net):
+def read_drops(path, net, supply):
     rows = []
     with open(path, newline="") as table:
         for row in csv.DictReader(table):
             rows.append((float(row["X location"]), float(row["Y location"]), float(row["Voltage"])))
     if not rows:
         sys.exit(f"{path}: no voltages")
-    # VDD drops below its highest node, VSS rises above its lowest
+    # the supplies are ideal: VDD drops below the supply, VSS rises above 0
     if net == "VDD":
-        reference = max(voltage for _, _, voltage in rows)
-        return [(x, y, reference - voltage) for x, y, voltage in rows], reference
-    reference = min(voltage for _, _, voltage in rows)
-    return [(x, y, voltage - reference) for x, y, voltage in rows], reference
+        return [(x, y, supply - voltage) for x, y, voltage in rows]
+    return [(x, y, voltage) for x, y, voltage in rows]
 
 
 def colour(fraction):
@@ -58,7 +56,7 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    drops, _ = read_drops(args.voltages, args.net)
+    drops = read_drops(args.voltages, args.net, args.supply)
     columns = max(1, round(args.width / args.pixel))
     rows = max(1, round(args.height / args.pixel))
     worst = [[None] * columns for _ in range(rows)]
