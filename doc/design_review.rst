@@ -156,7 +156,8 @@ give them.
        the mesh is sized from a floorplan-stage IR run, and the split is
        revisited once at RTL freeze.
      - IR runs of the slice and the top
-     - not run yet
+     - slice 0.40% and 0.37%, met; top 2.68% and 2.83%, missed (runs,
+       release)
    * - R13
      - The bump map was twice as dense as the stated pitch. Each rail on a
        50 um grid of its own, offset from the other, gives about 40 bumps a

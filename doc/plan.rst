@@ -592,3 +592,19 @@ registers can stand back from the pins where the logic needs them, and each
 side keeps about three times its need. In shift mode the scan ports take 40%
 of the 10 ns period, as at the top, and the other ports keep 500 ps. Ports
 are driven by BUFx4_ASAP7_75t_R and loaded with 5 fF, as the top's are.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6ec627a, the RTL that both routed levels and
+the release run were built from. From here on CI runs sign-off's coverage
+check with its function checks, and a change to the RTL needs a reason from
+a sign-off report, a review finding or a failing test.
+
+One such reason stands at freeze. The frame reader queues up to two shadow
+writes that meet the read-ahead, but a frame table is read at most once in
+four cycles, so a write waits one cycle at most and the second entry is
+never filled. A copy of the RTL with messages on the queue ran all twelve
+bench runs and never filled it (runs, mutants). The entry is logic without
+a function, and taking it out is the first change after freeze, with its
+own review, equivalence proof and bench runs.

@@ -5,7 +5,9 @@ Each row is one run of the flow that decided something. Slack is at SS
 (0.63 V, 100 C) in func mode with 5% OCV, 35 ps setup and 10 ps hold
 uncertainty, and ideal clocks before the clock tree; figures at synthesis are
 the synthesis tool's layout estimate. Overflow and DRC are given once the run
-has routed. The first placements ran on RTL that was committed later in
+has routed. Slack of a routed level is sign-off's at SS with extracted
+parasitics, unless marked flat (the project's flat timing across the
+hierarchy). The first placements ran on RTL that was committed later in
 changed form, and their records say what it lacked. Area is standard cells plus macros. The RTL commit is the one
 whose sources the run read.
 
@@ -103,6 +105,76 @@ whose sources the run read.
      -
      -
      - 3,609 at synthesis (21,099 cells)
+   * - slice routed, first grid
+     - slice
+     - 6ec627a
+     - GDS
+     - +181.2
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - not recorded
+   * - slice routed, 2.7 um M5 pitch
+     - slice
+     - 6ec627a
+     - GDS, sign-off
+     - +124.2
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 1,716 cells + 1,826 macros
+   * - first routed top
+     - top
+     - 6ec627a
+     - GDS
+     - +20.2 (flat)
+     - 0
+     - −30.4 (flat)
+     - 18,224
+     - 0
+     - not recorded
+   * - top with input hold margin, clean checkout
+     - top
+     - 6ec627a
+     - GDS, sign-off
+     - −33.6
+     - −56.1
+     - +11.2
+     - not recorded
+     - 1,382 (M4.W.3)
+     - 6,270 cells + 8 slices
+   * - release, clean checkout
+     - slice
+     - 6ec627a
+     - GDS, sign-off
+     - +124.2
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 1,716 cells + 1,826 macros
+   * - release, clean checkout
+     - top
+     - 6ec627a
+     - GDS, sign-off
+     - −150.8
+     - −894.6
+     - −2.2
+     - not recorded
+     - 1,518 (M4.W.3)
+     - 6,366 cells + 8 slices
+   * - reset left out of the hold margin
+     - top
+     - 6ec627a
+     - GDS, slack only
+     - −11.5
+     - −45.1
+     - met
+     - not recorded
+     - not run
+     - not recorded
 
 Records
 -------
@@ -114,5 +186,6 @@ Records
    slice-placement
    slice-route
    top-route
+   release
    top-placement
    mutants

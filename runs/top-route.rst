@@ -81,5 +81,38 @@ layout changed. Before it stopped, its structure check failed on 17 constant
 outputs and 31 unread inputs, all reserved descriptor bits and AHB-Lite
 signals that the interface specification leaves unused, which are now
 listed under ``[[allow]]`` with their reasons. Its placement, size, grid,
-rebuilt-view and design checks passed. The sign-off of the final top is in
-the record of the release run.
+rebuilt-view and design checks passed.
+
+First sign-off from a clean checkout
+------------------------------------
+
+``make signoff`` then ran from a clean clone of commit 01180dd, with the
+40 ps input hold margin in place. Both levels reached GDS. The slice passed
+every check but its mutants (pending) and its sign-off record, which had no
+row yet. The top failed these::
+
+   slack      setup/func/SS -33.6 ps  core_rst_n -> u_regs.column_value[56]/D, 3 endpoints
+   crossings  1381 crossings with no [[crossing]] entry (the configuration crossing)
+   gatesim    tms_slice_flow_pipe.sv:219: Assertion failed in tms_tb.dut.u_u_slice1.u_flow_pipe
+   ir         drop/VDD 6.005 % (at most 1.9), 42 mV at u_slice0
+              drop/VSS 6.5374 % (at most 1.9), 45.8 mV at u_slice4
+   drc        rule/M4.W.3: 1382 of 'M4 vertical width may not be an even integer multiple
+              of its minimum width' at (194.23, 7.42) in tms_top ...
+
+The setup miss came from the margin itself: padding the reset's hold put
+buffers on paths that are long already, so the reset was taken out of the
+margin, and a rebuilt top met setup (+6.6 ps) and hold (+11.0 ps). The
+crossings are the configuration crossing's synchronisers and the two kinds
+of held data that they qualify, now listed with their reasons. The
+assertion fired in the first cycle of a random start, before the slice's
+registered reset had taken hold; the top's netlist simulations now use the
+routed slice netlist for each instance, and the slice's power is given to
+the top from its own sign-off. The DRC markers lie inside the lower row's
+slices, over the SRAMs, where the M4 landing pads of the vias to the SRAM
+supply pins stand alone, because the SRAMs' GDS is empty.
+
+The drop sat at the slices. The block draws 390 mW over 0.064 mm², about
+6 W/mm², and the mesh had 1.6 um M8 and M9 straps every 10 um. The mesh now
+has 2 um straps, the widest that M8 and M9 allow, every 5 um, with M7 at the
+same pitch, and the spine's own grid is the slice's. The release run gives
+the result.

@@ -331,19 +331,23 @@ def main():
         failures.check(ends_at_input and length <= target["chain_max_flops"],
                        f"chain {c}: scan_in[{c}] to {port} through {length} flops")
     failures.check(chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops on a chain")
+    # the enable's tree may hold pairs of inverters: a flop counts only where the inversions cancel
     enable_reach = set()
-    frontier = [pins["scan_en"]["net"]] if "scan_en" in pins else []
+    frontier = [(pins["scan_en"]["net"], 0)] if "scan_en" in pins else []
     seen = set()
     while frontier:
-        net = frontier.pop()
-        if net in seen:
+        net, inverted = frontier.pop()
+        if (net, inverted) in seen:
             continue
-        seen.add(net)
+        seen.add((net, inverted))
         for inst, pin in loads.get(net, []):
-            if inst in scan_flops and pin == "SE":
+            master = components.get(inst, ("",))[0]
+            if inst in scan_flops and pin == "SE" and not inverted:
                 enable_reach.add(inst)
-            elif pin == "A" and components.get(inst, ("",))[0].startswith(("BUF", "HB")):
-                frontier.append(net_of.get((inst, "Y")))
+            elif pin == "A" and master.startswith(("BUF", "HB")):
+                frontier.append((net_of.get((inst, "Y")), inverted))
+            elif pin == "A" and master.startswith("INV"):
+                frontier.append((net_of.get((inst, "Y")), 1 - inverted))
     failures.check(bool(scan_flops) and enable_reach == scan_flops,
                    f"scan_en reaches the enable of {len(enable_reach)} of {len(scan_flops)} scan flops")
 

@@ -27,6 +27,20 @@ RAILS = ("VDD", "VSS")
 # ports of the top by end of the spine
 WEST_PORTS = ("ahb_", "enq_", "scan_", "core_clk", "bus_clk", "core_rst_n", "bus_rst_n")
 EAST_PORTS = ("deq_", "fetch_", "credit_")
+# the chains of slices 2, 3, 6 and 7 end at the east end of the spine
+EAST_SCAN_BITS = set(range(8, 16)) | set(range(24, 32))
+SCAN_BIT = re.compile(r"^scan_(in|out)\[(\d+)\]$")
+
+
+def port_side(name):
+    bit = SCAN_BIT.match(name)
+    if bit and int(bit.group(2)) in EAST_SCAN_BITS:
+        return "east"
+    if name.startswith(WEST_PORTS):
+        return "west"
+    if name.startswith(EAST_PORTS):
+        return "east"
+    return None
 
 # Tap, fill and decap cells carry no logic, so the Vt share counts every other standard cell, at both levels.
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|SL|R)$")
@@ -210,7 +224,7 @@ def top_ports(results, top_def, slice_lef):
     for name, pin in sorted(pins.items()):
         if pin["use"] in ("POWER", "GROUND"):
             continue
-        side = "west" if name.startswith(WEST_PORTS) else "east" if name.startswith(EAST_PORTS) else None
+        side = port_side(name)
         if side is None or pin["xy"] is None:
             wrong.append(f"{name} (no end)")
             continue
