@@ -51,9 +51,11 @@ check-floorplan-damaged-tms_slice: $(BUILD)/tms_slice/stamps/place.done
 	@echo "the damaged floorplan fails as it should"
 
 # the test command: each step runs on its own and the tally closes the run
-ci_steps := function-tms_slice function-tms_top place-tms_slice check-floorplan-tms_slice \
+# The top's function checks come last: its configuration names the routed slice's netlist, which the top's
+# early check has built by then.
+ci_steps := function-tms_slice place-tms_slice check-floorplan-tms_slice \
             check-floorplan-damaged-tms_slice scan-shift-tms_slice scan-shift-damaged reset-x-rtl reset-x-damaged \
-            equiv-tms_slice early-tms_slice early-tms_top
+            equiv-tms_slice early-tms_slice early-tms_top function-tms_top
 
 ci test:
 	@passed=0; failed=0; \
