@@ -19,3 +19,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# outline at RTL freeze: a 3:2 rectangle at 54% starting utilization of the synthesized slice,
+# for a tracker of up to 24 entries (97.2 x 64.8 um at 16 entries)
+[[goal]]
+figure = "die_area_um2"
+max = 6500.0

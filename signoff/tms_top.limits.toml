@@ -85,3 +85,9 @@ min = 850.0
 [[goal]]
 figure = "bench_slot_to_deq_cycles"
 max = 10
+
+# outline at RTL freeze: eight slice outlines in two rows of four, channels of at most 12 um,
+# and a spine of at most 45 um (398 x 158 um with the 28 um spine at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 72000.0
