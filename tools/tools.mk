@@ -10,6 +10,10 @@ EQUIV_THREADS ?= 8
 
 # layout: the OpenROAD flow scripts run the router in place of openroad
 PNR_FLOW_VARS = OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(PNR_THREADS)
+# The top turns off the router's buffering of nets into and over the slices against crosstalk, which no limit
+# asks for and which added about 12,000 buffers to the spine. Its clock tree is held to the skew that the
+# plan gives the slice edges, less a reserve for routing.
+PNR_FLOW_VARS_tms_top = PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath tools/top_parts.tcl) PNR_CTS_ARGS='-max_skew 25'
 PNR_RUN = $(PNR) -exit -threads $(PNR_THREADS)
 
 # simulation: SIM_RUN compiles and runs a bench at once, in four states
