@@ -20,7 +20,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 
 # M6 straps, kept out of the reserved bands
-# Pairs stand 5.4 um apart inside each stretch between bands, no closer than 0.5 um to a band.
+# These straps are the slice's supply pins, and the top feeds each slice through the via stacks where its M7
+# straps cross them. Pairs stand 2.7 um apart inside each stretch between bands, no closer than 0.5 um to a
+# band, so that each rail has about sixteen pins over the slice's height.
 set m6_bands {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -35,7 +37,7 @@ foreach band [concat $m6_bands [list [list [$core yMax] [$core yMax]]]] {
   set from [expr {$free_from / double($dbu) + 0.5}]
   set to [expr {min($band_bottom, [$core yMax]) / double($dbu) - 0.5 - 1.248}]
   if {$to > $from} {
-    set pairs [expr {int(($to - $from) / 5.4) + 1}]
+    set pairs [expr {int(($to - $from) / 2.7) + 1}]
     set step [expr {$pairs > 1 ? ($to - $from) / ($pairs - 1) : 0}]
     for {set pair 0} {$pair < $pairs} {incr pair} {
       set y [expr {($pairs > 1 ? $from + $pair * $step : ($from + $to) / 2) - [$core yMin] / double($dbu)}]
@@ -51,9 +53,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMs: their supply pins run across them on M4, under the core's M5 straps
+# One row of cuts a crossing. The pins are 0.096 um high, and a two-row via draws an M4 pad of that height,
+# an even multiple of the M4 width that the rules refuse wherever the SRAM's own drawing does not cover it.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_128x64} \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M4 M5} -max_rows 1
 
 # taps beside the macros
 # Every cell must lie within 30 um of a tap in its own row. A row left without one next to a macro, or with
