@@ -91,11 +91,35 @@ signoff: layout handoff
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# hand-off views of the slice and the top: GDS, LEF, Liberty, netlist, SPEF and SDC
+# hand-off views of the slice and the top: GDS, LEF, Liberty, netlist, SPEF, DEF and SDC, with the timing
+# reports of each level by mode and corner
 handoff := $(BUILD)/handoff
+top_views := $(BUILD)/tms_top/views
+handoff_cells_ss = $(ss_libs)
+handoff_cells_tt = $(subst _SS_,_TT_,$(ss_libs))
+handoff_cells_ff = $(subst _SS_,_FF_,$(ss_libs))
+handoff_libs_tms_slice = $(handoff_cells_$1) $(tms_slice_macros)
+handoff_libs_tms_top = $(handoff_cells_$1) $(slice_views)/tms_slice_$1.lib
+handoff_reports := $(foreach level,$(levels),$(foreach mode,func shift,$(addprefix $(level)_$(mode)_,ss ff)))
+handoff_files := $(foreach level,$(levels),$(addprefix $(level),.gds .lef _ss.lib _tt.lib _ff.lib .v .spef .def \
+  _func.sdc _shift.sdc)) $(addprefix timing/,$(addsuffix .rpt,$(handoff_reports)))
+
+# $(call top_view,KIND,LIBRARIES,FILE): one view of the routed top, each in a session of its own
+top_view = VIEW_KIND=$1 VIEW_LEVEL=tms_top VIEW_LIBS='$2' VIEW_DB=$(call results,tms_top)/6_final.odb \
+  VIEW_SPEF=$(call results,tms_top)/6_final.spef VIEW_SDC=$(top_views)/tms_top_views.sdc VIEW_OUT=$(top_views)/$3 \
+  $(PNR_RUN) flow/handoff_views.tcl > $(top_views)/$1.log 2>&1 || { tail -20 $(top_views)/$1.log; exit 1; }
+
+# $(call timing_report,LEVEL,MODE,CORNER): one session a mode and corner, every session runs
+timing_report = TIMING_LEVEL=$1 TIMING_MODE=$2 TIMING_CORNER=$3 TIMING_LIBS='$(call handoff_libs_$1,$3)' \
+  TIMING_DB=$(call results,$1)/6_final.odb TIMING_SPEF=$(call results,$1)/6_final.spef \
+  TIMING_SDC=constraints/$1_$2.sdc TIMING_OUT=$(handoff)/timing/$1_$2_$3.rpt \
+  $(PNR_RUN) flow/timing_reports.tcl > $(handoff)/timing/$1_$2_$3.log 2>&1 \
+  || { failed=$$((failed + 1)); tail -10 $(handoff)/timing/$1_$2_$3.log; };
+
 .PHONY: handoff
 handoff: layout $(slice_views)/views.done
-	mkdir -p $(handoff)
+	rm -rf $(handoff) $(top_views)
+	mkdir -p $(handoff)/timing $(top_views)
 	$(foreach level,$(levels),cp $(call results,$(level))/6_final.gds $(handoff)/$(level).gds && \
 	  cp $(call results,$(level))/6_final.v $(handoff)/$(level).v && \
 	  cp $(call results,$(level))/6_final.spef $(handoff)/$(level).spef && \
@@ -103,7 +127,28 @@ handoff: layout $(slice_views)/views.done
 	  cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(handoff)/ &&) true
 	cp $(slice_views)/tms_slice.lef $(slice_views)/tms_slice_ss.lib $(slice_views)/tms_slice_tt.lib \
 	  $(slice_views)/tms_slice_ff.lib $(handoff)/
-	@ls $(handoff)
+
+	sed '/set_driving_cell/d' constraints/tms_top_func.sdc > $(top_views)/tms_top_views.sdc
+	$(call top_view,lef,,tms_top.lef)
+	$(call top_view,ss,$(call handoff_libs_tms_top,ss),tms_top_ss.lib)
+	$(call top_view,tt,$(call handoff_libs_tms_top,tt),tms_top_tt.lib)
+	$(call top_view,ff,$(call handoff_libs_tms_top,ff),tms_top_ff.lib)
+	cp $(top_views)/tms_top.lef $(top_views)/tms_top_ss.lib $(top_views)/tms_top_tt.lib $(top_views)/tms_top_ff.lib \
+	  $(handoff)/
+
+	@failed=0; \
+	$(foreach level,$(levels),$(foreach mode,func shift,$(foreach corner,ss ff,\
+	  $(call timing_report,$(level),$(mode),$(corner))))) \
+	test $$failed -eq 0
+
+	@missing=0; \
+	for file in $(handoff_files); do \
+	  test -s $(handoff)/$$file || { echo "missing from the hand-off: $$file"; missing=$$((missing + 1)); }; \
+	done; \
+	test $$missing -eq 0
+	@cd $(handoff) && for report in $(handoff_reports); do \
+	  printf '%-24s %s\n' $$report "$$(grep -h '^setup\|^hold' timing/$$report.rpt | sed 's/  */ /g' | paste -sd';')"; \
+	done
 
 # pictures of the routed levels, drawn into doc/images
 routed_picture = PICTURE_LEFS='$2' PICTURE_DEF=$(BUILD)/$1/reports/final.def PICTURE_PNG=doc/images/$1_routed.png \
