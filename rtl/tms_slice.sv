@@ -1,5 +1,5 @@
 module tms_slice #(
-  parameter int FETCH_ENTRIES = 16
+  parameter int FETCH_ENTRIES = 24
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

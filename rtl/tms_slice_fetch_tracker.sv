@@ -25,11 +25,14 @@ module tms_slice_fetch_tracker #(
 );
 
   localparam int POINTER_BITS = $clog2(ENTRIES);
+  localparam int POINTER_VALUES = 2 ** POINTER_BITS;
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
   localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(ENTRIES - 1);
 
-  logic [7:0]              entry_flow [ENTRIES];
-  logic [20:0]             entry_addr [ENTRIES];
+  // Pointer values past the last entry read zero rather than x, because an x there would leave equivalence to
+  // prove that no pointer passes the last entry.
+  logic [7:0]              entry_flow [POINTER_VALUES];
+  logic [20:0]             entry_addr [POINTER_VALUES];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] send_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
@@ -62,6 +65,11 @@ module tms_slice_fetch_tracker #(
         addr_q <= push_addr;
       end
     end
+  end
+
+  for (genvar i = ENTRIES; i < POINTER_VALUES; i++) begin : g_unused
+    assign entry_flow[i] = '0;
+    assign entry_addr[i] = '0;
   end
 
   // request port, fed from the oldest unsent entry or straight from the pop
@@ -205,6 +213,7 @@ module tms_slice_fetch_tracker #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(push_valid && used == COUNT_BITS'(ENTRIES)));
+      assert (write_pointer <= LAST && send_pointer <= LAST && read_pointer <= LAST);
     end
   end
 
