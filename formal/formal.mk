@@ -115,5 +115,60 @@ $(FORMAL_FAIL:%=model-%): model-%: $(FORMAL_BUILD)/%
 	fi; \
 	echo "$*: counterexample found ($(formal_expect_$*)), $$explored, $$seconds s"
 
+# proofs on the RTL: the frame reader's waiting entry under the slice port rules, and those rules at the top
+SBY ?= sby
+PROOF_BUILD ?= $(FORMAL_BUILD)/proof
+PROOF_TIMEOUT ?= 3600
+
+proof_inputs := $(sort $(filter %.sv,$(shell cat $(FORMAL_DIR)/slice.f $(FORMAL_DIR)/top.f)))
+
+.PHONY: proof proof-slice-waiting proof-top-rules proof-tools
+
+proof: proof-slice-waiting proof-top-rules
+
+proof-tools:
+	@for tool in $(SBY) yosys yosys-abc timeout; do \
+	  command -v $$tool >/dev/null 2>&1 || { echo "proof: $$tool not found" >&2; exit 1; }; \
+	done
+
+# each proof runs in a copy of its inputs
+# The top's check of its walk counter is a concurrent assertion that the proof's reader cannot take, so
+# the copy drops it. Nothing else in the RTL changes.
+$(PROOF_BUILD)/%/stamp: $(FORMAL_DIR)/formal.mk $(FORMAL_DIR)/slice.f $(FORMAL_DIR)/top.f \
+  $(FORMAL_DIR)/slice_waiting.sby $(FORMAL_DIR)/top_rules.sby $(wildcard $(FORMAL_DIR)/*.sv) \
+  $(filter rtl/% tb/%,$(proof_inputs)) | proof-tools
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl $(@D)/tb/models
+	@for file in $(proof_inputs); do \
+	  case $$file in rtl/*|tb/*) cp $$file $(@D)/$$file ;; *) cp $(FORMAL_DIR)/$$file $(@D)/$$file ;; esac; \
+	done
+	@cp $(FORMAL_DIR)/slice.f $(FORMAL_DIR)/top.f $(FORMAL_DIR)/slice_waiting.sby $(FORMAL_DIR)/top_rules.sby $(@D)
+	@sed -i '/walk_counted: assert property/,/;/d' $(@D)/rtl/tms_top.sv
+	@! grep -n 'assert property' $(@D)/rtl/tms_top.sv || { echo "proof: tms_top.sv holds another concurrent assertion" >&2; exit 1; }
+	@if [ $* = slow_read ]; then \
+	  sed -i 's/read_valid = word_end;/read_valid = tick_valid;/' $(@D)/rtl/tms_slice_frame_reader.sv; \
+	  grep -q 'read_valid = tick_valid;' $(@D)/rtl/tms_slice_frame_reader.sv || \
+	    { echo "proof: no read-ahead line to change" >&2; exit 1; }; \
+	fi
+	@touch $@
+
+# a proof must pass, and each damaged input must end on a counterexample: the slice without the rule on
+# back-to-back shadow writes, and a frame reader whose read-ahead takes its table at every tick
+proof_run = cd $(PROOF_BUILD)/$3 && start=$$(date +%s); \
+  timeout $(PROOF_TIMEOUT) $(SBY) -f -d run $1.sby $2 > run.log 2>&1; status=$$?; \
+  seconds=$$(( $$(date +%s) - start )); \
+  if [ $$status -eq 124 ]; then echo "$1 $2: FAIL, time-out after $(PROOF_TIMEOUT) s" >&2; exit 1; fi; \
+  if [ $$status -ne 0 ] || ! grep -q 'DONE ($4, rc=0)' run.log; then \
+    echo "$1 $2: FAIL, see $(PROOF_BUILD)/$3/run.log" >&2; grep 'summary' run.log >&2; exit 1; \
+  fi; \
+  echo "$1 $2: $(if $(filter PASS,$4),proved,counterexample found as it should), $$seconds s"
+
+proof-slice-waiting: $(PROOF_BUILD)/prove/stamp $(PROOF_BUILD)/free_writes/stamp $(PROOF_BUILD)/slow_read/stamp
+	@$(call proof_run,slice_waiting,prove,prove,PASS)
+	@$(call proof_run,slice_waiting,free_writes,free_writes,FAIL)
+	@$(call proof_run,slice_waiting,slow_read,slow_read,FAIL)
+
+proof-top-rules: $(PROOF_BUILD)/top_prove/stamp
+	@$(call proof_run,top_rules,,top_prove,PASS)
+
 # leave the including makefile's default goal as it was
 .DEFAULT_GOAL := $(formal_default_goal)

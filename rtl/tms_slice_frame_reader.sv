@@ -172,81 +172,53 @@ module tms_slice_frame_reader (
   logic [7:0]  write_word;
   logic [31:0] write_data;
   logic        write_go;
-  logic [1:0]  waiting;
-  logic        waiting_table [2];
-  logic [7:0]  waiting_word [2];
-  logic [31:0] waiting_data [2];
-  logic        waiting_push;
-  logic        waiting_pop;
-  logic [1:0]  waiting_next;
-  logic [1:0]  fill_index;
+  logic        waiting;
+  logic        waiting_table;
+  logic [7:0]  waiting_word;
+  logic [31:0] waiting_data;
+  logic        waiting_fill;
+  logic        waiting_clk;
 
   assign incoming = cfg_valid && cfg_kind == 2'd0;
-  assign write_valid = waiting != 2'd0 || incoming;
-  assign write_table = waiting != 2'd0 ? waiting_table[0] : !active_table;
-  assign write_word = waiting != 2'd0 ? waiting_word[0] : cfg_index;
-  assign write_data = waiting != 2'd0 ? waiting_data[0] : cfg_data;
+  assign write_valid = waiting || incoming;
+  assign write_table = waiting ? waiting_table : !active_table;
+  assign write_word = waiting ? waiting_word : cfg_index;
+  assign write_data = waiting ? waiting_data : cfg_data;
   assign write_go = write_valid && !(read_valid && read_table == write_table);
-
-  assign waiting_pop = waiting != 2'd0 && write_go;
-  assign waiting_push = incoming && !(waiting == 2'd0 && write_go);
-  assign waiting_next = waiting + 2'(waiting_push) - 2'(waiting_pop);
-  assign fill_index = waiting_pop ? waiting - 2'd1 : waiting;
+  assign waiting_fill = incoming && (waiting || !write_go);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      waiting <= '0;
+      waiting <= 1'b0;
     end else begin
-      waiting <= waiting_next;
+      waiting <= waiting_fill || (waiting && !write_go);
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_waiting
-    logic        shift;
-    logic        fill;
-    logic        waiting_clk;
-    logic        table_q;
-    logic [7:0]  word_q;
-    logic [31:0] data_q;
+  tms_clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (waiting_fill || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clk)
+  );
 
-    assign waiting_table[i] = table_q;
-    assign waiting_word[i] = word_q;
-    assign waiting_data[i] = data_q;
-
-    assign fill = waiting_push && fill_index == 2'(i);
-    if (i == 0) begin : g_head
-      assign shift = waiting_pop && waiting == 2'd2;
-    end else begin : g_tail
-      assign shift = 1'b0;
-    end
-
-    tms_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (shift || fill || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (waiting_clk)
-    );
-
-    always_ff @(posedge waiting_clk) begin
-      if (!rst_n) begin
-        table_q <= 1'b0;
-        word_q <= '0;
-        data_q <= '0;
-      end else if (fill) begin
-        table_q <= !active_table;
-        word_q <= cfg_index;
-        data_q <= cfg_data;
-      end else begin
-        table_q <= waiting_table[1];
-        word_q <= waiting_word[1];
-        data_q <= waiting_data[1];
-      end
+  always_ff @(posedge waiting_clk) begin
+    if (!rst_n) begin
+      waiting_table <= 1'b0;
+      waiting_word <= '0;
+      waiting_data <= '0;
+    end else begin
+      waiting_table <= !active_table;
+      waiting_word <= cfg_index;
+      waiting_data <= cfg_data;
     end
   end
 
+  // a shadow write finds the waiting entry free, because shadow writes come back to back only before the
+  // first swap and the read-ahead takes a table for one cycle in four
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(waiting == 2'd2 && waiting_push && !waiting_pop));
+      assert (!(waiting && incoming && !write_go));
     end
   end
 
