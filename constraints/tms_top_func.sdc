@@ -92,11 +92,10 @@ if {[info exists ::env(LAYOUT_FLOW)]} {
 
 # The budgets count from the mean arrival at all registers of a clock, the slices' own included, which the
 # layout sees only through their views. The slices' registers come up to 35 ps ahead of the top's (flat
-# timing of the first routed top), so repair pads the core inputs' hold by 40 ps more. The reset is left
-# out, because its padding went onto paths that are long already and cost 34 ps of setup.
+# timing of the first routed top), so repair pads the core inputs' hold by 40 ps more.
 if {[info exists ::env(LAYOUT_FLOW)]} {
-  set core_inputs [get_ports {enq_valid enq_desc[*] deq_ready fetch_req_ready fetch_rsp_valid fetch_rsp_data[*]
-    credit_strobe[*]}]
+  set core_inputs [get_ports {core_rst_n enq_valid enq_desc[*] deq_ready fetch_req_ready fetch_rsp_valid
+    fetch_rsp_data[*] credit_strobe[*]}]
   set_input_delay {*}$core -min -40 $core_inputs
 }
 

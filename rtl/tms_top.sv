@@ -39,6 +39,15 @@ module tms_top (
   output logic [39:0] scan_out
 );
 
+  // reset register
+  // The reset pin is at the west end, and its budget leaves too little of the period to cross the spine, so
+  // it is registered beside the pin. The top's logic and the slices' own reset registers take this copy.
+  logic rst_n;
+
+  always_ff @(posedge core_clk) begin
+    rst_n <= core_rst_n;
+  end
+
   // configuration path
   logic        push;
   logic [46:0] push_word;
@@ -98,13 +107,13 @@ module tms_top (
   logic [7:0][15:0] link_error_count;
 
   // table walk of the slices
-  // The slices leave reset one edge after the top and walk for 128 cycles. The top counts the walk itself,
-  // so that enq_ready and fetch_rsp_ready are first set at edge 128.
+  // The slices leave reset one edge after the top's logic and walk for 128 cycles. The top counts the walk
+  // itself, so that enq_ready and fetch_rsp_ready are first set at edge 129.
   logic [6:0] walk_count;
   logic       walk_done;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       walk_count <= '0;
       walk_done <= 1'b0;
     end else if (!walk_done) begin
@@ -113,8 +122,10 @@ module tms_top (
     end
   end
 
-  walk_counted: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    $past(walk_done) |-> busy == 8'd0);
+  // Checked from the edge after each attempt starts: before its first edge the reset register holds no
+  // value, and the assertion must not judge the state that the reset is about to clear.
+  walk_counted: assert property (@(posedge core_clk) disable iff (!rst_n)
+    1'b1 ##1 $past(walk_done) |-> busy == 8'd0);
 
   tms_top_ahb_slave u_ahb_slave (
     .bus_clk       (bus_clk),
@@ -141,7 +152,7 @@ module tms_top (
     .bus_clk       (bus_clk),
     .bus_rst_n     (bus_rst_n),
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (rst_n),
     .scan_en       (scan_en),
     .walk_done     (walk_done),
     .push          (push),
@@ -159,7 +170,7 @@ module tms_top (
 
   tms_top_cfg_fanout u_cfg_fanout (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (rst_n),
     .command_valid   (command_valid),
     .command_word    (command_word),
     .slice_cfg_valid (slice_cfg_valid),
@@ -177,7 +188,7 @@ module tms_top (
 
   tms_top_regs u_regs (
     .clk                 (core_clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (rst_n),
     .read_valid          (read_valid),
     .read_kind           (read_kind),
     .read_index          (tail_index[5:0]),
@@ -196,7 +207,7 @@ module tms_top (
 
   tms_top_slot_timer u_slot_timer (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (rst_n),
     .slot_hold      (slot_hold),
     .interval_write (interval_write),
     .swap_write     (swap_write),
@@ -210,7 +221,7 @@ module tms_top (
 
   tms_top_credit u_credit (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .credit_strobe (credit_strobe),
     .pick_valid    (pick_valid),
@@ -226,7 +237,7 @@ module tms_top (
 
   tms_top_enq_router u_enq_router (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .enq_valid   (enq_valid),
     .enq_ready   (enq_ready),
@@ -239,7 +250,7 @@ module tms_top (
 
   tms_top_deq_merge u_deq_merge (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .slice_valid (slice_deq_valid),
     .slice_ready (slice_deq_ready),
@@ -251,7 +262,7 @@ module tms_top (
 
   tms_top_fetch_merge u_fetch_merge (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (rst_n),
     .scan_en         (scan_en),
     .slice_valid     (slice_fetch_valid),
     .slice_ready     (slice_fetch_ready),
@@ -263,7 +274,7 @@ module tms_top (
 
   tms_top_fetch_steer u_fetch_steer (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (rst_n),
     .walk_done       (walk_done),
     .fetch_rsp_valid (fetch_rsp_valid),
     .fetch_rsp_ready (fetch_rsp_ready),
@@ -280,7 +291,7 @@ module tms_top (
 
   tms_slice u_slice0 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (rst_n),
     .scan_en           (scan_en),
     .scan_in           (scan_in[3:0]),
     .scan_out          (scan_out[3:0]),
@@ -321,7 +332,7 @@ module tms_top (
 
   tms_slice u_slice1 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (rst_n),
     .scan_en           (scan_en),
     .scan_in           (scan_in[7:4]),
     .scan_out          (scan_out[7:4]),
@@ -362,7 +373,7 @@ module tms_top (
 
   tms_slice u_slice2 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (rst_n),
     .scan_en           (scan_en),
     .scan_in           (scan_in[11:8]),
     .scan_out          (scan_out[11:8]),
@@ -403,7 +414,7 @@ module tms_top (
 
   tms_slice u_slice3 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (rst_n),
     .scan_en           (scan_en),
     .scan_in           (scan_in[15:12]),
     .scan_out          (scan_out[15:12]),
@@ -444,7 +455,7 @@ module tms_top (
 
   tms_slice u_slice4 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (rst_n),
     .scan_en           (scan_en),
     .scan_in           (scan_in[19:16]),
     .scan_out          (scan_out[19:16]),
@@ -485,7 +496,7 @@ module tms_top (
 
   tms_slice u_slice5 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (rst_n),
     .scan_en           (scan_en),
     .scan_in           (scan_in[23:20]),
     .scan_out          (scan_out[23:20]),
@@ -526,7 +537,7 @@ module tms_top (
 
   tms_slice u_slice6 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (rst_n),
     .scan_en           (scan_en),
     .scan_in           (scan_in[27:24]),
     .scan_out          (scan_out[27:24]),
@@ -567,7 +578,7 @@ module tms_top (
 
   tms_slice u_slice7 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (rst_n),
     .scan_en           (scan_en),
     .scan_in           (scan_in[31:28]),
     .scan_out          (scan_out[31:28]),

@@ -35,7 +35,9 @@ module tms_top_fetch_steer (
     end
   end
 
+  // Checked from the edge after each attempt starts: the top's reset register holds no value before its
+  // first edge, so the state at that edge is not judged.
   steered_response_taken: assert property (@(posedge clk) disable iff (!rst_n)
-    (slice_valid & ~slice_ready) == 8'd0);
+    1'b1 |=> (slice_valid & ~slice_ready) == 8'd0);
 
 endmodule
