@@ -11,9 +11,11 @@ EQUIV_THREADS ?= 8
 # layout: the OpenROAD flow scripts run the router in place of openroad
 PNR_FLOW_VARS = OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(PNR_THREADS)
 # The top turns off the router's buffering of nets into and over the slices against crosstalk, which no limit
-# asks for and which added about 12,000 buffers to the spine. Its clock tree is held to the skew that the
-# plan gives the slice edges, less a reserve for routing.
-PNR_FLOW_VARS_tms_top = PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath tools/top_parts.tcl) PNR_CTS_ARGS='-max_skew 25'
+# asks for and which added about 12,000 buffers to the spine. Both levels' clock trees are held to 15 ps, so
+# that a slice's port registers and the top's registers across from them stay within the 30 ps that the plan
+# gives the slice edges.
+PNR_FLOW_VARS_tms_top = PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath tools/top_parts.tcl) PNR_CTS_ARGS='-max_skew 15'
+PNR_FLOW_VARS_tms_slice = PNR_CTS_ARGS='-max_skew 15'
 PNR_RUN = $(PNR) -exit -threads $(PNR_THREADS)
 
 # simulation: SIM_RUN compiles and runs a bench at once, in four states
