@@ -148,10 +148,13 @@ dict for {group times} $arrivals {
 }
 
 # skew on the paths across each slice edge, launch against capture clock pin
+# Paths that end at a register are held to the skew budget. Paths that end at a clock gate's enable are
+# listed apart with their slack, because a gate stands ahead of its registers in the tree by design.
 foreach slice $slices {
-  set worst 0.0
-  set worst_path "none"
-  set crossing 0
+  set worst {register 0.0 gate 0.0}
+  set worst_path {register none gate none}
+  set count {register 0 gate 0}
+  set gate_slack 1e9
   foreach delay {max min} {
     foreach end [find_timing_paths -through [get_pins $slice/*] -path_delay $delay -group_path_count 1000000 \
                    -endpoint_path_count 1] {
@@ -160,15 +163,22 @@ foreach slice $slices {
       if {![llength $launch] || $capture eq "" || [get_property $end startpoint_clock] eq ""} {
         continue
       }
-      incr crossing
+      set kind [expr {[get_property $capture is_register_clock] ? "register" : "gate"}]
+      dict incr count $kind
       set skew [expr {abs([get_property $capture arrival_max_rise] - [get_property $launch arrival_max_rise])}]
-      if {$skew > $worst} {
-        set worst $skew
-        set worst_path "[get_full_name $launch] to [get_full_name $capture]"
+      if {$skew > [dict get $worst $kind]} {
+        dict set worst $kind $skew
+        dict set worst_path $kind "[get_full_name $launch] to [get_full_name $capture]"
+      }
+      if {$kind eq "gate"} {
+        set gate_slack [expr {min($gate_slack, [get_property $end slack])}]
       }
     }
   }
-  puts $table [format "edge_skew\t%s\t%d\t%.2f\t%s" $slice $crossing $worst $worst_path]
+  puts $table [format "edge_skew\t%s\t%d\t%.2f\t%s" $slice [dict get $count register] [dict get $worst register] \
+    [dict get $worst_path register]]
+  puts $table [format "gate_skew\t%s\t%d\t%.2f\t%.2f\t%s" $slice [dict get $count gate] [dict get $worst gate] \
+    $gate_slack [dict get $worst_path gate]]
 }
 close $table
 

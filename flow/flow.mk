@@ -52,12 +52,12 @@ $(eval $(call equiv_rules,tms_top,$(BUILD)/tms_top/synth/tms_top.v,$(BUILD)/tms_
 
 # layout by stage, each from the database of the stage before
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$1/config.mk) \
-         WORK_HOME=$(abspath $(BUILD)/$1) $(PNR_FLOW_VARS) DONT_USE_CELLS='$(dont_use_cells)'
+         WORK_HOME=$(abspath $(BUILD)/$1) $(PNR_FLOW_VARS) $(PNR_FLOW_VARS_$1) DONT_USE_CELLS='$(dont_use_cells)'
 results = $(BUILD)/$1/results/asap7/$1/base
 
 define flow_rules
 $(BUILD)/$1/stamps/floorplan.sha: FORCE $(BUILD)/$1/stamps/synth.sha
-	$$(call content_hash,$(BUILD)/$1/stamps/synth.sha flow/$1/config.mk flow/$1/floorplan.tcl \
+	$$(call content_hash,$(BUILD)/$1/stamps/synth.sha tools/tools.mk flow/$1/config.mk flow/$1/floorplan.tcl \
 	  flow/$1/pdn.tcl flow/scan_replace.tcl flow/rows_under_blockages.tcl constraints/$1_func.sdc,$(dont_use_cells))
 
 $(BUILD)/$1/stamps/floorplan.done: $(BUILD)/$1/stamps/floorplan.sha | $(BUILD)/$1/synth/$1.v

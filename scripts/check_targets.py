@@ -529,24 +529,36 @@ def m6_level(results, level, def_path, tech, slice_def=None, slice_height=None):
 def read_flat(path):
     arrivals = {}
     edges = {}
+    gates = {}
     with open(path) as table:
         for row in csv.reader(table, delimiter="\t"):
             if row and row[0] == "arrival" and len(row) == 6:
                 arrivals[row[1]] = tuple(float(v) for v in row[2:])
             elif row and row[0] == "edge_skew" and len(row) == 5:
                 edges[row[1]] = (int(row[2]), float(row[3]), row[4])
+            elif row and row[0] == "gate_skew" and len(row) == 6:
+                gates[row[1]] = (int(row[2]), float(row[3]), float(row[4]), row[5])
     if "top" not in arrivals or len(edges) != 8 or any(not name.startswith("u_slice") for name in edges):
         raise Unreadable(f"{path}: no arrival of the top or not eight slice edges")
-    return arrivals, edges
+    if sorted(gates) != sorted(edges):
+        raise Unreadable(f"{path}: clock-gate paths not given for the eight slice edges")
+    return arrivals, edges, gates
 
 
 def clocks(results, corner, path):
-    arrivals, edges = read_flat(path)
+    arrivals, edges, gates = read_flat(path)
     worst = max(edges.items(), key=lambda item: item[1][1])
     crossing = sum(count for count, _, _ in edges.values())
     results.line(crossing > 0 and worst[1][1] <= CLOCK_SKEW_MAX_PS, f"clock skew at the slice edges, func {corner}",
-                 f"worst {worst[1][1]:.1f} ps at {worst[0]} ({worst[1][2]}), over {crossing} paths; "
-                 f"at most {CLOCK_SKEW_MAX_PS:.0f} ps")
+                 f"worst {worst[1][1]:.1f} ps at {worst[0]} ({worst[1][2]}), over {crossing} paths between "
+                 f"registers; at most {CLOCK_SKEW_MAX_PS:.0f} ps")
+    # A clock gate's enable is captured early in the tree by design, so these paths are held to their slack.
+    gate_count = sum(values[0] for values in gates.values())
+    gate_worst = max(gates.items(), key=lambda item: item[1][1])
+    gate_slack = min(values[2] for values in gates.values() if values[0] > 0) if gate_count else 0.0
+    results.line(gate_slack >= 0, f"clock-gate enables across the slice edges, func {corner}",
+                 f"{gate_count} paths, skew up to {gate_worst[1][1]:.1f} ps at {gate_worst[0]} ({gate_worst[1][3]}), "
+                 f"worst slack {gate_slack:.1f} ps; slack at least 0")
     top_mean = arrivals["top"][2]
     slices = {name: values for name, values in arrivals.items() if name != "top"}
     if len(slices) != 8:

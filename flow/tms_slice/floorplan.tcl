@@ -36,8 +36,9 @@ if {![llength [$block getRows]]} {
   }
   set core_target [expr {($cell_area + $macro_area) / 0.54}]
 
-  # A 3:2 die grows in steps of two rows by fifteen sites (0.81 by 0.54 um), with 1.08 um around the core.
-  set margin 1.08
+  # A 3:2 die grows in steps of two rows by fifteen sites (0.81 by 0.54 um), with one row pair (0.54 um)
+  # around the core, which holds no cells.
+  set margin 0.54
   set steps [expr {int(ceil(sqrt($core_target / (0.81 * 0.54))))}]
   while {(0.81 * $steps - 2 * $margin) * (0.54 * $steps - 2 * $margin) < $core_target} {
     incr steps
