@@ -36,9 +36,10 @@ export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(level_dir)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(level_dir)/fastroute.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(project_dir)/flow/scan_stitch.tcl

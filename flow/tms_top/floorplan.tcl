@@ -102,8 +102,10 @@ if {![llength [$block getRows]]} {
   # Three needs, of which the largest sets the height between the two slice rows:
   #   cells: the top's cells, flops at the area of their scan twins, at 50% of the spine's rows, which lose
   #          the 2 um halo at each slice edge;
-  #   buses: each net on a slice pin runs on average a quarter of the spine, so a cut across the spine meets
-  #          a quarter of them, on M4 (20.8 tracks a micron) and the two thirds of M6 that stay free (10.4);
+  #   buses: the busiest cut across the spine, east of the third slice column, where the credit, dequeue and
+  #          fetch buses of the western columns run side by side towards the east end; the routed top of the
+  #          first release crossed it with 1,009 horizontal wires, which must fill at most 60% of the M2, M4
+  #          and free M6 tracks that a micron of spine holds (design plan, section Spine height);
   #   pins:  the longer end's ports at every other M4 track (0.096 um), clear of the halos.
   set cell_area 0.0
   foreach inst [$block getInsts] {
@@ -116,21 +118,15 @@ if {![llength [$block getRows]]} {
     }
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  set slice_nets {}
-  foreach slice $slices {
-    foreach iterm [$slice getITerms] {
-      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-        dict set slice_nets [[$iterm getNet] getName] 1
-      }
-    }
-  }
   set core_width [expr {3 * $slice_pitch + $slice_width}]
   set cell_need [expr {$cell_area / 0.5 / [microns $core_width] + 2 * [microns $halo]}]
-  set bus_need [expr {[dict size $slice_nets] / 4.0 / (1 / 0.048 + 2.0 / 3 / 0.064)}]
+  set cut_wires 1009
+  set tracks_per_micron [expr {0.5 / 0.036 + 1 / 0.048 + 2.0 / 3 * 0.77 / 0.064}]
+  set bus_need [expr {$cut_wires / 0.6 / $tracks_per_micron}]
   set pin_need [expr {max([llength $west], [llength $east]) * 0.096 + 2 * [microns $halo]}]
   set spine [snap_up [expr {round(max($cell_need, $bus_need, $pin_need) * $dbu)}] [expr {2 * $row}]]
-  puts [format "spine: cells %.0f um2 need %.1f um, %d slice nets need %.1f um, %d pins need %.1f um: %.2f um" \
-    $cell_area $cell_need [dict size $slice_nets] $bus_need [expr {max([llength $west], [llength $east])}] \
+  puts [format "spine: cells %.0f um2 need %.1f um, %d wires at the busiest cut need %.1f um, %d pins need %.1f um: %.2f um" \
+    $cell_area $cell_need $cut_wires $bus_need [expr {max([llength $west], [llength $east])}] \
     $pin_need [microns $spine]]
 
   # die

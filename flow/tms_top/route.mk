@@ -4,6 +4,10 @@ export PRE_CTS_TCL = $(project_dir)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(project_dir)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Only the tree's root nets get double spacing. With the slices in the core, every level would, and in the
+# spine those wires took the tracks that global routing missed. The router's own options for the tree, such
+# as its skew limit, come from the tool settings.
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -apply_ndr root_only $(PNR_CTS_ARGS)
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 10
 

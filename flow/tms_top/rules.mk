@@ -26,8 +26,8 @@ $(slice_views)/views.done: $(slice_views)/views.sha | $(BUILD)/tms_slice/stamps/
 top_results = $(call results,tms_top)
 
 $(BUILD)/tms_top/stamps/floorplan.sha: FORCE $(BUILD)/tms_top/stamps/synth.sha $(slice_views)/views.sha
-	$(call content_hash,$(BUILD)/tms_top/stamps/synth.sha $(slice_views)/views.sha \
-	  flow/tms_top/config.mk flow/tms_top/floorplan.tcl flow/tms_top/pdn.tcl flow/tms_top/bump_grid.tcl \
+	$(call content_hash,$(BUILD)/tms_top/stamps/synth.sha $(slice_views)/views.sha tools/tools.mk \
+	  flow/tms_top/config.mk flow/tms_top/floorplan.tcl flow/tms_top/pdn.tcl flow/tms_top/bump_grid.tcl flow/tms_top/fastroute.tcl \
 	  flow/tms_top/bumps.tcl flow/tms_top/scan_replace.tcl flow/scan_replace.tcl \
 	  constraints/tms_top_func.sdc)
 
@@ -47,7 +47,7 @@ top_check = CHECK_DB=$(top_results)/3_3_place_gp.odb CHECK_MODE=$1 CHECK_SDC=con
   || { tail -30 $(BUILD)/tms_top/reports/check_placed_$1.log; exit 1; }
 
 $(BUILD)/tms_top/stamps/place.sha: FORCE $(BUILD)/tms_top/stamps/floorplan.sha
-	$(call content_hash,$(BUILD)/tms_top/stamps/floorplan.sha flow/scan_stitch.tcl flow/check_placed.tcl \
+	$(call content_hash,$(BUILD)/tms_top/stamps/floorplan.sha flow/scan_stitch.tcl flow/check_placed.tcl tools/top_parts.tcl \
 	  flow/tms_top/layer_rc.tcl constraints/tms_top_shift.sdc)
 
 $(BUILD)/tms_top/stamps/place.done: $(BUILD)/tms_top/stamps/place.sha | $(BUILD)/tms_top/stamps/floorplan.done
