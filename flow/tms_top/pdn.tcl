@@ -58,17 +58,21 @@ foreach band [concat [lsort -integer -index 0 $spine_bands] [list [list $rows_to
 # M9 and M8 pairs repeat every 5 um, ten to a bump pitch, and their straps are 2 um wide, the widest the
 # layers allow, so that each layer is 80% metal. The block draws about 6 W/mm2, and 1.6 um straps every 10 um
 # dropped 6% at the first IR run. The rails alternate every 2.5 um, so that a 20 um pad covers four straps of
-# each rail. The M7 straps lie under the M9 straps and reach the slices' M6 pins. An offset here places a
-# strap's centre line.
+# each rail. Every other M7 strap lies under an M9 strap, and all reach the slices' M6 pins. An offset here
+# places a strap's centre line.
 lassign [bump_grid] columns rows bump_x bump_y
 set mesh_pitch [expr {$bump_pitch / 10}]
 set mesh_width 2.0
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 set vertical_offset [expr {fmod($bump_x - 0.75 * $mesh_pitch - $core_x + 10 * $mesh_pitch, $mesh_pitch)}]
 set horizontal_offset [expr {fmod($bump_y - 0.75 * $mesh_pitch - $core_y + 10 * $mesh_pitch, $mesh_pitch)}]
+# M7 pairs repeat every 2.5 um, twice as dense as the mesh above, with 0.544 um straps, the widest M7 takes.
+# Sign-off feeds each slice's current in at the middle of every one of its M6 pins, so the straps that cross
+# there carry it all, and the nearest of each rail is never more than 1.25 um away.
 set strap_width 0.544
-add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing [expr {$mesh_pitch / 2 - $strap_width}] \
-  -pitch $mesh_pitch -offset [format %.3f $vertical_offset]
+set strap_pitch [expr {$mesh_pitch / 2}]
+add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
+  -pitch $strap_pitch -offset [format %.3f $vertical_offset]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset [format %.3f $horizontal_offset]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
