@@ -8,7 +8,12 @@ design's own hazards. Each finding was shown with a failing case, and the
 plan was fixed as the table states. Findings R1 to R14 come from that review.
 R15 was found when the credit reserve was derived (the design plan, section
 Credit reserve), and R16 in the first placed timing of the top. S1 to S6
-come from a second review of the revised plan.
+come from a second review of the revised plan. C1 to C10 come from a review
+of the changes made to close sign-off: the register on the core reset, the
+spine's height, the slice's supply pins with the top's M7 straps, and the
+insertion delay that the slice's views give the top's tree. C11 is the
+removal of the frame reader's second waiting entry, with the proof that
+covers it.
 
 A case is graded high when it loses, repeats or corrupts packets,
 descriptors or the configuration stream, stops the bus or traffic beyond one
@@ -258,3 +263,102 @@ give them.
        cycle.
      - ``swap``
      - swap passes
+   * - C1
+     - A burst-limit write accepted on the bus right after a core reset
+       could be cleared by the slices' table walk, which writes every flow
+       word in the 128 cycles after the reset, since nothing in the plan
+       held configuration writes during the walk.
+     - high
+     - No change to the design: writes that reach the core side during the
+       walk are held in the crossing until it ends (interface
+       specification, section Configuration). The plan now says so.
+     - ``core_reset``
+     - see the run table
+   * - C2
+     - An AHB write accepted with OKAY in the few bus cycles before the bus
+       side learns of a core reset is dropped with the crossing, and the
+       register on the reset adds a core cycle to that window.
+     - low
+     - The interface specification states the window in bus cycles and that
+       such writes are dropped.
+     - ``core_reset``
+     - see the run table
+   * - C3
+     - The plan gave the reset's 470 ps input delay as its budget inside the
+       block. The block has 1,176 − 470 − 35 = 671 ps for the direct path.
+     - low
+     - The reason now rests on the routed top, which missed the direct path
+       by 150.8 ps at 21 endpoints.
+     - sign-off slack of the top
+     - see the run table
+   * - C4
+     - More M6 pins and denser M7 straps leave the M7 run from each
+       crossing to the M8 mesh, and its vias, with the same current, so
+       the top's 1.9% share is not shown to be met.
+     - medium
+     - The top's IR run on the power-virus activity measures the drop at
+       the slices' nodes (runs, top IR).
+     - top IR run
+     - see the run table
+   * - C5
+     - Fourteen pins a rail give each pin 8/14 of the first grid's current,
+       not half.
+     - low
+     - The plan states 8/14.
+     - none needed
+     - corrected
+   * - C6
+     - The M7 straps repeat every 1.25 um, which is off the 0.064 um track
+       grid, so a strap can block one track more than its width needs.
+     - low
+     - No change: the straps follow the bumps' 5 um mesh, and the top's M7
+       carries under 1% of its signal tracks.
+     - global routing of the top
+     - see the run table
+   * - C7
+     - The top's registers are balanced to the slices and sit about 400 ps
+       into the tree at SS, which the block's output budgets do not count.
+     - medium
+     - No change: sign-off counts port budgets from the mean clock arrival
+       at the registers of each clock, so the tree's insertion is not
+       charged to a port.
+     - sign-off slack of the top, port budgets
+     - see the run table
+   * - C8
+     - With a 25 ps tree and port registers spread over ±13 ps about their
+       mean, a top register and a slice port register can be 38 ps apart,
+       beyond the 30 ps that the slice port budgets assume.
+     - low
+     - The views give both bounds of the insertion delay at the port
+       registers' mean, and the tree is held to 15 ps.
+     - flat timing, skew at the slice edges
+     - see the run table
+   * - C9
+     - The bit count at the busiest cut left out the slice bits of the
+       merged buses, the status read-back and column 3's control and scan
+       wires.
+     - low
+     - The table is corrected. The height rests on the routed wire count,
+       which does not change.
+     - none needed
+     - corrected
+   * - C10
+     - The power section used the old block height of 160 um.
+     - low
+     - The SRAM density and the bump count are recomputed for 171 um.
+     - none needed
+     - corrected
+   * - C11
+     - The frame reader's queue of shadow writes that meet the read-ahead
+       had two entries, and no input fills the second: after the first
+       swap a slice never sees shadow writes on consecutive cycles, and the
+       read-ahead takes a table for one cycle in four, so a write waits at
+       most one cycle. Four mutants survived in logic without a function.
+     - low
+     - The queue is one entry. The rule on consecutive writes rests on the
+       bus clock staying below half the core clock (2.5 ns against
+       2 × 1.176 ns), which the interface specification fixes.
+     - ``make proof-slice-waiting`` (unbounded, with two inputs that must
+       fail); ``make proof-top-rules`` for the rule at the top
+     - the slice proof passes; the proof at the top gave no answer in
+       25 minutes and stays open

@@ -348,17 +348,64 @@ and the testbench's link memory answers in 48 cycles.
 Resets
 ------
 
-Both resets are synchronous inputs used directly by the top. Every register
-resets synchronously, because ASAP7's scan flip-flops have no asynchronous
-reset. Each slice registers ``core_rst_n`` at its boundary like its other
-inputs, because the far slices stand about 300 um from the reset pin and the
-reset's 470 ps budget leaves too little of the period to reach their
-registers directly. A slice therefore enters and leaves reset one edge after
-the top, which its walk absorbs.
+Both resets are synchronous, and every register resets synchronously,
+because ASAP7's scan flip-flops have no asynchronous reset. ``bus_rst_n`` is
+used directly, because the bus domain stays at the west end beside its pin.
+
+``core_rst_n`` is registered once beside its pin at the west end of the
+spine. The top's core logic takes its reset from that register, and each
+slice registers the top's copy again at its boundary, like its other inputs.
+Taken directly, the reset has the period less its 470 ps input delay and
+the setup uncertainty, 671 ps, to reach about 7,000 registers along a
+400 um spine. The first routed top missed that by 150.8 ps at 21 endpoints
+at SS, because the fan-out tree and the wire to the east end took more than
+the estimate. From the register the path has the whole period, less the
+setup uncertainty::
+
+   budget       1,176 − 35 = 1,141 ps
+   need         register 60 + 400 um of buffered wire 280
+                + fan-out tree to the top's registers, five levels, 150
+                + gate and setup 50 ≈ 540 ps
+
+One register therefore leaves about half the period, and a second stage
+would only add a cycle. The path from the register to the farthest slice
+pin, about 350 um, needs about 340 ps with the skew to the slice's
+registers, within the top's 500 ps share of a slice port (section Slice port
+budgets).
+
+Edge A is the first edge at which the pin is sampled low, and edge 0 the
+first at which it is sampled high again. The reset then reaches the logic
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - reset taken from
+     - in reset at edges
+     - first runs at edge
+   * - top, core domain
+     - the reset register beside the pin
+     - A+1 to 0
+     - 1
+   * - slice
+     - its own register of the top's copy
+     - A+2 to 1
+     - 2
+
 After a core reset each slice walks its flow and queue tables for 128
-cycles to clear them, and its ports stay not ready until the walk ends. The
-frame tables are not cleared, because both frame lengths reset to 0 and no
-slot credits until software has written a table and swapped it in.
+cycles to clear them, and its ports stay not ready until the walk ends, at
+edge 129. Configuration writes that reach the core side during the walk are
+held in the crossing until it ends, so a burst-limit write accepted on the
+bus right after the reset is not cleared by the walk, and the bus sees wait
+states once the crossing is full. The top counts the same walk from its own reset, one edge ahead of
+the slices, so that its ready registers are set at that edge. Every
+core-domain port of the block is a register of the top, so each port reacts
+to the reset at edge A+1, one edge after the pin. The block's partners are reset at edge A,
+and the interface specification, section Resets, gives the outcome of a
+transfer at either edge. The frame tables are not cleared, because both
+frame lengths reset to 0 and no slot credits until software has written a
+table and swapped it in.
 
 A reset of one domain alone clears the configuration crossing by handshake.
 Each domain's reset is carried into the other by the synchronizer wrapper and
@@ -411,17 +458,20 @@ Slice
 The slice outline is sized for 54% utilization of cells and macros at the
 first placement. The floorplan script takes the cell area from synthesis,
 with every flip-flop at the area of its scan twin, and grows a 3:2 die in
-steps of two rows by fifteen sites until the core holds it. At commit 6ec627a
-(runs, first synthesis)::
+steps of two rows by fifteen sites until the core holds it, with one row
+pair (0.54 um) around the core. With ``FETCH_ENTRIES`` at 24 and the frame
+reader's one waiting entry (runs, tracker size)::
 
-   cells     about 1,360 um² with scan twins (planned 3,400, an estimate)
+   cells     1,470 um² with scan twins (planned 3,400, an estimate)
    macros    2 × 8.36 × 42.0 + 4 × 8.36 × 33.6 = 702 + 1,124 = 1,826 um²
-   core      (1,360 + 1,826) / 0.54 ≈ 5,900 um²
-   die       97.20 × 64.80 um with 1.08 um around the core (3:2)
+   core      (1,470 + 1,826) / 0.54 ≈ 6,100 um², 6,124.8 um² at 53.8%
+   die       97.20 × 64.80 um with 0.54 um around the core (3:2)
 
 The plan's 25,000 cells were an estimate. The slice holds every unit of the
-plan at about 8,900 cells, and ``FETCH_ENTRIES`` at the top of its range
-adds about 400, so the outline follows the synthesized area instead.
+plan at about 9,300 cells with ``FETCH_ENTRIES`` at 24, the top of its
+range, so the outline follows the synthesized area instead. At the first
+synthesis the die had 1.08 um around its core, which put the 24-entry slice
+one step above the 6,500 um² that its outline may take.
 
 The long edge faces the spine. All signal pins, about 350, sit on that
 edge with ``core_clk`` in its middle. On M5 at every fourth track (0.192 um)
@@ -454,15 +504,56 @@ which sites and M5 tracks meet::
 
    slice pitch  97.20 + 2 → 99.360 um, channel 2.160 um
    width        3 × 99.360 + 97.20 + margins = 397.872 um
-   spine        28.08 um, set by the west end's pins (27.8 um needed)
-   height       2 × 64.80 + 28.08 + margins = 159.840 um
+   spine        39.42 um, set by the busiest cut (39.3 um needed)
+   height       2 × 64.80 + 39.42 + margins = 171.180 um
 
-The spine holds all of the top's logic, about 21,100 cells and 3,600 um² at
-synthesis. At 50% of its rows that needs 23.1 um of its height, and the
-buses along it about 15.8 um. The west end of the spine carries the AHB-Lite,
-clock, reset, enqueue and scan ports (248 pins), and the east end the
-dequeue, fetch and credit ports (198 pins), which puts the merges' roots
-beside their ports.
+The spine holds all of the top's logic, about 20,800 cells and 4,100 um² at
+synthesis with scan twins. At 50% of its rows that needs 24.9 um of its
+height. The west end of the spine carries the AHB-Lite, clock, reset,
+enqueue and scan ports, and the east end the dequeue, fetch and credit
+ports, which puts the merges' roots beside their ports. The longer end's
+pins, at every other M4 track, need 26.1 um.
+
+Spine height
+~~~~~~~~~~~~
+
+The spine's height is set by the wires that run along it, and these are
+not spread evenly. The enqueue bus and the configuration broadcast start at
+the west end, while the credit counters, the merge roots and the fetch
+steering stand at the east end. The buses that run east from the slices and
+west to them therefore meet in the eastern half::
+
+   cut east of column 2, per column to the west (0, 1, 2)
+     port-ready copy                64 bits each           192
+     dequeue merge outputs          47 + 48 (slice bits)    95
+     fetch request merge outputs    24 + 25                 49
+     pick reports                   6 slices × 7            42
+   shared buses
+     enqueue 64, fetch response 40, slot tick 12           116
+   column 3
+     configuration 2 × 44, slot hold 2, FIFO flags 2,
+     scan chains 8, reset 1                                101
+     status read-back to the west end, 2 × 55       up to  110
+                                                          ----
+                                                 about 600 to 700 bits
+
+Buffered and detoured, these took more tracks than bits. In the first
+routed top (release run), with a 26.46 um spine, the routed wires on M2, M4
+and M6 that cross a vertical line through the spine peaked at 1,009, flat
+from x = 180 to 320 um and below 460 west of x = 70 um. Global routing of that top
+overflowed by 18,224 tracks, all of it on the horizontal layers of the
+spine's eastern half (runs, spine routing).
+
+A micron of spine holds about 42.7 horizontal tracks that signals can use:
+M4 at 20.8, half of M2's 27.8 beside the cells' pins, and the free two
+thirds of M6, less its power straps, at 8.0. At most 60% of them may be
+filled at the busiest cut::
+
+   1,009 / (0.60 × 42.7) = 39.3 um
+
+The snapped spine is 39.42 um, within the 45 um that the outline allows.
+Global routing then assumes a 15% reserve on M4 and M6, which carry no cell
+pins in the spine, and the platform's 25% on the other layers.
 
 The top routes M1 to M7, with M8 and M9 for power. It keeps a third of its
 own M6 tracks free in the same way, in the channels along the slices' bands
@@ -480,6 +571,16 @@ pins against the insertion delay that the routed slice's timing views carry,
 so that a top register that exchanges data with a slice is clocked with the
 slice's own registers. The views must be those of the routed slice, because
 the slice's latency changes from clock tree to routing.
+
+The registers that exchange data with the top are the slice's port
+registers, on ungated branches near the spine edge. The rest of the slice
+spans a wider range: clock gates sit ahead of their registers, and the
+registers beside the SRAMs come later. In the routed slice at SS the port
+registers are clocked 151.9 to 178.1 ps after the slice's clock pin, and all
+registers 117.3 to 199.2 ps. The insertion delay that the views give the
+top's tree is therefore moved to the span of the port registers, so that the
+top balances its own registers against them. The top's tree is held to a
+skew of 25 ps, of the 30 ps that the slice port budgets allow.
 
 ``bus_clk`` serves only the AHB-Lite slave and the bus side of the
 configuration crossing, both near the west end, and its tree stays there.
@@ -520,7 +621,7 @@ of the busiest instance of its type in the power-virus run, and never less
 than one access per cycle. The 48 SRAMs therefore draw at least::
 
    8 × (2 × 3 + 4 × 4) mW = 176 mW
-   176 mW / (0.398 × 0.160) mm² ≈ 176 / 0.064 ≈ 2.8 W/mm²
+   176 mW / (0.398 × 0.171) mm² ≈ 176 / 0.068 ≈ 2.6 W/mm²
 
 These two figures are estimates, because the SRAM power is not
 characterized. The outline that follows the synthesized area is about two
@@ -538,11 +639,36 @@ the chip's bands. At the first IR run a 5.4 um pitch with 0.12 um M5 and
 0.288 um M6 straps dropped 1.4% on VDD and 1.6% on VSS, three times the
 slice's share (runs, slice through routing).
 
+Slice supply pins
+~~~~~~~~~~~~~~~~~
+
+Sign-off's IR analysis takes a hardened slice as one current source, which
+it connects to the middle of each of the slice's M6 supply pins, at half the
+slice's width. From there each pin's share runs along the pin to the
+nearest M7 strap of its rail, through the via stack under that crossing, and
+along the M7 strap to the M8 mesh (runs, top IR). In the release run the
+slice had eight pins a rail, its VSS pins lay 2.8 um from the nearest VSS
+M7 strap, and up to 10.6 mA went through one M6 to M7 via stack. The drop at
+the slices' nodes was 2.7 to 2.8%, while the spine's own cells saw at most
+0.9%, so nearly all of the top's share was spent in these few microns.
+
+The slice-to-top connection is therefore designed around those crossings:
+
+- each rail of the slice has 14 M6 pins, pairs every 2.7 um in the two
+  thirds of M6 that the chip's bands leave, so that each carries 8/14 of
+  the current that a pin of the first grid carried;
+- the top's M7 straps, 0.544 um wide (the widest M7 takes), alternate
+  between the rails every 1.25 um over the whole block, so that a strap of
+  each rail crosses every slice pin within 1.25 um of its middle, and the
+  top's few vertical wires over the slices keep tracks between them;
+- every crossing of a slice pin and an M7 strap of its rail has a via stack
+  with the cut pitch that the rules allow.
+
 The bumps sit on a 50 um grid over the whole block, with VDD and VSS in a
 checkerboard::
 
    nearest bumps of one rail   50 × √2 ≈ 71 um
-   bumps over 398 × 160 um     8 × 3 = 24, 12 a rail
+   bumps over 398 × 171 um     8 × 4 = 32, 16 a rail
 
 The IR runs feed each bump as source points on the M9 straps of its rail
 under its pad, and take the pad as 25 um wide at most. M9 is thin, so a
