@@ -17,17 +17,24 @@ all: place-tms_slice
 # function checks of sign-off, each level with its own output folder
 function_checks ?= lock,design,bench,mutants,coverage
 
+# $(call signoff_rules,LEVEL,EARLY INPUT,OPTIONS,NEEDS OF BOTH)
 define signoff_rules
 .PHONY: function-$1 early-$1
-function-$1:
-	signoff run signoff/$1.toml -j $(SIGNOFF_CORES) --only $(function_checks) --out $(BUILD)/signoff/$1.function
+function-$1: $4
+	signoff run signoff/$1.toml -j $(SIGNOFF_CORES) $3 --only $(function_checks) --out $(BUILD)/signoff/$1.function
 
-early-$1: $2
-	signoff run signoff/$1.toml -j $(SIGNOFF_CORES) --early $2 --out $(BUILD)/signoff/$1.early
+early-$1: $2 $4
+	signoff run signoff/$1.toml -j $(SIGNOFF_CORES) $3 --early $2 --out $(BUILD)/signoff/$1.early
 endef
 
+# The top's checks here take the placed slice's netlist and views in place of the routed ones, which its
+# configuration names for the full sign-off. The top is not placed for them, so its early check reads the
+# synthesized netlist.
+placed_slice := -D slice_netlist=$(BUILD)/tms_slice/reports/placed.v -D slice_views=$(placed_views)
+
 $(eval $(call signoff_rules,tms_slice,$(BUILD)/tms_slice/reports/placed.def))
-$(eval $(call signoff_rules,tms_top,$(BUILD)/tms_top/reports/placed.def))
+$(eval $(call signoff_rules,tms_top,$(BUILD)/tms_top/synth/tms_top.v,$(placed_slice),$(BUILD)/tms_slice/stamps/place.done))
+early-tms_top: $(placed_views)/views.done
 
 function: $(addprefix function-,$(levels))
 early: $(addprefix early-,$(levels))
@@ -50,21 +57,62 @@ check-floorplan-damaged-tms_slice: $(BUILD)/tms_slice/stamps/place.done
 	grep -q 'FAIL  M6 bands' $(BUILD)/tms_slice/reports/damaged.log
 	@echo "the damaged floorplan fails as it should"
 
-# the test command: each step runs on its own and the tally closes the run
-# The top's function checks come last: its configuration names the routed slice's netlist, which the top's
-# early check has built by then.
-ci_steps := function-tms_slice place-tms_slice check-floorplan-tms_slice \
-            check-floorplan-damaged-tms_slice scan-shift-tms_slice scan-shift-damaged reset-x-rtl reset-x-damaged \
-            equiv-tms_slice early-tms_slice early-tms_top function-tms_top
+# the test command
+# The steps run in three lanes side by side, each step with its own log, and the tally closes the run. A lane's
+# steps run in order, with the lane's thread count pinned on every tool, so that the lanes together hold 12
+# cores. The top's function checks need only the placed slice's netlist, so they follow placement in their lane.
+CI_SLICE_THREADS ?= 4
+CI_TOP_THREADS ?= 6
+CI_CHECK_THREADS ?= 2
+ci_lane_slice := function-tms_slice
+ci_lane_top := place-tms_slice function-tms_top
+ci_lane_checks := reset-x-rtl reset-x-damaged check-floorplan-tms_slice check-floorplan-damaged-tms_slice \
+                  scan-shift-tms_slice scan-shift-damaged equiv-tms_slice early-tms_slice early-tms_top
+ci_steps := $(ci_lane_slice) $(ci_lane_top) $(ci_lane_checks)
+ci_out := $(BUILD)/ci
+
+ci_threads = PNR_THREADS=$1 SYNTH_THREADS=$1 SIM_THREADS=$1 EQUIV_THREADS=$1 SIGNOFF_CORES=$1
+$(foreach step,$(ci_lane_slice),$(eval ci_options_$(step) = $$(call ci_threads,$$(CI_SLICE_THREADS))))
+$(foreach step,$(ci_lane_top),$(eval ci_options_$(step) = $$(call ci_threads,$$(CI_TOP_THREADS))))
+$(foreach step,$(ci_lane_checks),$(eval ci_options_$(step) = $$(call ci_threads,$$(CI_CHECK_THREADS))))
+
+# Steps after placement take the placed slice as it stands (-o), so that no two of them remake its stamps at once.
+ci_placed := function-tms_top check-floorplan-tms_slice check-floorplan-damaged-tms_slice scan-shift-tms_slice \
+             scan-shift-damaged equiv-tms_slice early-tms_slice early-tms_top
+$(foreach step,$(ci_placed),$(eval ci_options_$(step) += -o $(BUILD)/tms_slice/stamps/place.done))
+
+# $(call ci_order,STEPS): each step of a lane waits for the one before it
+ci_order = $(if $(word 2,$1),$(eval ci-$(word 2,$1): ci-$(word 1,$1))$(call ci_order,$(wordlist 2,$(words $1),$1)))
+$(call ci_order,$(ci_lane_top))
+$(call ci_order,$(ci_lane_checks))
+ci-check-floorplan-tms_slice: ci-place-tms_slice
+
+# A step never stops the others: its verdict and wall time go to its result file. Each step runs with -j1,
+# because the layout flow's stage goals must run one after another, which a shared job server would not keep.
+.PHONY: $(addprefix ci-,$(ci_steps))
+$(addprefix ci-,$(ci_steps)): ci-%:
+	@echo "=== $* started"
+	@start=$$(date +%s); \
+	if $(MAKE) -j1 --no-print-directory $* $(ci_options_$*) > $(ci_out)/$*.log 2>&1; then verdict=passed; \
+	else verdict=FAILED; fi; \
+	seconds=$$(($$(date +%s) - start)); echo "$$verdict $$seconds" > $(ci_out)/$*.result; \
+	echo "=== $* $$verdict in $$seconds s"
 
 ci test:
-	@passed=0; failed=0; \
+	@rm -rf $(ci_out) && mkdir -p $(ci_out)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 3 $(addprefix ci-,$(ci_steps)); \
+	passed=0; failed=0; \
 	for step in $(ci_steps); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	  read verdict seconds 2>/dev/null < $(ci_out)/$$step.result || { verdict=FAILED; seconds=-; }; \
+	  if [ "$$verdict" = passed ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step log, last lines"; tail -40 $(ci_out)/$$step.log; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	for step in $(ci_steps); do \
+	  read verdict seconds 2>/dev/null < $(ci_out)/$$step.result || { verdict="did not run"; seconds=-; }; \
+	  printf '%-36s %-12s %6s s\n' $$step "$$verdict" $$seconds; \
+	done; \
+	echo "$$passed passed, $$failed failed, $$(($$(date +%s) - start)) s in all"; \
 	test $$failed -eq 0
 
 # sign-off: every level to GDS, sign-off at each level, then the own checks on the routed netlists

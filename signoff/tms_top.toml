@@ -1,6 +1,11 @@
 include = ["signoff/tms_top.limits.toml", "signoff/tms_top_bumps.toml"]
 design = "design.json"
 
+# the routed slice by default; CI gives the placed slice's netlist and views with -D
+[vars]
+slice_netlist = "build/tms_slice/results/asap7/tms_slice/base/6_final.v"
+slice_views = "build/tms_slice/views"
+
 [files]
 synth = "build/tms_top/synth/tms_top.v"
 def = "build/tms_top/reports/final.def"
@@ -64,10 +69,10 @@ macro_mw.tms_slice = 47.86
 
 [[macro]]
 name = "tms_slice"
-model = ["build/tms_slice/results/asap7/tms_slice/base/6_final.v"]
-lef = "build/tms_slice/views/tms_slice.lef"
+model = ["$slice_netlist"]
+lef = "$slice_views/tms_slice.lef"
 gds = "build/tms_slice/results/asap7/tms_slice/base/6_final.gds"
-lib = { slow = "build/tms_slice/views/tms_slice_ss.lib", typical = "build/tms_slice/views/tms_slice_tt.lib", fast = "build/tms_slice/views/tms_slice_ff.lib" }
+lib = { slow = "$slice_views/tms_slice_ss.lib", typical = "$slice_views/tms_slice_tt.lib", fast = "$slice_views/tms_slice_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

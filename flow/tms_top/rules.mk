@@ -22,6 +22,27 @@ $(slice_views)/views.done: $(slice_views)/views.sha | $(BUILD)/tms_slice/stamps/
 	$(call slice_view,ff,$(view_libs_ff),tms_slice_ff.lib)
 	touch $@
 
+# slice views from placement, for the top's checks in CI, which leaves the slice unrouted
+placed_views := $(BUILD)/tms_slice/placed_views
+placed_db = $(call results,tms_slice)/3_3_place_gp.odb
+placed_view = VIEW_KIND=$1 VIEW_LIBS='$2' LAYOUT_FLOW=1 VIEW_DB=$(placed_db) \
+  VIEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl VIEW_SDC=$(placed_views)/tms_slice_views.sdc \
+  VIEW_OUT=$(placed_views)/$3 \
+  $(PNR_RUN) flow/tms_top/placed_slice_view.tcl > $(placed_views)/$1.log 2>&1 || { tail -20 $(placed_views)/$1.log; exit 1; }
+
+$(placed_views)/views.sha: FORCE $(BUILD)/tms_slice/stamps/place.sha
+	$(call content_hash,$(BUILD)/tms_slice/stamps/place.sha flow/tms_top/slice_views.tcl \
+	  flow/tms_top/placed_slice_view.tcl constraints/tms_slice_func.sdc,$(view_libs_ss) $(view_libs_tt) $(view_libs_ff))
+
+$(placed_views)/views.done: $(placed_views)/views.sha | $(BUILD)/tms_slice/stamps/place.done
+	sed '/set_driving_cell/d' constraints/tms_slice_func.sdc > $(placed_views)/tms_slice_views.sdc
+	VIEW_KIND=lef VIEW_LIBS= VIEW_DB=$(placed_db) VIEW_OUT=$(placed_views)/tms_slice.lef \
+	  $(PNR_RUN) flow/tms_top/slice_views.tcl > $(placed_views)/lef.log 2>&1 || { tail -20 $(placed_views)/lef.log; exit 1; }
+	$(call placed_view,ss,$(view_libs_ss),tms_slice_ss.lib)
+	$(call placed_view,tt,$(view_libs_tt),tms_slice_tt.lib)
+	$(call placed_view,ff,$(view_libs_ff),tms_slice_ff.lib)
+	touch $@
+
 # top floorplan, with the bump list of its grid
 top_results = $(call results,tms_top)
 
@@ -65,8 +86,9 @@ $(BUILD)/tms_top/placed.png: $(BUILD)/tms_top/stamps/place.done flow/picture.tcl
 	  PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	  > $(BUILD)/tms_top/reports/picture.log 2>&1 || { tail -20 $(BUILD)/tms_top/reports/picture.log; exit 1; }
 
-.PHONY: views-tms_slice floorplan-tms_top place-tms_top picture-tms_top
+.PHONY: views-tms_slice placed-views-tms_slice floorplan-tms_top place-tms_top picture-tms_top
 views-tms_slice: $(slice_views)/views.done
+placed-views-tms_slice: $(placed_views)/views.done
 floorplan-tms_top: $(BUILD)/tms_top/stamps/floorplan.done
 place-tms_top: $(BUILD)/tms_top/stamps/place.done
 picture-tms_top: $(BUILD)/tms_top/placed.png
