@@ -239,7 +239,7 @@ the slots at the n positions whose bit reversal is below n.
 
 The slot timer is common to the eight slices. Slot ticks are numbered from 0.
 Tick n has frame position n mod 1,024. The tick register of the timer is first
-set at edge 128 and then every I cycles, where I is the slot interval
+set at edge 129 and then every I cycles, where I is the slot interval
 (``SLOT_INTERVAL``, 1 to 255). The timer stops, and later ticks move back,
 only when a slice cannot take a slot (its slot queue is nearly full) or a new
 slot interval is written. A new slot interval applies from the tick after the
@@ -300,16 +300,17 @@ Throughput and latency
 With every flow backlogged, every slot crediting and the link memory
 answering within 48 cycles, the block sends one dequeue request per cycle
 (850 Mpps). When nothing else is in flight, a packet committed at the slot of
-tick n reaches ``deq_valid`` at the edge 128 + n·I + 9 at the latest.
+tick n reaches ``deq_valid`` at the edge 129 + n·I + 9, so two such packets
+leave exactly as many cycles apart as their slots.
 
 Enqueue
 -------
 
 An enqueue appends the descriptor to its flow's queue. The block never drops
 an accepted enqueue. ``enq_ready`` is a register. It is low after every edge
-at which ``core_rst_n`` is sampled low, during the table walk (it is first set
-again at edge 128 after a core reset), and while the enqueue FIFO of any slice
-is nearly full. The
+at which the core domain is in reset (edges A+1 to 0, section Resets), during
+the table walk (it is first set again at edge 129 after a core reset), and
+while the enqueue FIFO of any slice is nearly full. The
 queue manager must write each descriptor's link entry before it presents the
 descriptor that follows it in the same flow.
 It writes no link entry for a descriptor that has been returned to it: once a
@@ -324,8 +325,9 @@ Link fetch
 ----------
 
 Responses return, for each slice, in the order of that slice's requests.
-``fetch_rsp_ready`` is a register. It is low after every edge at which
-``core_rst_n`` is sampled low and during the table walk, and high otherwise. A response that matches no outstanding request
+``fetch_rsp_ready`` is a register. It is low after every edge at which the
+core domain is in reset (edges A+1 to 0, section Resets) and during the table
+walk, and high otherwise. A response that matches no outstanding request
 of its slice is discarded and counted in ``UNTRACKED_COUNT``. A response with
 a non-zero status is applied as received and counted in ``LINK_ERROR_COUNT``.
 
@@ -446,8 +448,12 @@ Outcomes where requests meet
        was applied first. An enqueue and a fetch response are both applied:
        the enqueue sets the tail and count, the response the head
    * - burst-limit write against a slot of the same flow
-     - the write is applied between two slots of the flow and no slot undoes
-       it. Slots before it use the old limit and slots after it the new one
+     - the write holds every slot of its slice for the cycle in which it
+       reaches the slice, and is written to the flow's state two cycles
+       later. A slot that reads the flow's state in the cycle of that
+       write, or later, uses the new limit for both its cap and its commit.
+       A slot that read it earlier uses the old limit, and no slot undoes
+       the write
    * - shadow write in the swap cycle
      - a write accepted before the swap-pending bit clears lands in the
        table that becomes active; a later one lands in the new shadow table
@@ -466,11 +472,19 @@ Outcomes where requests meet
 Resets
 ------
 
-``core_rst_n`` and ``bus_rst_n`` are synchronous, active low, and used
-directly. Each must stay low for at least 16 cycles of its own clock. A core
-reset must also reset the queue manager, the link memory's request path, the
+``core_rst_n`` and ``bus_rst_n`` are synchronous and active low. Each must
+stay low for at least 16 cycles of its own clock. ``bus_rst_n`` is used
+directly. ``core_rst_n`` passes one register inside the block, so the core
+domain enters and leaves reset exactly one edge after the pin. A core reset
+must also reset the queue manager, the link memory's request path, the
 packet-buffer read controller and the egress port FIFOs (see the integration
 notes).
+
+Edge A is the first edge at which ``core_rst_n`` is sampled low, and edge 0
+the first at which it is sampled high again. The core domain is in reset at
+edges A+1 to 0 and runs from edge 1. The slices, which register the reset
+once more, follow one edge later. Their table walk then ends at edge 129,
+and the ready outputs are set at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -485,32 +499,73 @@ notes).
        requests are abandoned. The slices then walk their tables for 128
        cycles
    * - core reset, seen at the AHB slave
-     - an access to a core register or table gets the two-cycle ERROR
-       response while the core domain is in reset or its reset handshake
-       runs; a read waiting for the core side ends with ERROR. Writes in the
-       crossing that the core side has not taken are dropped
+     - the bus side sees the core domain's reset through the handshake's
+       synchronizers, two or three bus cycles after edge A+1. From then
+       until the handshake after edge 0 has finished (three or four bus
+       cycles after edge 3), an access to a core register or table gets the
+       two-cycle ERROR response, and a write or read waiting in its data
+       phase ends with ERROR. Writes in the crossing that the core side has
+       not taken are dropped, and a frame-word write still on its way to a
+       slice at edge A+1 can be lost
    * - bus reset alone
      - the AHB slave and the crossing are cleared. Writes in the crossing
        that the core side has not taken are dropped. Scheduling goes on with
        the configuration already applied
-   * - first cycle after a core reset (edge 0)
-     - ``enq_ready`` and ``fetch_rsp_ready`` are low until the walk ends;
-       an enqueue presented from edge 0 is taken at edge 129 or later;
-       credit strobes are counted from edge 0; a fetch response presented
-       at edge 0 waits for ``fetch_rsp_ready``
    * - first bus cycle after a bus reset
      - ``ahb_hreadyout`` is high and an access in that cycle is taken;
        an access to a core register gets ERROR until the handshake with
        the core side has finished (at most 8 bus cycles)
 
+Every core-domain port is a register of the block behind the reset
+register, so each port changes at edge A+1, one edge after the pin. The
+outcome of a transfer at each core-domain port around a core reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 27 27 27
+
+   * - port
+     - at edge A
+     - at edge A+1
+     - edges A+2 to 129, and after
+   * - enqueue
+     - taken if ``enq_ready`` is high, then abandoned with the queues
+     - ``enq_ready`` still shows its value from edge A; an enqueue is not
+       taken into any queue
+     - ``enq_ready`` is low; it is set at edge 129, so an enqueue presented
+       from edge 0 is taken at edge 130 or later
+   * - fetch response
+     - taken if ``fetch_rsp_ready`` is high, then dropped
+     - ``fetch_rsp_ready`` still shows its value from edge A; a response
+       is dropped
+     - ``fetch_rsp_ready`` is low; it is set at edge 129, so a response
+       presented from edge 0 is taken at edge 130 or later
+   * - dequeue
+     - ``deq_valid`` still shows a request; if taken, it is abandoned by
+       both sides
+     - as at edge A
+     - ``deq_valid`` is low until a packet committed after the reset
+       reaches it
+   * - fetch request
+     - ``fetch_req_valid`` still shows a request; if taken, it is abandoned
+       by both sides
+     - as at edge A
+     - ``fetch_req_valid`` is low until a pop after the reset asks for a
+       fetch
+   * - credit strobes
+     - lost, because the counters are loaded from the limits at edges A+1
+       to 0
+     - lost
+     - lost up to edge 0, and counted from edge 1
+
+A transfer at edge A is abandoned by both sides, because every partner is
+reset at that edge. A partner in reset must hold its valid outputs low from
+edge A+1, so that no port takes a transfer while the logic behind it is in
+reset. An enqueue or fetch response that is still presented at edge A+1 is
+dropped and changes no queue, count or counter. A ready output cannot be
+low already at edge A+1, because it would have to fall at edge A, and that
+needs ``core_rst_n`` at the east end of the block within its input budget,
+which is the path that the reset register removes.
+
 ``ahb_hreadyout`` is high during a bus reset and for IDLE transfers, as
 AHB-Lite requires. It is low only in the data phase of an accepted transfer.
-
-The core-domain ready outputs are registers, so each is low from the first
-edge at which ``core_rst_n`` is sampled low until the walk ends. In the cycle
-that ends at that first edge a ready output still holds its earlier value. A
-transfer that completes at that edge is abandoned by both sides, because the
-block's partners are reset on the same edge (see the integration notes). A
-combinational path from ``core_rst_n`` to ``fetch_rsp_ready`` could not meet
-the port budgets, since the two ports sit at opposite ends of the block and
-the budgets leave 31 ps between them.

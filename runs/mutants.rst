@@ -100,3 +100,55 @@ these:
 The control-logic survivors of the slice (93, 101, 105, 108, 96) are in the
 same waiting queue, in a rewrite of unchanged table data, and in the end of
 the walk, which the top's own walk counter hides from every port.
+
+Third round
+-----------
+
+Two changes to the RTL after freeze moved the slice's draw: the frame
+reader's waiting queue is one entry, proved sufficient (design review,
+C11), and the tracker has 24 entries (runs, tracker size). The bench gained
+a swap run that rewrites the words of the table about to go active across
+the end of the frame and checks the next frame slot by slot, a latency run
+that holds every slice to exactly 10 edges from tick to dequeue, a
+burst-limit case whose write meets the flow's own slot (the interface
+specification now states that a slot reading the flow two cycles after the
+write or later uses the new limit for both cap and commit), and the core
+reset cases of the registered reset. Five planted faults were added, and
+all 28 fail their run (``make sim-faults``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+     - coverage (lines, branches)
+   * - slice
+     - 26 of 30
+     - 17 of 20
+     - 100%, 100%
+
+The slice meets both bars. Its survivors, from the full sign-off of the
+slice on the committed RTL (``build/signoff/tms_slice``)::
+
+   survivor 4 (all): rtl/tms_slice_first_set.sv:18: u_pick.u_first_any.request[82] stuck at 1
+   survivor 22 (all): rtl/tms_slice_flow_pipe.sv:114: 'limit_write_flow == slot_flow' stuck at 0
+   survivor 23 (all): rtl/tms_slice_frame_reader.sv:126: bit 1 of 'fill_step + 2'd1' inverted
+   survivor 26 (all): rtl/tms_slice_queue_state.sv:197: the case match for 'OP_ENQUEUE: begin' stuck at 1
+   survivor 95, 102 (control): rtl/tms_slice.sv:115: 'walk_addr == 7'd127' stuck at 0, inverted
+   survivor 104 (control): rtl/tms_slice_frame_reader.sv:190: u_frame_reader.waiting inverted
+
+- 22 turns off the forwarding of a burst-limit write to a slot of the same
+  flow. The slot then uses the new limit one cycle later, which looks
+  exactly like a configuration path one cycle longer, and the cycle at
+  which a write reaches a slice is not visible at the block's ports.
+- 23 steps the fill counter 0, 3, 2 instead of 0, 1, 2. Every use of the
+  counter treats 1 and 3 alike (bit 0, equal to 2, not equal to 2), so it
+  is equivalent.
+- 104 makes the frame reader rewrite the last shadow word every cycle with
+  the data it already holds, which changes no table content and shows only
+  as SRAM write activity.
+- 95 and 102 sit in the end of the walk, which the top's own walk counter
+  hides from every port. 4 and 26 were not analysed.
+
+The top's mutants and coverage run in the release run.

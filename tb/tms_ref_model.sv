@@ -11,7 +11,7 @@ package tms_ref_model;
   // numbers of the interface specification
   localparam int CREDIT_BYTES = 64;
   localparam int RESERVE = 40;
-  localparam int WALK_EDGES = 128;
+  localparam int WALK_END_EDGE = 129;
   localparam int SWAP_POSITION = 1008;
   localparam int MAX_LENGTH = 16383;
   localparam int RESET_CREDIT_LIMIT = 64;
@@ -251,6 +251,7 @@ package tms_ref_model;
     longint sequence_matched = 0;
     int sequence_lost = 0;
     int latency_max = 0;
+    int latency_min = 1 << 30;
     int latency_samples = 0;
     longint swaps_seen = 0;
 
@@ -550,8 +551,9 @@ package tms_ref_model;
           fail($sformatf("slice %0d: dequeue of flow %03h that no slot credit explains", s, flow));
         end else begin
           int latency;
-          latency = int'(first_valid_edge - (WALK_EDGES + expected[s][found].tick));
+          latency = int'(first_valid_edge - (WALK_END_EDGE + expected[s][found].tick));
           latency_max = max_int(latency_max, latency);
+          latency_min = min_int(latency_min, latency);
           latency_samples++;
           expected[s].delete(found);
           sequence_matched++;
@@ -685,7 +687,7 @@ package tms_ref_model;
       int position;
       bit known;
       known = 1;
-      n = at_edge - WALK_EDGES;
+      n = at_edge - WALK_END_EDGE;
       if (!swap_pending) begin
         if (n < 0) begin
           swap_frame = 1;
@@ -794,6 +796,15 @@ package tms_ref_model;
       c.flow = flow;
       c.tick = n;
       expected[slice_of(flow)].push_back(c);
+    endfunction
+
+    // slots until a flow with the given deficit and limit commits a head of the given length
+    function int commit_slots(int deficit, int limit, int length);
+      for (int slots = 1; slots <= SLOTS * 4; slots++) begin
+        deficit = min_int(deficit + CREDIT_BYTES, limit);
+        if (deficit >= length || deficit == limit) return slots;
+      end
+      return -1;
     endfunction
 
     function void lose_sequence(int flow);

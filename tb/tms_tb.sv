@@ -182,8 +182,13 @@ module tms_tb;
     end
   end
 
+  realtime edge0_time = 0;
+  realtime edge3_time = 0;
+
   always @(posedge core_clk) begin
     core_edge = core_rst_n ? core_edge + 1 : -1;
+    if (core_edge == 0) edge0_time = $realtime;
+    if (core_edge == 3) edge3_time = $realtime;
   end
 
   // slot ticks at their nominal edges
@@ -191,7 +196,7 @@ module tms_tb;
     longint e;
     e = core_rst_n ? tick_edge + 1 : -1;
     tick_edge <= e;
-    if (core_rst_n && e >= WALK_EDGES) board.tick(e - WALK_EDGES, e);
+    if (core_rst_n && e >= WALK_END_EDGE) board.tick(e - WALK_END_EDGE, e);
   end
 
   // watchdog
@@ -216,8 +221,8 @@ module tms_tb;
   endtask
 
   function automatic int position_now();
-    if (core_edge < WALK_EDGES) return -1;
-    return int'((core_edge - WALK_EDGES) % SLOTS);
+    if (core_edge < WALK_END_EDGE) return -1;
+    return int'((core_edge - WALK_END_EDGE) % SLOTS);
   endfunction
 
   task automatic wait_position(int position);
@@ -307,7 +312,7 @@ module tms_tb;
 
   // a swap request kept clear of the window in which its frame is not known
   task automatic request_swap();
-    while (core_edge >= WALK_EDGES && position_now() + CROSSING_MARGIN + 40 >= SWAP_POSITION &&
+    while (core_edge >= WALK_END_EDGE && position_now() + CROSSING_MARGIN + 40 >= SWAP_POSITION &&
            position_now() <= SWAP_POSITION + 2) begin
       @(posedge core_clk);
     end
@@ -408,7 +413,7 @@ module tms_tb;
     while (!(core_rst_n && bus_rst_n)) @(posedge core_clk);
     wait_configurable();
     // configuration during the table walk has a run of its own
-    while (core_edge <= WALK_EDGES + 8) @(posedge core_clk);
+    while (core_edge <= WALK_END_EDGE + 8) @(posedge core_clk);
   endtask
 
   function automatic int flow_id(int s, int local_flow);
@@ -486,7 +491,7 @@ module tms_tb;
           write_reg(frame_word_address(s, w), data);
           board.frame_word(s, w, data);
           position = position_now();
-          frame = (core_edge - WALK_EDGES) / SLOTS;
+          frame = (core_edge - WALK_END_EDGE) / SLOTS;
           if (position > 64 && position < 500 && frame != swap_frame_issued) begin
             for (int l = 0; l < SLICES; l++) write_frame_length(l, SLOTS);
             write_reg(SWAP_ADDRESS, 1);
@@ -736,6 +741,54 @@ module tms_tb;
     board.drained_checks();
   endtask
 
+  // a burst limit lowered under a flow named at every even position: the first slot with the new limit caps at
+  // it and commits a packet that the old limit held, and the next packet commits exactly as many slots later as
+  // that deficit needs. The trials move the write by a cycle each, so that some of them meet a slot of the flow
+  // in the cycle in which the write reaches the flow table. Both packets leave with the idle latency.
+  task automatic limit_meeting_case();
+    int flow;
+    int first_length;
+    int second_length;
+    int new_limit;
+    flow = flow_id(0, 'h3e);
+    first_length = MAX_LENGTH;
+    second_length = 9;
+    new_limit = 1024;
+    for (int p = 0; p < SLOTS; p++) table_buffer[0][p] = 'h3e;
+    write_table(0, SLOTS / 2, 1);
+    request_swap();
+    wait_swap_done();
+    for (int trial = 0; trial < 4; trial++) begin
+      longint first_edge;
+      longint second_edge;
+      int mark;
+      int slots;
+      write_reg_okay(BURST_LIMIT_BASE + 4 * flow, 65535);
+      board.set_burst_limit(flow, 65535);
+      core_cycles(40);
+      mark = board.flows[flow].packets_out;
+      board.push_request(flow, first_length);
+      board.push_request(flow, second_length);
+      core_cycles(150 + trial);
+      write_reg_okay(BURST_LIMIT_BASE + 4 * flow, new_limit);
+      board.set_burst_limit(flow, new_limit);
+      first_edge = -1;
+      second_edge = -1;
+      for (int i = 0; i < 2000 && second_edge < 0; i++) begin
+        @(posedge core_clk);
+        if (first_edge < 0 && board.flows[flow].packets_out > mark) first_edge = core_edge;
+        if (board.flows[flow].packets_out > mark + 1) second_edge = core_edge;
+      end
+      slots = board.commit_slots(new_limit - first_length, new_limit, second_length);
+      if (first_edge < 0 || second_edge < 0) begin
+        board.fail($sformatf("flow %03h did not send both packets after its limit was lowered", flow));
+      end else if (second_edge - first_edge != 2 * slots) begin
+        board.fail($sformatf("limit %0d met by a slot: the %0d-byte packet left %0d cycles after the first, the new limit gives %0d",
+                             new_limit, second_length, second_edge - first_edge, 2 * slots));
+      end
+    end
+  endtask
+
   task automatic test_latency();
     int first_flow[SLICES];
     int second_flow[SLICES];
@@ -773,12 +826,14 @@ module tms_tb;
     $display("FIGURE slot_to_deq_cycles %0d", board.latency_max);
     if (board.latency_samples != SLICES) board.fail($sformatf("%0d latency samples, expected %0d", board.latency_samples, SLICES));
     // the specification counts to the edge that loads deq_valid, which the bench sees one edge later
-    if (board.latency_max > DEQ_LATENCY + 1) begin
-      board.fail($sformatf("deq_valid seen %0d edges after the tick edge, the limit is %0d", board.latency_max, DEQ_LATENCY + 1));
+    if (board.latency_min != DEQ_LATENCY + 1 || board.latency_max != DEQ_LATENCY + 1) begin
+      board.fail($sformatf("deq_valid seen %0d to %0d edges after the tick edge, the specification gives %0d",
+                           board.latency_min, board.latency_max, DEQ_LATENCY + 1));
     end
     wait_drained(500);
     board.drained_checks();
     sweep_cases();
+    limit_meeting_case();
     finish_run(SLICES);
   endtask
 
@@ -1152,17 +1207,44 @@ module tms_tb;
     return 0;
   endfunction
 
-  // while a swap is pending, words of the table about to become active are
-  // written again with their own values across the end of the frame, where
-  // the read-ahead takes the port of the same table. The writes are queued
-  // at once, so that they take consecutive bus cycles.
-  task automatic rewrite_across_frame_end(int s);
-    while (position_now() < 990 || position_now() > 1000) @(posedge core_clk);
-    for (int i = 0; i < 16; i++) begin
-      int data;
-      data = 0;
-      for (int k = 0; k < 4; k++) data |= (table_buffer[s][4 * (i % 4) + k] & 255) << (8 * k);
-      void'(ahb.push(1, frame_word_address(s, i % 4), data, 2));
+  // while a swap is pending, the credited words of the table about to become active get new flows across the
+  // end of the frame, one write a bus cycle, where the read-ahead takes the port of the same table. Word 0 is
+  // read ahead before the writes and is left alone. Each write is entered in the model when its data phase
+  // has ended, and it must end early enough to reach the slice by the exchange.
+  localparam int ROTATE_START = 977;
+  localparam int ROTATE_LAST = 1017;
+
+  task automatic rotate_across_frame_end(int s, int length);
+    int positions[$];
+    int flows[$];
+    int ids[$];
+    int words[$];
+    int data[$];
+    for (int p = 4; p < SLOTS; p++) if (bit_reverse(p) < length) positions.push_back(p);
+    foreach (positions[i]) flows.push_back(table_buffer[s][positions[i]]);
+    foreach (positions[i]) table_buffer[s][positions[i]] = flows[(i + 1) % flows.size()];
+    foreach (positions[i]) begin
+      int w;
+      int value;
+      w = positions[i] / 4;
+      value = 0;
+      for (int k = 0; k < 4; k++) value |= (table_buffer[s][4 * w + k] & 255) << (8 * k);
+      words.push_back(w);
+      data.push_back(value);
+    end
+    while (position_now() != ROTATE_START) @(posedge core_clk);
+    if ((core_edge - WALK_END_EDGE) / SLOTS + 1 != board.swap_frame) board.fail("testbench: frame-end writes outside the frame of the swap");
+    foreach (words[i]) ids.push_back(ahb.push(1, frame_word_address(s, words[i]), data[i], 2));
+    foreach (ids[i]) begin
+      bit error;
+      bit aborted;
+      int unused;
+      ahb.wait_done(ids[i], error, aborted, unused);
+      if (error || aborted) board.fail($sformatf("frame-end write to word %0d of slice %0d failed", words[i], s));
+      if (position_now() > ROTATE_LAST || position_now() < ROTATE_START) begin
+        board.fail($sformatf("testbench: frame-end write to word %0d ended at position %0d", words[i], position_now()));
+      end
+      board.frame_word(s, words[i], data[i]);
     end
   endtask
 
@@ -1226,7 +1308,7 @@ module tms_tb;
         table_buffer[1][960] = later_flow;
         write_single_word(1, 240);
       end else begin
-        if (k != 4) rewrite_across_frame_end(k);
+        if (k != 4) rotate_across_frame_end(k, 16);
         wait_swap_done();
       end
       expect_reg(ACTIVE_LENGTH_BASE, 16, "ACTIVE_LENGTH[0]");
@@ -1248,6 +1330,47 @@ module tms_tb;
     end
     request_swap();
     wait_swap_done();
+  endtask
+
+  localparam real BUS_PERIOD_NS = 2.5;
+  bit handshake_checked = 0;
+
+  // reads in turn from the last cycles of a core reset: ERROR up to two bus cycles after edge 3, and OKAY
+  // once the handshake has had four bus cycles after edge 3 and the slave one more
+  task automatic handshake_end_check();
+    realtime start;
+    int batch[$];
+    int errors_early;
+    int okay_late;
+    start = $realtime;
+    errors_early = 0;
+    okay_late = 0;
+    while (!core_rst_n && core_reset_left > 4) @(posedge core_clk);
+    // a batch queued at once, so that the ERROR responses follow each other every two bus cycles
+    for (int i = 0; i < 8; i++) batch.push_back(ahb.push(0, SLOT_INTERVAL_ADDRESS, 0, 2));
+    for (int i = 0; i < 40 && okay_late == 0; i++) begin
+      int id;
+      bit error;
+      bit aborted;
+      int data;
+      realtime accepted;
+      id = i < 8 ? batch[i] : ahb.push(0, SLOT_INTERVAL_ADDRESS, 0, 2);
+      ahb.wait_done(id, error, aborted, data);
+      if (aborted || !ahb.result_accept_time.exists(id) || edge0_time < start) continue;
+      accepted = ahb.result_accept_time[id];
+      if (accepted > edge0_time && accepted <= edge3_time + 2 * BUS_PERIOD_NS) begin
+        if (!error) board.fail($sformatf("a read taken %0.2f ns after edge 0 of a core reset got OKAY", accepted - edge0_time));
+        errors_early++;
+      end
+      if (accepted > edge3_time + 5 * BUS_PERIOD_NS) begin
+        if (error) board.fail($sformatf("a read taken %0.2f ns after edge 3 of a core reset got ERROR", accepted - edge3_time));
+        else okay_late++;
+      end
+    end
+    if (errors_early == 0 || okay_late == 0) begin
+      board.fail($sformatf("testbench: %0d reads checked up to edge 3 and %0d after the handshake", errors_early, okay_late));
+    end
+    handshake_checked = 1;
   endtask
 
   task automatic test_core_reset();
@@ -1285,6 +1408,10 @@ module tms_tb;
     join_none
     ahb.wait_accepted(ahb.issued_count - 1);
     core_reset(40);
+    handshake_checked = 0;
+    fork
+      handshake_end_check();
+    join_none
 
     // partners act in the first cycle after the reset
     edge0_flow = flow_id(2, 3 * 5 + 2);
@@ -1292,6 +1419,7 @@ module tms_tb;
     queue_manager.edge0_enqueue = 1;
     ports.reset_strobes = 64'h400;
     ports.edge0_strobes = 64'h200;
+    ports.edge1_strobes = 64'h800;
     link_memory.edge0_response = 1;
     link_memory.edge0_slice = 3;
     while (!read_finished) @(posedge bus_clk);
@@ -1308,23 +1436,23 @@ module tms_tb;
     end else begin
       board.fail("testbench: the core reset ended before the bus accesses");
     end
-    while (!core_rst_n) @(posedge core_clk);
-    @(posedge core_clk);
+    while (!handshake_checked) @(posedge core_clk);
     ports.reset_strobes = 0;
     wait_configurable();
 
-    // reset values, the strobe of edge 0 counted and those before it not
+    // reset values: strobes up to edge 0 lost, the strobe of edge 1 counted
     expect_reg(SLOT_INTERVAL_ADDRESS, 1, "SLOT_INTERVAL");
     expect_reg(CREDIT_LIMIT_BASE + 4 * 9, RESET_CREDIT_LIMIT, "CREDIT_LIMIT[9]");
-    expect_reg(CREDIT_COUNT_BASE + 4 * 9, RESET_CREDIT_LIMIT + 1, "CREDIT_COUNT[9]");
+    expect_reg(CREDIT_COUNT_BASE + 4 * 9, RESET_CREDIT_LIMIT, "CREDIT_COUNT[9] after a strobe at edge 0");
     expect_reg(CREDIT_COUNT_BASE + 4 * 10, RESET_CREDIT_LIMIT, "CREDIT_COUNT[10]");
+    expect_reg(CREDIT_COUNT_BASE + 4 * 11, RESET_CREDIT_LIMIT + 1, "CREDIT_COUNT[11] after a strobe at edge 1");
     expect_reg(SWAP_ADDRESS, 0, "SWAP");
     for (int s = 0; s < SLICES; s++) begin
       expect_reg(ACTIVE_LENGTH_BASE + 4 * s, 0, $sformatf("ACTIVE_LENGTH[%0d]", s));
       expect_reg(FRAME_LENGTH_BASE + 4 * s, 0, $sformatf("FRAME_LENGTH[%0d]", s));
       expect_reg(LINK_ERROR_BASE + 4 * s, 0, $sformatf("LINK_ERROR_COUNT[%0d]", s));
     end
-    while (core_edge < WALK_EDGES + 40) @(posedge core_clk);
+    while (core_edge < WALK_END_EDGE + 40) @(posedge core_clk);
     for (int s = 0; s < SLICES; s++) begin
       expect_reg(UNTRACKED_BASE + 4 * s, s == 3 ? 1 : 0, $sformatf("UNTRACKED_COUNT[%0d]", s));
     end
@@ -1354,7 +1482,7 @@ module tms_tb;
     core_reset(16);
     while (!core_rst_n) @(posedge core_clk);
     wait_configurable();
-    if (core_edge >= WALK_EDGES) board.fail("testbench: the reset handshake outlasted the table walk");
+    if (core_edge >= WALK_END_EDGE) board.fail("testbench: the reset handshake outlasted the table walk");
     walk_flow = flow_id(4, 'h10);
     write_reg(BURST_LIMIT_BASE + 4 * walk_flow, 65535);
     board.set_burst_limit(walk_flow, 65535);
@@ -1520,6 +1648,7 @@ module tms_tb;
     // scheduling went on through every bus reset
     core_cycles(500);
     $display("SUMMARY %s %0d dequeues during the bus resets", test_name, board.dequeues - dequeues_mark);
+    if (board.dequeues == dequeues_mark) board.fail("no dequeue during the bus resets");
     exempt_all();
     stop_refills();
     settle_sequence(400);
@@ -1730,7 +1859,7 @@ module tms_tb;
     for (int s = 0; s < SLICES; s++) expect_reg(ACTIVE_LENGTH_BASE + 4 * s, lengths[s], $sformatf("ACTIVE_LENGTH[%0d]", s));
     start_tick = board.swap_frame * SLOTS;
     for (longint t = start_tick; t < start_tick + 2 * SLOTS; t++) begin
-      while (core_edge - WALK_EDGES < t) @(posedge core_clk);
+      while (core_edge - WALK_END_EDGE < t) @(posedge core_clk);
       for (int l = 1; l < LOCAL_FLOWS; l++) begin
         longint due;
         case (l % 4)

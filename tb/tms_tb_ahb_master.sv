@@ -36,6 +36,7 @@ module tms_tb_ahb_master (
   int result_data[int];
   longint result_accept_cycle[int];
   longint result_accept_edge[int];
+  realtime result_accept_time[int];
 
   int next_drive_id = 0;
   int address_id = 0;
@@ -175,6 +176,7 @@ module tms_tb_ahb_master (
         accepted_count = address_id + 1;
         result_accept_cycle[address_id] = bus_total;
         result_accept_edge[address_id] = e;
+        result_accept_time[address_id] = $realtime;
         ahb_hwdata <= address_write ? address_write_data : 32'(bus_total * 32'h9e37_79b9);
       end
 

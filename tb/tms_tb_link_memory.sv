@@ -45,6 +45,7 @@ module tms_tb_link_memory (
   longint edge_index = 0;
   bit reset_seen = 0;
   bit reset_sampled = 0;
+  bit reset_sampled_before = 0;
   bit request_seen = 0;
   logic [23:0] request_addr_seen = 0;
   bit request_taken_seen = 0;
@@ -104,9 +105,11 @@ module tms_tb_link_memory (
     longint e;
     e = core_rst_n ? edge_index + 1 : -1;
     edge_index <= e;
-    if (reset_sampled && fetch_rsp_ready !== 1'b0) begin
-      board.fail($sformatf("fetch_rsp_ready is %b in the cycle after a reset edge, edge index %0d", fetch_rsp_ready, e));
+    // the reset register holds the ready one edge longer, so it is low from the second reset edge on
+    if (reset_sampled_before && fetch_rsp_ready !== 1'b0) begin
+      board.fail($sformatf("fetch_rsp_ready is %b two edges after a reset edge, edge index %0d", fetch_rsp_ready, e));
     end
+    reset_sampled_before = reset_sampled;
     reset_sampled = !core_rst_n;
     if (!core_rst_n) begin
       reset_seen = 1;
@@ -125,10 +128,11 @@ module tms_tb_link_memory (
     end else begin
       if (reset_seen && $isunknown(fetch_rsp_ready)) board.fail("fetch_rsp_ready is unknown after reset");
       if (reset_seen && $isunknown(fetch_req_valid)) board.fail("fetch_req_valid is unknown after reset");
-      if (fetch_rsp_ready && e < WALK_EDGES) begin
+      if (fetch_rsp_ready && e <= WALK_END_EDGE) begin
         board.fail($sformatf("fetch_rsp_ready is high at edge %0d, inside the table walk", e));
       end
-      if (!fetch_rsp_ready && e > WALK_EDGES) board.fail($sformatf("fetch_rsp_ready is low at edge %0d", e));
+      if (!fetch_rsp_ready && e > WALK_END_EDGE) board.fail($sformatf("fetch_rsp_ready is low at edge %0d", e));
+      if (fetch_req_valid && e <= WALK_END_EDGE) board.fail($sformatf("fetch_req_valid is high at edge %0d, inside the table walk", e));
 
       // a request, once valid, holds until it is taken
       if (request_seen && !request_taken_seen) begin

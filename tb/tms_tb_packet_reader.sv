@@ -77,7 +77,7 @@ module tms_tb_packet_reader (
     end else begin
       if (reset_seen && $isunknown(deq_valid)) board.fail("deq_valid is unknown after reset");
       if (reset_seen && deq_desc[63:47] !== '0) board.fail($sformatf("deq_desc[63:47] is %05h with deq_valid %b", deq_desc[63:47], deq_valid));
-      if (deq_valid && e <= WALK_EDGES) board.fail($sformatf("deq_valid is high at edge %0d, inside the table walk", e));
+      if (deq_valid && e <= WALK_END_EDGE) board.fail($sformatf("deq_valid is high at edge %0d, inside the table walk", e));
 
       // a request, once valid, holds until it is taken
       if (valid_seen && !taken_seen) begin

@@ -12,6 +12,7 @@ module tms_tb_port_fifos (
   bit paused[PORTS];
   logic [63:0] reset_strobes;
   logic [63:0] edge0_strobes;
+  logic [63:0] edge1_strobes;
   longint edge_index = 0;
   tms_random random;
   int seed = 0;
@@ -22,6 +23,7 @@ module tms_tb_port_fifos (
     drain_percent = 100;
     reset_strobes = 0;
     edge0_strobes = 0;
+    edge1_strobes = 0;
     edge_index = -1;
     for (int p = 0; p < PORTS; p++) paused[p] = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -49,10 +51,16 @@ module tms_tb_port_fifos (
         edge0_strobes = 0;
       end
     end else begin
-      if (credit_strobe != 0) begin
+      // strobes sampled at edge 0 are lost behind the reset register, and counted from edge 1
+      if (credit_strobe != 0 && e > 0) begin
         for (int p = 0; p < PORTS; p++) begin
           if (credit_strobe[p]) board.strobe(p);
         end
+      end
+
+      if (e == 0) begin
+        next = edge1_strobes;
+        edge1_strobes = 0;
       end
 
       // each port sends one packet a cycle at most, after a short stay

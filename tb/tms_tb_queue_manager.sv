@@ -17,6 +17,7 @@ module tms_tb_queue_manager (
   bit edge0_enqueue = 0;
   bit reset_seen = 0;
   bit reset_sampled = 0;
+  bit reset_sampled_before = 0;
   bit alternate_reserved = 0;
   int gap_percent = 0;
   tms_random random;
@@ -59,10 +60,11 @@ module tms_tb_queue_manager (
     longint e;
     e = core_rst_n ? edge_index + 1 : -1;
     edge_index <= e;
-    // low after every edge that samples the reset low
-    if (reset_sampled && enq_ready !== 1'b0) begin
-      board.fail($sformatf("enq_ready is %b in the cycle after a reset edge, edge index %0d", enq_ready, e));
+    // low from the second edge that samples the reset low, behind the reset register
+    if (reset_sampled_before && enq_ready !== 1'b0) begin
+      board.fail($sformatf("enq_ready is %b two edges after a reset edge, edge index %0d", enq_ready, e));
     end
+    reset_sampled_before = reset_sampled;
     reset_sampled = !core_rst_n;
     if (!core_rst_n) begin
       reset_seen = 1;
@@ -79,14 +81,14 @@ module tms_tb_queue_manager (
       end
     end else begin
       if (reset_seen && $isunknown(enq_ready)) board.fail("enq_ready is unknown after reset");
-      if (enq_ready && e <= WALK_EDGES) begin
+      if (enq_ready && e <= WALK_END_EDGE) begin
         board.fail($sformatf("enq_ready is high at edge %0d, inside the table walk", e));
       end
       if (enq_valid && enq_ready) begin
         board.enqueue_accepted(presented, e);
         presented = null;
         enq_valid <= 0;
-      end else if (enq_valid && e > WALK_EDGES + 2) begin
+      end else if (enq_valid && e > WALK_END_EDGE + 2) begin
         throttled_cycles++;
         throttle_run++;
         throttle_longest = max_int(throttle_longest, throttle_run);
