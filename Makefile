@@ -126,8 +126,10 @@ signoff_steps := signoff-tms_slice signoff-tms_top scan-shift-tms_slice scan-shi
 .PHONY: signoff layout signoff-tms_slice signoff-tms_top
 layout: $(BUILD)/tms_slice/reports/final.def $(BUILD)/tms_top/reports/final.def
 
+# A release run adds the release bars and records the figures: make signoff SIGNOFF_FLAGS='--release --record'
+SIGNOFF_FLAGS ?=
 signoff-tms_slice signoff-tms_top: signoff-%: layout
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 signoff: layout handoff
 	@passed=0; failed=0; \

@@ -125,7 +125,7 @@ module tms_top (
   // Checked from the edge after each attempt starts: before its first edge the reset register holds no
   // value, and the assertion must not judge the state that the reset is about to clear.
   walk_counted: assert property (@(posedge core_clk) disable iff (!rst_n)
-    1'b1 ##1 $past(walk_done) |-> busy == 8'd0);
+    1'b1 |=> !$past(walk_done) || busy == 8'd0);
 
   tms_top_ahb_slave u_ahb_slave (
     .bus_clk       (bus_clk),
