@@ -121,15 +121,16 @@ routed_checks = SCAN_NETLIST_tms_slice=$(call routed_netlist,tms_slice) SCAN_NET
   RESET_NETLIST_tms_slice=$(call routed_netlist,tms_slice) RESET_NETLIST_tms_top=$(call routed_netlist,tms_top) \
   SLICE_IR=$(BUILD)/signoff/tms_slice/report.json TOP_IR=$(BUILD)/signoff/tms_top/report.json
 signoff_steps := signoff-tms_slice signoff-tms_top scan-shift-tms_slice scan-shift-tms_top reset-x-rtl \
-                 reset-x-netlist flat-timing check-targets
+                 reset-x-netlist flat-timing check-targets m4-width-tms_top m4-width-damaged
 
 .PHONY: signoff layout signoff-tms_slice signoff-tms_top
 layout: $(BUILD)/tms_slice/reports/final.def $(BUILD)/tms_top/reports/final.def
 
-# A release run adds the release bars and records the figures: make signoff SIGNOFF_FLAGS='--release --record'
+# A release run adds the release bars and records the figures, for every level (SIGNOFF_FLAGS) or one
+# (SIGNOFF_FLAGS_tms_slice, SIGNOFF_FLAGS_tms_top): make signoff SIGNOFF_FLAGS='--release --record'
 SIGNOFF_FLAGS ?=
 signoff-tms_slice signoff-tms_top: signoff-%: layout
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$*) --out $(BUILD)/signoff/$*
 
 signoff: layout handoff
 	@passed=0; failed=0; \

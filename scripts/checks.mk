@@ -94,3 +94,16 @@ reset-x-damaged:
 	grep -q '^fetch_rsp_ready unknown in' $(reset_damaged)/run/sim.log
 	test $$(grep -c 'FAIL$$' $(reset_damaged)/run/sim.log) -eq 1
 	@echo "the unreset ready fails as it should"
+
+# M4 width over the whole merged layout of the top, where sign-off's windows cut wires from their via pads;
+# the damaged case adds a lone pad and must fail
+M4_WIDTH_GDS ?= $(BUILD)/tms_top/results/asap7/tms_top/base/6_final.gds
+
+.PHONY: m4-width-tms_top m4-width-damaged
+m4-width-tms_top:
+	@mkdir -p $(BUILD)/tms_top/reports
+	python3 scripts/m4_width.py $(M4_WIDTH_GDS) --top tms_top --report $(BUILD)/tms_top/reports/m4_width.txt
+
+m4-width-damaged:
+	! python3 scripts/m4_width.py $(M4_WIDTH_GDS) --top tms_top --lone-pad
+	@echo "the lone pad fails as it should"
