@@ -25,32 +25,46 @@ per crossing of an M5 strap and an SRAM supply pin.
 Fix
 ---
 
-The SRAM grid connects M4 to M5 with one row of cuts (add_pdn_connect
--max_rows 1), whose M4 pad is the cut's own 0.024 um height, an odd multiple
-of the minimum width. Each crossing then has one 0.216 by 0.024 um cut
-instead of two. The slice's IR, which takes the SRAMs' whole current through
-these crossings, went from 0.397% to 0.28% on VDD and from 0.369% to 0.42%
-on VSS against the slice's share of 0.5%, in the same run that added the
-slice's M6 pins (runs, top IR).
+The first try joined M4 to M5 with one row of cuts (add_pdn_connect
+-max_rows 1). pdngen still drew the via's M4 enclosure over the whole pin
+height (``via4_5_216_96_1_1_250_58``, ``ENCLOSURE 0 36 0 0``), and the
+top's DRC found 1,649 M4.W.3 markers in the 144 of its 720 windows that it
+ran. The slice's DRC could not show it, as above.
+
+After pdngen, a hook of the slice's floorplan (POST_PDN_TCL) now replaces
+each via onto an SRAM supply pin with one that keeps its cut and its M5
+shape and draws a 0.072 um M4 pad, three widths high, inside the pin: 1,716
+vias a slice. One row of cuts stays, so each crossing has one
+0.216 by 0.024 um cut instead of the first grid's two. The slice's IR, which
+takes the SRAMs' whole current through these crossings, went from 0.397% to
+0.24% on VDD and from 0.369% to 0.26% on VSS against its share of 0.5%, in
+the same runs that added the slice's M6 pins (runs, top IR).
 
 Results
 -------
+
+Vertical M4 edges whose length is an even multiple of 24 nm, counted on the
+top's merged GDS with KLayout (a check of this run, not committed), and
+sign-off's DRC of the top:
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - slice DRC (36 windows)
-     - M4.W.3 markers in the slice's windows
-     - top DRC (full)
+     - even-multiple M4 edges in the top's GDS
+     - sign-off DRC of the top
    * - release run
-     - pass
-     - none (pads merged with the SRAMs' LEF pins)
+     - not counted
      - 1,518 M4.W.3 markers
    * - one row of cuts
-     - pass
-     - none
+     - 27,456 (two a pad, 1,716 pads a slice)
+     - 1,649 M4.W.3 markers in 144 of 720 windows
+   * - 0.072 um pads
+     - 0
      - see the release record
 
-The slice's own DRC cannot show this fault, so only the top's full DRC,
-which runs in the release run, shows the fix.
+Sign-off's windowed DRC also marks lone via pads and wire stubs where a
+window's edge cuts a wire (M4.W.5, M2.A.1, M3.W.1 and others at the windows'
+edges), in rules that stock blocks break too, which it does not judge. The
+project's own check (``make m4-width-tms_top``) merges M4 over the whole
+GDS and finds no shape narrower than 44 nm.

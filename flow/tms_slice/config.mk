@@ -34,6 +34,7 @@ export POST_TAPCELL_TCL = $(project_dir)/flow/rows_under_blockages.tcl
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(level_dir)/pdn.tcl
+export POST_PDN_TCL = $(level_dir)/sram_pin_vias.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
