@@ -278,9 +278,14 @@ clears the flow's bit, removes the head packet from the flow's queue, and
 sends a dequeue request with ``fetch_follows`` set when the queue still holds
 packets. In that case the slice then sends a link fetch of the picked
 address, and the response's next address and length become the flow's new
-head. Requests from the eight slices are merged in round-robin order.
-Requests of one flow leave in the order in which the flow's packets were
-enqueued.
+head. Requests from the eight slices are merged in round-robin order by a
+tree of two-input nodes. The first level pairs slice s with slice s + 4
+(s = 0 to 3), the second pairs the results for s = 0 and 1 and for s = 2 and
+3, and the third pairs those two. When both inputs of a node offer in the same
+cycle, the node serves the input that it did not serve last. After a core
+reset every node first serves its lower-numbered input (slice s at the first
+level) and then alternates. Requests of one flow leave in the order in which
+the flow's packets were enqueued.
 
 Port credit
 ~~~~~~~~~~~

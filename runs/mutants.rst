@@ -152,3 +152,30 @@ slice on the committed RTL (``build/signoff/tms_slice``)::
   hides from every port. 4 and 26 were not analysed.
 
 The top's mutants and coverage run in the release run.
+
+The top's mutant check on the same RTL caught 25 of 30 (bar 26). Its
+survivors were a queue-state read enable held on, a pick place of the
+first-set tree, the frame reader's read-ahead target and its waiting bit
+held, and the dequeue merge's round-robin preference left without reset
+at the node of column 2 (``rtl/tms_top_merge_leaf.sv:64``). The last one
+changes which of two requests that meet at a node leaves first after a core
+reset, which the specification did not say. The interface specification
+now states the merge tree and that every node first serves its
+lower-numbered input after a core reset, and the ``core_reset`` run checks
+it: slices 2 and 6 get identical tables and one packet each at the same
+slot, so that their requests meet at the column-2 node, once before the
+reset (with the node left preferring slice 6) and again after it, and the
+order of departure at ``deq_desc`` is checked edge by edge. A planted fault
+that resets the preference to the other input fails the run.
+
+The planted fault ``merge_fixed`` (the preference never moves) now fails the
+workload run on its throughput, 0.9892 dequeues a cycle, rather than on the
+share of each slice, which stays within its 5% with 24 tracker entries; its
+expected message follows.
+
+Weakness seen and not diagnosed: in the rounds before the reset, a lone
+request from slice 2 or 6 left 17 edges after the bench's slot-0 tick, not
+10. Those rounds follow a reset in which the configuration was written
+during the table walk, and the bench's latency run, which holds every slice
+to exactly 10 edges, passes. The merge case measures each phase against its
+own lone request, so its order checks do not depend on it.

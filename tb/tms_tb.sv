@@ -1373,6 +1373,91 @@ module tms_tb;
     handshake_checked = 1;
   endtask
 
+  // departures in the order they leave the block, numbered as the packet reader numbers edges
+  bit merge_watch = 0;
+  int merge_slices[$];
+  longint merge_edges[$];
+
+  always @(posedge core_clk) begin
+    if (merge_watch && core_rst_n && deq_valid && deq_ready) begin
+      merge_slices.push_back(slice_of(int'(deq_desc[10:0])));
+      merge_edges.push_back(reader.edge_index + 1);
+    end
+  end
+
+  localparam int MERGE_LOCAL = 'h21;
+
+  // slices 2 and 6 meet at one node of the dequeue merge: every slot names the same flow, and slot 0 alone credits
+  task automatic merge_tables();
+    for (int s = 2; s < SLICES; s += 4) begin
+      for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = MERGE_LOCAL;
+      write_table(s, 1, 0);
+    end
+    request_swap();
+    wait_swap_done();
+  endtask
+
+  // one packet for each listed slice, enqueued well ahead of the next slot 0. At a limit of 0 each commits at
+  // that slot, so the first to leave does so at the same edge after the tick as in every other round of the
+  // phase, and each other one edge after the one before, in the listed order.
+  task automatic merge_round(string step, int order[$], inout longint offset);
+    longint tick;
+    bit in_time;
+    wait_position(SLOTS - 300);
+    tick = WALK_END_EDGE + ((core_edge - WALK_END_EDGE) / SLOTS + 1) * SLOTS;
+    merge_slices.delete();
+    merge_edges.delete();
+    merge_watch = 1;
+
+    // the slice due first is enqueued last
+    for (int i = order.size() - 1; i >= 0; i--) board.push_request(flow_id(order[i], MERGE_LOCAL), 64);
+    while (board.requests.size() > 0 || queue_manager.presented != null) @(posedge core_clk);
+    if (core_edge + 2 * SETTLE_EDGES > tick) board.fail($sformatf("testbench: %s enqueued too close to its slot", step));
+    for (int i = 0; i < 2 * SLOTS && merge_slices.size() < order.size(); i++) @(posedge core_clk);
+    merge_watch = 0;
+
+    if (offset < 0 && merge_edges.size() > 0) offset = merge_edges[0] - tick;
+    in_time = merge_slices.size() == order.size();
+    foreach (merge_slices[i]) begin
+      if (i >= order.size() || merge_slices[i] != order[i] || merge_edges[i] != tick + offset + i) in_time = 0;
+    end
+    if (!in_time) begin
+      string seen;
+      string wanted;
+      seen = "";
+      wanted = "";
+      foreach (merge_slices[i]) seen = {seen, $sformatf(" slice %0d at +%0d", merge_slices[i], merge_edges[i] - tick)};
+      foreach (order[i]) wanted = {wanted, $sformatf(" slice %0d at +%0d", order[i], offset + i)};
+      board.fail($sformatf("merge order %s: left%s after the slot 0 tick edge, expected%s", step, seen, wanted));
+    end
+  endtask
+
+  // a lone dequeue of slice 2 leaves the node preferring slice 6, which a pair committed at one slot then shows,
+  // so the pair meets at the node in one cycle. After a core reset the same pair must leave slice 2 first.
+  task automatic merge_reset_case();
+    longint prior_offset;
+    longint reset_offset;
+    prior_offset = -1;
+    reset_offset = -1;
+    merge_tables();
+    merge_round("of slice 6 alone", {6}, prior_offset);
+    merge_round("of slice 2 alone", {2}, prior_offset);
+    merge_round("with slice 6 preferred", {6, 2}, prior_offset);
+
+    core_reset(16);
+    while (!core_rst_n) @(posedge core_clk);
+    wait_configurable();
+    while (core_edge <= WALK_END_EDGE + 8) @(posedge core_clk);
+    merge_tables();
+    merge_round("after a core reset", {2, 6}, reset_offset);
+
+    // the meeting still follows the preference after the reset, and a lone request leaves as early as the pair's first
+    merge_round("of slice 2 alone after the reset", {2}, reset_offset);
+    merge_round("with slice 6 preferred after the reset", {6, 2}, reset_offset);
+    $display("SUMMARY %s merge rounds: first departure %0d edges after the slot 0 tick edge before the reset, %0d after it",
+             test_name, prior_offset, reset_offset);
+  endtask
+
   task automatic test_core_reset();
     int data;
     bit error;
@@ -1495,6 +1580,10 @@ module tms_tb;
     measure_burst(walk_flow, 4, 4000, span);
     $display("SUMMARY %s limit written in the walk: 4 packets of 16383 bytes in %0d cycles", test_name, span);
     if (span < 0 || span > 500) board.fail("the burst limit written during the table walk did not take effect");
+    wait_drained(2000);
+    board.drained_checks();
+
+    merge_reset_case();
     wait_drained(2000);
     board.drained_checks();
     finish_run(1000);
