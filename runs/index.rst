@@ -175,6 +175,66 @@ whose sources the run read.
      - not recorded
      - not run
      - not recorded
+   * - top, crosstalk cures off, 36.7 um spine
+     - top
+     - 6ec627a
+     - global routing
+     - +101.4 (estimate)
+     - 0
+     - +15.0 (estimate)
+     - 79
+     - not run
+     - not recorded
+   * - top, 39.42 um spine, reserves by layer, root-only clock rule
+     - top
+     - 6ec627a
+     - global routing
+     - +100.8 (estimate)
+     - 0
+     - +15.0 (estimate)
+     - 2
+     - not run
+     - not recorded
+   * - top, registered core reset
+     - top
+     - 981fb39 (uncommitted then)
+     - GDS, slack and flat timing
+     - +122.2
+     - 0
+     - +10.4
+     - 49
+     - 223 (M8, M9 router rule only)
+     - not recorded
+   * - top grid at 2.5 um M7, 16-entry slice
+     - top
+     - 981fb39 (uncommitted then)
+     - GDS, power and IR
+     - not run
+     - not run
+     - not run
+     - 32
+     - 223 (M8, M9 router rule only)
+     - not recorded
+   * - 24 entries, one waiting entry, both trees at 15 ps
+     - slice
+     - e292b35 (uncommitted then)
+     - GDS, full sign-off
+     - +136.3
+     - 0
+     - +12.2
+     - 16
+     - 0
+     - 1,822 cells + 1,826 macros
+   * - 24 entries, one waiting entry, both trees at 15 ps
+     - top
+     - e292b35 (uncommitted then)
+     - GDS, sign-off without DRC at first
+     - +110.0
+     - 0
+     - +10.4
+     - 50
+     - 223 (M8, M9 router rule only)
+     - 5,193 cells + 8 slices
 
 Records
 -------
@@ -189,3 +249,9 @@ Records
    release
    top-placement
    mutants
+   tracker-size
+   top-reset
+   spine
+   top-ir
+   drc-m4
+   clock-skew

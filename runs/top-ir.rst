@@ -46,3 +46,90 @@ Fix
 - The spine's height and the 24-entry slice change the block's outline,
   and the bump array, which stays on its 50 um grid over the whole block,
   now fits four rows: 32 bumps, 16 a rail.
+
+Results
+-------
+
+Sign-off's IR check on the power-virus activity, static, with each bump fed
+as source points on the M9 straps of its rail under its pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slice pins a rail
+     - top M7 pairs
+     - bumps a rail
+     - power (mW)
+     - top VDD, VSS
+     - slices' nodes VDD, VSS (mV)
+   * - release run
+     - 8
+     - every 5 um
+     - 12
+     - 390.05
+     - 2.676%, 2.829%
+     - 12.9 to 18.7, 13.5 to 19.8
+   * - 14 pins, M7 every 2.5 um, 39.42 um spine, 16 entries
+     - 14
+     - every 2.5 um
+     - 16
+     - 389.61
+     - 1.52%, 1.45%
+     - 9.4 to 10.6, 8.7 to 10.1
+   * - the same with 24 entries and one waiting entry
+     - 14
+     - every 2.5 um
+     - 16
+     - 389.64
+     - 1.52%, 1.45%
+     - see the release record
+
+The top now meets its 1.9% share on both rails. The slice, fed from its own
+pins, dropped 0.24% and 0.26% (share 0.5%), so the two levels at 1.25 times
+the power come to (0.24 + 1.52) × 1.25 = 2.20% on VDD and
+(0.26 + 1.45) × 1.25 = 2.14% on VSS, against 3%.
+
+The top's own power
+-------------------
+
+Of the 389.64 mW, the slices take 8 × 47.86 = 382.88 mW, the figure that the
+slice's sign-off gave and that the top's configuration states for the hard
+block. The top's own cells draw 6.76 mW: 2.05 mW in the clock network,
+3.36 mW in sequential cells and 1.35 mW in combinational cells, for about
+47,000 cells without fill, most of them hold buffers on scan paths that
+switch only in shift mode. The activity is that of the testbench's
+power-virus run on the routed netlist (26 us of core time). Toggle rates at
+the block's ports in that run, per bit and core cycle (AHB per bus cycle):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - bits toggling
+     - toggles a bit per cycle
+   * - enq_desc
+     - 59 of 64
+     - 0.413
+   * - deq_desc
+     - 42 of 64 (bits 63 to 47 are constant by the specification)
+     - 0.146
+   * - fetch_req_addr
+     - 24 of 24
+     - 0.297
+   * - fetch_rsp_data
+     - 33 of 40
+     - 0.208
+   * - credit_strobe
+     - 64 of 64
+     - 0.004
+   * - ahb_hwdata
+     - 32 of 32
+     - 0.113
+
+Inside the spine, the share of register and cell pins with any activity
+was 70% in the enqueue router, 70% in the dequeue merge, 74% in the fetch
+merge, 70% in the fetch steering, 56% in the credit counters, 75% in the
+configuration fan-out and 69% in the slot timer. The credit counters'
+upper bits change only when a port's credit crosses a power of two, and
+the strobes come at the rate at which the modelled port FIFOs send.

@@ -65,7 +65,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 # The slice's routed netlist stands in for each instance in the top's netlist simulations. Its power at the
 # top is then given here, as the slice's own sign-off records it.
 [power]
-macro_mw.tms_slice = 47.86
+macro_mw.tms_slice = 48.14
 
 [[macro]]
 name = "tms_slice"
