@@ -1,15 +1,30 @@
 name,figure,value
 tms_slice,bench_deq_mpps,850.3
 tms_slice,bench_slot_to_deq_cycles,10
-tms_slice,cell_area_um2,1716.4
-tms_slice,core_area_um2,5953.31
+tms_slice,cell_area_um2,1821.55
+tms_slice,core_area_um2,6124.77
 tms_slice,die_area_um2,6298.56
 tms_slice,excepted_endpoints,0
 tms_slice,exceptions,1
-tms_slice,hold_slack_ns,0.010614
+tms_slice,hold_slack_ns,0.012205
 tms_slice,period_ns,1.176
-tms_slice,power_mw,47.8631
-tms_slice,setup_slack_ns,0.124167
-tms_slice,synth_cells,8909
-tms_slice,timed_endpoints,11479
-tms_slice,wire_length_um,86604.6
+tms_slice,power_mw,48.1403
+tms_slice,setup_slack_ns,0.136511
+tms_slice,synth_cells,9304
+tms_slice,timed_endpoints,12465
+tms_slice,wire_length_um,87345.8
+tms_top,bench_deq_mpps,850.3
+tms_top,bench_slot_to_deq_cycles,10
+tms_top,cell_area_um2,5135.13
+tms_top,core_area_um2,13874.3
+tms_top,die_area_um2,68107.7
+tms_top,excepted_endpoints,408
+tms_top,exceptions,17
+tms_top,hold_slack_ns,0.012133
+tms_top,max_delays_ns,1.176
+tms_top,period_ns,1.176
+tms_top,power_mw,391.786
+tms_top,setup_slack_ns,0.193304
+tms_top,synth_cells,20810
+tms_top,timed_endpoints,40057
+tms_top,wire_length_um,348649
