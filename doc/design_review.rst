@@ -26,8 +26,9 @@ other checks are the throughput target at ``FETCH_ENTRIES`` of 8, 16 and 24,
 the Murphi models (``make model``), placed timing of the enqueue port paths,
 the IR runs of the slice and the top on the power-virus activity, and the
 bump list of the floorplan check. The result column gives the outcome at
-commit 1e0b2d2 (bench runs) and 6ec627a (layout runs), as the run records
-give them.
+commit 1e0b2d2 (bench runs) and 6ec627a (layout runs) for R1 to R16 and S1
+to S6, and in the release 1.0 run for C1 to C11, as the run records give
+them.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +274,7 @@ give them.
        walk are held in the crossing until it ends (interface
        specification, section Configuration). The plan now says so.
      - ``core_reset``
-     - see the run table
+     - core_reset passes
    * - C2
      - An AHB write accepted with OKAY in the few bus cycles before the bus
        side learns of a core reset is dropped with the crossing, and the
@@ -282,7 +283,7 @@ give them.
      - The interface specification states the window in bus cycles and that
        such writes are dropped.
      - ``core_reset``
-     - see the run table
+     - core_reset passes
    * - C3
      - The plan gave the reset's 470 ps input delay as its budget inside the
        block. The block has 1,176 − 470 − 35 = 671 ps for the direct path.
@@ -290,7 +291,7 @@ give them.
      - The reason now rests on the routed top, which missed the direct path
        by 150.8 ps at 21 endpoints.
      - sign-off slack of the top
-     - see the run table
+     - release 1.0: setup and hold met at both corners in both modes
    * - C4
      - More M6 pins and denser M7 straps leave the M7 run from each
        crossing to the M8 mesh, and its vias, with the same current, so
@@ -299,7 +300,7 @@ give them.
      - The top's IR run on the power-virus activity measures the drop at
        the slices' nodes (runs, top IR).
      - top IR run
-     - see the run table
+     - release 1.0: the top meets 1.9% on both rails (runs, top IR)
    * - C5
      - Fourteen pins a rail give each pin 8/14 of the first grid's current,
        not half.
@@ -314,7 +315,7 @@ give them.
      - No change: the straps follow the bumps' 5 um mesh, and the top's M7
        carries under 1% of its signal tracks.
      - global routing of the top
-     - see the run table
+     - M7 carries under 1% of its tracks (runs, spine routing)
    * - C7
      - The top's registers are balanced to the slices and sit about 400 ps
        into the tree at SS, which the block's output budgets do not count.
@@ -323,7 +324,7 @@ give them.
        at the registers of each clock, so the tree's insertion is not
        charged to a port.
      - sign-off slack of the top, port budgets
-     - see the run table
+     - release 1.0: port budgets met
    * - C8
      - With a 25 ps tree and port registers spread over ±13 ps about their
        mean, a top register and a slice port register can be 38 ps apart,
@@ -332,7 +333,7 @@ give them.
      - The views give both bounds of the insertion delay at the port
        registers' mean, and the tree is held to 15 ps.
      - flat timing, skew at the slice edges
-     - see the run table
+     - release 1.0: 23.1 ps at SS, 18.4 ps at FF
    * - C9
      - The bit count at the busiest cut left out the slice bits of the
        merged buses, the status read-back and column 3's control and scan

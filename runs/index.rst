@@ -235,6 +235,26 @@ whose sources the run read.
      - 50
      - 223 (M8, M9 router rule only)
      - 5,193 cells + 8 slices
+   * - release 1.0, clean checkout
+     - slice
+     - 1f4a2ce
+     - GDS, sign-off
+     - +136.5
+     - 0
+     - +12.2
+     - 10
+     - 0
+     - 1,822 cells + 1,826 macros
+   * - release 1.0, clean checkout
+     - top
+     - 1f4a2ce
+     - GDS, sign-off
+     - +193.3
+     - 0
+     - +12.1
+     - 38
+     - 0 (223 M8, M9 router rule only)
+     - 5,135 cells + 8 slices
 
 Records
 -------
@@ -255,3 +275,4 @@ Records
    top-ir
    drc-m4
    clock-skew
+   release-1.0

@@ -97,12 +97,14 @@ edges, each one track over the reserve::
    [INFO GRT-9010] 49 gcell edges exceed the adjusted capacity by 49 tracks; all have free tracks.
 
 The router stops its extra passes there, since every such edge still has
-free tracks. The edges lie at the lower slices' pin edges near x = 220 and
-280 um. A 4 um halo between the slices and the spine's rows, tried to give
-the pin escapes room, raised the overflow to 390 tracks, because the rows
-lost their width. Detailed routing then leaves no signal violation. Its
-223 reports are the M8 and M9 supply straps' spacing in the router's own
-rules, as in the release run, which the sign-off deck does not flag.
+free tracks. In release 1.0 (24-entry slice, both trees at 15 ps) global
+routing ends at 38 such edges, 38 tracks in all. The edges lie in the
+spine, most near the lower slices' pin edges around x = 220 and 280 um. A
+4 um halo between the slices and the spine's rows, tried to give the pin
+escapes room, raised the overflow to 390 tracks, because the rows lost
+their width. Detailed routing then leaves no signal violation. Its 223
+reports are the M8 and M9 supply straps' spacing in the router's own rules,
+as in the first release run, which the sign-off deck does not flag.
 
 Not run: detailed routing of each intermediate step, and the sign-off DRC
 of the new top (it runs in the release run).

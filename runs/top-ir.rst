@@ -77,30 +77,31 @@ as source points on the M9 straps of its rail under its pad.
      - 389.61
      - 1.52%, 1.45%
      - 9.4 to 10.6, 8.7 to 10.1
-   * - the same with 24 entries and one waiting entry
+   * - release 1.0 (24 entries, one waiting entry, 48.14 mW a slice)
      - 14
      - every 2.5 um
      - 16
-     - 389.64
-     - 1.52%, 1.45%
-     - see the release record
+     - 391.79
+     - 1.525%, 1.455%
+     - 9.4 to 10.7, 8.7 to 10.2
 
 The top now meets its 1.9% share on both rails. The slice, fed from its own
-pins, dropped 0.24% and 0.26% (share 0.5%), so the two levels at 1.25 times
-the power come to (0.24 + 1.52) × 1.25 = 2.20% on VDD and
-(0.26 + 1.45) × 1.25 = 2.14% on VSS, against 3%.
+pins, dropped 0.237% and 0.265% (share 0.5%), so the two levels at 1.25
+times the power come to (0.237 + 1.525) × 1.25 = 2.20% on VDD and
+(0.265 + 1.455) × 1.25 = 2.15% on VSS, against 3% (release 1.0).
 
 The top's own power
 -------------------
 
-Of the 389.64 mW, the slices take 8 × 47.86 = 382.88 mW, the figure that the
-slice's sign-off gave and that the top's configuration states for the hard
-block. The top's own cells draw 6.76 mW: 2.05 mW in the clock network,
-3.36 mW in sequential cells and 1.35 mW in combinational cells, for about
-47,000 cells without fill, most of them hold buffers on scan paths that
-switch only in shift mode. The activity is that of the testbench's
-power-virus run on the routed netlist (26 us of core time). Toggle rates at
-the block's ports in that run, per bit and core cycle (AHB per bus cycle):
+In release 1.0, of the 391.79 mW the slices take 8 × 48.14 = 385.12 mW, the
+figure that the slice's sign-off gave and that the top's configuration
+states for the hard block. The top's own cells draw 6.67 mW: 1.93 mW in the
+clock network, 3.37 mW in sequential cells and 1.36 mW in combinational
+cells, for 32,250 placed cells without fill, about 8,600 of them hold
+buffers, most on scan paths that switch only in shift mode. The activity is
+that of the testbench's power-virus run on the routed netlist (26 us of core
+time). Toggle rates at the block's ports in the top's record run of
+release 1.0, per bit and core cycle (AHB per bus cycle):
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +130,7 @@ the block's ports in that run, per bit and core cycle (AHB per bus cycle):
 
 Inside the spine, the share of register and cell pins with any activity
 was 70% in the enqueue router, 70% in the dequeue merge, 74% in the fetch
-merge, 70% in the fetch steering, 56% in the credit counters, 75% in the
+merge, 70% in the fetch steering, 56% in the credit counters, 73% in the
 configuration fan-out and 69% in the slot timer. The credit counters'
 upper bits change only when a port's credit crosses a power of two, and
 the strobes come at the rate at which the modelled port FIFOs send.

@@ -85,5 +85,5 @@ ir_map = python3 scripts/ir_map.py --voltages $(BUILD)/signoff/$1/ir/$2.voltage.
 ir-maps:
 	$(call ir_map,tms_slice,VDD,97.2,64.8,0.5)
 	$(call ir_map,tms_slice,VSS,97.2,64.8,0.5)
-	$(call ir_map,tms_top,VDD,397.872,159.84,1.9)
-	$(call ir_map,tms_top,VSS,397.872,159.84,1.9)
+	$(call ir_map,tms_top,VDD,397.872,171.18,1.9)
+	$(call ir_map,tms_top,VSS,397.872,171.18,1.9)
