@@ -276,3 +276,4 @@ Records
    drc-m4
    clock-skew
    release-1.0
+   ci

@@ -1,0 +1,46 @@
+CI time
+=======
+
+CI took about 45 minutes. Its twelve steps ran one after another, and it
+routed the slice to GDS only because the top's early check needed the
+slice's views and the top's configuration named the routed slice's netlist
+as the slice's model.
+
+Fix
+---
+
+The top's configuration names the slice's netlist and views through two
+variables, which default to the routed slice for the full sign-off; CI
+passes the placed slice's netlist and its LEF and Liberty views at SS, TT
+and FF, which a rule writes from the placed database in about 7 seconds.
+The top's early check reads the top's synthesized netlist. The twelve steps
+run in three lanes side by side, with 4, 6 and 2 threads pinned, each step
+with its own log and result, and the tally fails the run on any failed
+step.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - threads
+     - steps passed
+     - wall time
+   * - before, sequential
+     - 8
+     - 12 of 12
+     - about 45 minutes
+   * - three lanes, while testing
+     - 1, 2 and 1
+     - 12 of 12
+     - 33.0 minutes
+   * - three lanes, fresh clone of c89ad27, empty HOME (``.ci/run``)
+     - 4, 6 and 2
+     - 12 of 12
+     - 12.3 minutes (737 s)
+
+The slowest lanes are the two function checks, 687 s for the slice and
+711 s for the top, most of it their mutant runs. CI no longer places the
+top, so the top's placed checks and tap rule run only in ``make signoff``.
