@@ -179,3 +179,67 @@ request from slice 2 or 6 left 17 edges after the bench's slot-0 tick, not
 during the table walk, and the bench's latency run, which holds every slice
 to exactly 10 edges, passes. The merge case measures each phase against its
 own lone request, so its order checks do not depend on it.
+
+Fourth round
+------------
+
+Two survivors of the slice's draw on the release 1.0 RTL were left without
+analysis, 4 and 26. The draw follows the RTL alone, so both runs below hold
+the same 50 mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all modules
+     - control logic
+   * - release 1.0
+     - 26 of 30
+     - 17 of 20
+   * - with the port-19 sweep
+     - 27 of 30
+     - 17 of 20
+
+Survivor 4 holds the leaf of ``u_first_any`` for flows 82 and 83 on flow 82.
+That search serves the pick only when no waiting flow lies after the last
+pick, so the mutant shows only when the order wraps to flow 83 while flow 82
+holds no packet. No sweep held port 19. The latency run gained a ninth
+sweep on that port, in which slice 0 waits on flows 83 and 211 after a pick
+of flow 100, and slice 5 on flows 83 and 147 after a pick of flow 200. The
+mutant now fails at the first wrap::
+
+   ERROR latency edge 20669: slice 5 picked local flow 82 after 200, round-robin order gives 83
+   ERROR latency edge 20669: dequeue of flow 552 addr 00000d, but the flow holds no packet
+
+The planted fault ``wrap_pair_even`` has the same effect and fails the same
+run. All 30 planted faults fail their runs (``make sim-faults``). The sweep
+adds 1,012 edges to the latency run, 0.5% of the twelve runs together, and
+line and branch coverage stay at 100%.
+
+Survivor 26 is equivalent on every state reachable from reset. In bank 1
+the stuck match reaches only the head field of ``word_next``, which then
+takes ``op_data_addr`` at a slot read, or at a pop that reads a count of 0.
+A response's own match comes first, and an enqueue is unchanged. A slot
+read writes nothing back, because ``write_back`` is low and neither
+``back_word`` nor the forwarding takes the word. No pop reads a count of 0:
+
+- a pick of a flow needs the flow's bitmap bit or its commit in the same
+  cycle, and only a commit sets a bit;
+- a commit needs a count other than 0 and a tag other than the flow's held
+  tag, and it then holds that tag;
+- the tag changes only at an enqueue to a count of 0 or at a fetch
+  response, the count falls to 0 only at a pop, and the fetch tracker
+  answers a flow only once for each entry that a pop of that flow pushed.
+
+Commits and pops of one flow therefore alternate, and between a commit and
+its pop the count only grows. After a core reset the walk clears both
+tables before any pick, slot, enqueue or response is allowed. The argument
+assumes that the read forwarding of both tables returns the latest word,
+which the bench checks but no proof covers. Sign-off's own proof of the
+mutant cuts the register files out, so that a pop can read any count there,
+and it stopped undecided. A copy of the RTL that counted pops in both banks
+of every slice over the twelve runs saw 47,848 pops, 8,949 of them at a
+count of 1 and none at 0. That copy is not committed.
+
+The survivors left are 22, 23 and 26 (all modules) and 95, 102 and 104
+(control logic), each with its reason above.

@@ -577,7 +577,7 @@ module tms_tb;
   // round-robin sweeps: the flows of one port commit while a limit at the reserve
   // holds the port, each slice then picks one flow of another port, and a limit
   // write releases the waiting flows in one cycle
-  localparam int SWEEPS = 8;
+  localparam int SWEEPS = 9;
   int sweep_port[SWEEPS];
   // one queue per sweep and slice, at sweep * SLICES + slice, and filled by whole
   // assignments: pushes into a two-dimensional array of queues went astray in the simulator
@@ -598,7 +598,7 @@ module tms_tb;
   endfunction
 
   task automatic plan_sweeps();
-    sweep_port = '{18, 60, 54, 35, 61, 33, 5, 29};
+    sweep_port = '{18, 60, 54, 35, 61, 33, 5, 29, 19};
     for (int k = 0; k < SWEEPS; k++) begin
       for (int s = 0; s < SLICES; s++) begin
         int last;
@@ -623,6 +623,13 @@ module tms_tb;
     sweep_last[5][5] = 250;
     sweep_members[7 * SLICES + 5] = {221};
     sweep_last[7][5] = 230;
+
+    // the order wraps to flow 83 while flow 82 holds no packet, after one pick
+    // in slice 0 and at the first pick in slice 5
+    sweep_members[8 * SLICES] = {83, 211};
+    sweep_last[8][0] = 100;
+    sweep_members[8 * SLICES + 5] = {83, 147};
+    sweep_last[8][5] = 200;
 
     for (int s = 0; s < SLICES; s++) begin
       limit_flow[s] = 'h99;
