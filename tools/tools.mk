@@ -18,6 +18,13 @@ PNR_FLOW_VARS_tms_top = PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath tools/top_parts.t
 PNR_FLOW_VARS_tms_slice = PNR_CTS_ARGS='-max_skew 15'
 PNR_RUN = $(PNR) -exit -threads $(PNR_THREADS)
 
+# the router's count of rule violations on a routed database: $(call route_check,DB,REPORT) passes only on
+# a count of zero, read from the router's own summary line
+route_check = CHECK_DB=$1 CHECK_OUT=$(abspath $2) $(PNR_RUN) tools/route_check.tcl > $2.log 2>&1 \
+  || { tail -20 $2.log; exit 1; }; \
+  count=$$(grep -o 'Number of violations = [0-9]*' $2.log | tail -1); echo "$${count:-no count in $2.log}"; \
+  test "$$count" = "Number of violations = 0"
+
 # simulation: SIM_RUN compiles and runs a bench at once, in four states
 SIM := poppy
 SIM_FLAGS :=
