@@ -4,6 +4,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 include flow/tms_top/rules.mk
+include eco/eco.mk
 include tb/tb.mk
 include formal/formal.mk
 include scripts/checks.mk
@@ -115,15 +116,25 @@ ci test:
 	echo "$$passed passed, $$failed failed, $$(($$(date +%s) - start)) s in all"; \
 	test $$failed -eq 0
 
-# sign-off: every level to GDS, sign-off at each level, then the own checks on the routed netlists
-routed_netlist = $(BUILD)/$1/results/asap7/$1/base/6_final.v
-routed_checks = SCAN_NETLIST_tms_slice=$(call routed_netlist,tms_slice) SCAN_NETLIST_tms_top=$(call routed_netlist,tms_top) \
-  RESET_NETLIST_tms_slice=$(call routed_netlist,tms_slice) RESET_NETLIST_tms_top=$(call routed_netlist,tms_top) \
-  SLICE_IR=$(BUILD)/signoff/tms_slice/report.json TOP_IR=$(BUILD)/signoff/tms_top/report.json
-signoff_steps := signoff-tms_slice signoff-tms_top scan-shift-tms_slice scan-shift-tms_top reset-x-rtl \
-                 reset-x-netlist flat-timing check-targets m4-width-tms_top m4-width-damaged
+# the released databases: the slice of release 1.0, and the top after the ECO of release 1.1
+release_results_tms_slice = $(call results,tms_slice)
+release_results_tms_top = $(eco_results)
+release_def_tms_slice = $(BUILD)/tms_slice/reports/final.def
+release_def_tms_top = $(eco_reports)/final.def
 
-.PHONY: signoff layout signoff-tms_slice signoff-tms_top
+# sign-off: every level to GDS with the ECO, sign-off of both levels of release 1.0 and of the ECO, then the
+# own checks on the released databases
+routed_checks = SCAN_NETLIST_tms_slice=$(release_results_tms_slice)/6_final.v \
+  SCAN_NETLIST_tms_top=$(release_results_tms_top)/6_final.v \
+  RESET_NETLIST_tms_slice=$(release_results_tms_slice)/6_final.v RESET_NETLIST_tms_top=$(release_results_tms_top)/6_final.v \
+  TOP_DEF=$(release_def_tms_top) TOP_NETLIST=$(release_results_tms_top)/6_final.v \
+  TOP_SPEF=$(release_results_tms_top)/6_final.spef M4_WIDTH_GDS=$(release_results_tms_top)/6_final.gds \
+  SLICE_IR=$(BUILD)/signoff/tms_slice/report.json TOP_IR=$(BUILD)/signoff/tms_top-eco/report.json
+signoff_steps := signoff-tms_slice signoff-tms_top signoff-tms_top-eco route-check-eco route-check-base \
+                 scan-shift-tms_slice scan-shift-tms_top reset-x-rtl reset-x-netlist flat-timing check-targets \
+                 m4-width-tms_top m4-width-damaged
+
+.PHONY: signoff layout signoff-tms_slice signoff-tms_top signoff-tms_top-eco
 layout: $(BUILD)/tms_slice/reports/final.def $(BUILD)/tms_top/reports/final.def
 
 # A release run adds the release bars and records the figures, for every level (SIGNOFF_FLAGS) or one
@@ -132,7 +143,11 @@ SIGNOFF_FLAGS ?=
 signoff-tms_slice signoff-tms_top: signoff-%: layout
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$*) --out $(BUILD)/signoff/$*
 
-signoff: layout handoff
+signoff-tms_top-eco: layout eco
+	signoff run signoff/tms_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_tms_top-eco) \
+	  --out $(BUILD)/signoff/tms_top-eco
+
+signoff: layout eco handoff
 	@passed=0; failed=0; \
 	for step in $(signoff_steps); do \
 	  echo "=== $$step"; \
@@ -156,25 +171,25 @@ handoff_files := $(foreach level,$(levels),$(addprefix $(level),.gds .lef _ss.li
   _func.sdc _shift.sdc)) $(addprefix timing/,$(addsuffix .rpt,$(handoff_reports)))
 
 # $(call top_view,KIND,LIBRARIES,FILE): one view of the routed top, each in a session of its own
-top_view = VIEW_KIND=$1 VIEW_LEVEL=tms_top VIEW_LIBS='$2' VIEW_DB=$(call results,tms_top)/6_final.odb \
-  VIEW_SPEF=$(call results,tms_top)/6_final.spef VIEW_SDC=$(top_views)/tms_top_views.sdc VIEW_OUT=$(top_views)/$3 \
+top_view = VIEW_KIND=$1 VIEW_LEVEL=tms_top VIEW_LIBS='$2' VIEW_DB=$(release_results_tms_top)/6_final.odb \
+  VIEW_SPEF=$(release_results_tms_top)/6_final.spef VIEW_SDC=$(top_views)/tms_top_views.sdc VIEW_OUT=$(top_views)/$3 \
   $(PNR_RUN) flow/handoff_views.tcl > $(top_views)/$1.log 2>&1 || { tail -20 $(top_views)/$1.log; exit 1; }
 
 # $(call timing_report,LEVEL,MODE,CORNER): one session a mode and corner, every session runs
 timing_report = TIMING_LEVEL=$1 TIMING_MODE=$2 TIMING_CORNER=$3 TIMING_LIBS='$(call handoff_libs_$1,$3)' \
-  TIMING_DB=$(call results,$1)/6_final.odb TIMING_SPEF=$(call results,$1)/6_final.spef \
+  TIMING_DB=$(release_results_$1)/6_final.odb TIMING_SPEF=$(release_results_$1)/6_final.spef \
   TIMING_SDC=constraints/$1_$2.sdc TIMING_OUT=$(handoff)/timing/$1_$2_$3.rpt \
   $(PNR_RUN) flow/timing_reports.tcl > $(handoff)/timing/$1_$2_$3.log 2>&1 \
   || { failed=$$((failed + 1)); tail -10 $(handoff)/timing/$1_$2_$3.log; };
 
 .PHONY: handoff
-handoff: layout $(slice_views)/views.done
+handoff: layout eco $(slice_views)/views.done
 	rm -rf $(handoff) $(top_views)
 	mkdir -p $(handoff)/timing $(top_views)
-	$(foreach level,$(levels),cp $(call results,$(level))/6_final.gds $(handoff)/$(level).gds && \
-	  cp $(call results,$(level))/6_final.v $(handoff)/$(level).v && \
-	  cp $(call results,$(level))/6_final.spef $(handoff)/$(level).spef && \
-	  cp $(BUILD)/$(level)/reports/final.def $(handoff)/$(level).def && \
+	$(foreach level,$(levels),cp $(release_results_$(level))/6_final.gds $(handoff)/$(level).gds && \
+	  cp $(release_results_$(level))/6_final.v $(handoff)/$(level).v && \
+	  cp $(release_results_$(level))/6_final.spef $(handoff)/$(level).spef && \
+	  cp $(release_def_$(level)) $(handoff)/$(level).def && \
 	  cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(handoff)/ &&) true
 	cp $(slice_views)/tms_slice.lef $(slice_views)/tms_slice_ss.lib $(slice_views)/tms_slice_tt.lib \
 	  $(slice_views)/tms_slice_ff.lib $(handoff)/
@@ -202,11 +217,11 @@ handoff: layout $(slice_views)/views.done
 	done
 
 # pictures of the routed levels, drawn into doc/images
-routed_picture = PICTURE_LEFS='$2' PICTURE_DEF=$(BUILD)/$1/reports/final.def PICTURE_PNG=doc/images/$1_routed.png \
+routed_picture = PICTURE_LEFS='$2' PICTURE_DEF=$(release_def_$1) PICTURE_PNG=doc/images/$1_routed.png \
   PICTURE_RESOLUTION=$3 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
   > $(BUILD)/$1/reports/picture_routed.log 2>&1 || { tail -20 $(BUILD)/$1/reports/picture_routed.log; exit 1; }
 
 .PHONY: picture-routed
-picture-routed: layout
+picture-routed: layout eco
 	$(call routed_picture,tms_slice,$(call lefs,tms_slice),0.12)
 	$(call routed_picture,tms_top,$(call lefs,tms_top) $(slice_views)/tms_slice.lef,0.4)

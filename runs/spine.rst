@@ -103,8 +103,14 @@ spine, most near the lower slices' pin edges around x = 220 and 280 um. A
 4 um halo between the slices and the spine's rows, tried to give the pin
 escapes room, raised the overflow to 390 tracks, because the rows lost
 their width. Detailed routing then leaves no signal violation. Its 223
-reports are the M8 and M9 supply straps' spacing in the router's own rules,
-as in the first release run, which the sign-off deck does not flag.
+reports are spacing faults between the VDD and VSS straps of the supply
+mesh, 67 on M8 and 156 on M9, as in the first release run. The straps are
+2 um wide and 0.5 um apart, where the technology LEF's spacing table and the
+kit's rules M8.S.8 and M9.S.8 ask 1 um. This record first said that the
+sign-off deck does not flag them, which was wrong: its violation list holds
+M8.S.8 and M9.S.8 markers in the windows it checks, and sign-off sets them
+aside with the rule classes that stock blocks break. Release 1.1 redraws the
+mesh within the rules (runs, supply mesh ECO).
 
 Not run: detailed routing of each intermediate step, and the sign-off DRC
 of the new top (it runs in the release run).

@@ -78,7 +78,10 @@ flat-timing:
 	test $$failed -eq 0
 
 # IR maps of both rails at both levels, from the full sign-off runs, drawn into doc/images
-ir_map = python3 scripts/ir_map.py --voltages $(BUILD)/signoff/$1/ir/$2.voltage.csv --net $2 --width $3 --height $4 \
+# The top's maps come from the sign-off run of its ECO database.
+ir_run_tms_slice := tms_slice
+ir_run_tms_top := tms_top-eco
+ir_map = python3 scripts/ir_map.py --voltages $(BUILD)/signoff/$(ir_run_$1)/ir/$2.voltage.csv --net $2 --width $3 --height $4 \
   --supply 0.7 --scale $5 --output doc/images/$1_ir_$2.png
 
 .PHONY: ir-maps

@@ -1,0 +1,154 @@
+include = ["signoff/tms_top.limits.toml", "signoff/tms_top_eco_bumps.toml"]
+name = "tms_top-eco"
+design = "design.json"
+
+# the routed slice by default; CI gives the placed slice's netlist and views with -D
+[vars]
+slice_netlist = "build/tms_slice/results/asap7/tms_slice/base/6_final.v"
+slice_views = "build/tms_slice/views"
+
+[files]
+synth = "build/tms_top/synth/tms_top.v"
+def = "build/tms_top/reports/eco/final.def"
+gds = "build/tms_top/results/asap7/tms_top/eco/6_final.gds"
+
+# A metal-only change of the routed top of release 1.0: the supply straps on M8 and M9 and the vias
+# from M7 to M9 are redrawn, and nothing below them moves.
+[frozen]
+start = "build/tms_top/reports/final.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+except = ["VDD", "VSS"]
+reason = "the supply mesh above M7 broke the wide-metal spacing rule of M8 and M9 and is redrawn: the M8 and M9 straps of VDD and VSS, their vias down to the M7 straps and the M9 pins change, and cells, signal wiring and the grid up to M7 stay as they were"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# VDD and VSS, whose straps above M7 are the change; a signal net would also show on the frozen layers, where
+# only the two supply nets are excepted
+[[goal]]
+figure = "nets_rerouted"
+max = 2
+
+# ports that the locked limits leave out: the resets take the budgets of their own domain's ports,
+# the scan ports in functional mode and every port in shift mode take the enqueue budget
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "bus_rst_n"
+input_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tms_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tms_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# The slice's routed netlist stands in for each instance in the top's netlist simulations. Its power at the
+# top is then given here, as the slice's own sign-off records it.
+[power]
+macro_mw.tms_slice = 48.14
+
+[[macro]]
+name = "tms_slice"
+model = ["$slice_netlist"]
+lef = "$slice_views/tms_slice.lef"
+gds = "build/tms_slice/results/asap7/tms_slice/base/6_final.gds"
+lib = { slow = "$slice_views/tms_slice_ss.lib", typical = "$slice_views/tms_slice_tt.lib", fast = "$slice_views/tms_slice_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after the first placement"
+
+# the bump source points, generated from the floorplan and committed
+[[rebuilt]]
+committed = "signoff/tms_top_eco_bumps.toml"
+built = "build/tms_top/reports/eco/bumps.toml"
+
+# fields that the interface specification leaves unused
+[[allow]]
+what = "constant_output"
+names = ["deq_desc[47]", "deq_desc[48]", "deq_desc[49]", "deq_desc[50]", "deq_desc[51]", "deq_desc[52]",
+         "deq_desc[53]", "deq_desc[54]", "deq_desc[55]", "deq_desc[56]", "deq_desc[57]", "deq_desc[58]",
+         "deq_desc[59]", "deq_desc[60]", "deq_desc[61]", "deq_desc[62]", "deq_desc[63]"]
+reason = "bits 63 to 47 of the dequeue descriptor are reserved and driven low (interface specification, Descriptor formats)"
+
+[[allow]]
+what = "unread_input"
+names = ["enq_desc[46]", "enq_desc[47]", "enq_desc[48]", "enq_desc[49]", "enq_desc[50]", "enq_desc[51]",
+         "enq_desc[52]", "enq_desc[53]", "enq_desc[54]", "enq_desc[55]", "enq_desc[56]", "enq_desc[57]",
+         "enq_desc[58]", "enq_desc[59]", "enq_desc[60]", "enq_desc[61]", "enq_desc[62]", "enq_desc[63]"]
+reason = "bits 63 to 46 of the enqueue descriptor are reserved and ignored (interface specification, Descriptor formats)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hsize", "ahb_hburst", "ahb_hprot"]
+reason = "every register access is a word access to the aligned address, NONSEQ and SEQ are served alike, and bursts and protection are ignored (interface specification, Configuration registers)"
+
+# configuration crossing between bus_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_crossing.bus_ack", "u_cfg_crossing.bus_request", "u_cfg_crossing.core_ack", "u_cfg_crossing.core_request", "u_cfg_crossing.read_gray", "u_cfg_crossing.reply_toggle", "u_cfg_crossing.write_gray"]
+reason = "the FIFO's Gray-coded pointers, the reset handshake's request and acknowledge, and the reply toggle each enter the other domain through a two-flop synchroniser (design plan, section Clocks and modes)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_crossing.g_slot[*].word"]
+reason = "a FIFO slot is read on the core side only once the synchronised write pointer has passed it, and is not written again until the synchronised read pointer has left it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_crossing.reply_hold"]
+reason = "the read reply is loaded a cycle before its toggle flips and holds until the next read, which the bus side issues only after it has taken the reply on the synchronised toggle"
