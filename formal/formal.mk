@@ -118,7 +118,7 @@ $(FORMAL_FAIL:%=model-%): model-%: $(FORMAL_BUILD)/%
 # proofs on the RTL: the frame reader's waiting entry under the slice port rules, and those rules at the top
 SBY ?= sby
 PROOF_BUILD ?= $(FORMAL_BUILD)/proof
-PROOF_TIMEOUT ?= 3600
+PROOF_TIMEOUT ?= 900
 
 proof_inputs := $(sort $(filter %.sv,$(shell cat $(FORMAL_DIR)/slice.f $(FORMAL_DIR)/top.f)))
 
@@ -149,16 +149,26 @@ $(PROOF_BUILD)/%/stamp: $(FORMAL_DIR)/formal.mk $(FORMAL_DIR)/slice.f $(FORMAL_D
 	  grep -q 'read_valid = tick_valid;' $(@D)/rtl/tms_slice_frame_reader.sv || \
 	    { echo "proof: no read-ahead line to change" >&2; exit 1; }; \
 	fi
+	@if [ $* = early_swap ]; then \
+	  sed -i "s/SWAP_POSITION = 10'd1008;/SWAP_POSITION = 10'd8;/" $(@D)/rtl/tms_top_slot_timer.sv; \
+	  grep -q "SWAP_POSITION = 10'd8;" $(@D)/rtl/tms_top_slot_timer.sv || \
+	    { echo "proof: no swap position to change" >&2; exit 1; }; \
+	fi
+	@if [ $* = run_early ]; then \
+	  sed -i 's/bus_request_seen || bus_ack_seen);/bus_request_seen);/' $(@D)/rtl/tms_top_cfg_crossing.sv; \
+	  grep -q 'core_run = !(core_request || core_ack || bus_request_seen);' $(@D)/rtl/tms_top_cfg_crossing.sv || \
+	    { echo "proof: no core_run line to change" >&2; exit 1; }; \
+	fi
 	@touch $@
 
 # a proof must pass, and each damaged input must end on a counterexample: the slice without the rule on
 # back-to-back shadow writes, and a frame reader whose read-ahead takes its table at every tick
 proof_run = cd $(PROOF_BUILD)/$3 && start=$$(date +%s); \
-  timeout $(PROOF_TIMEOUT) $(SBY) -f -d run $1.sby $2 > run.log 2>&1; status=$$?; \
+  timeout $(PROOF_TIMEOUT) $(SBY) -f -d run_$2 $1.sby $2 > run_$2.log 2>&1; status=$$?; \
   seconds=$$(( $$(date +%s) - start )); \
   if [ $$status -eq 124 ]; then echo "$1 $2: FAIL, time-out after $(PROOF_TIMEOUT) s" >&2; exit 1; fi; \
-  if [ $$status -ne 0 ] || ! grep -q 'DONE ($4, rc=0)' run.log; then \
-    echo "$1 $2: FAIL, see $(PROOF_BUILD)/$3/run.log" >&2; grep 'summary' run.log >&2; exit 1; \
+  if [ $$status -ne 0 ] || ! grep -q 'DONE ($4, rc=0)' run_$2.log; then \
+    echo "$1 $2: FAIL, see $(PROOF_BUILD)/$3/run_$2.log" >&2; grep 'summary' run_$2.log >&2; exit 1; \
   fi; \
   echo "$1 $2: $(if $(filter PASS,$4),proved,counterexample found as it should), $$seconds s"
 
@@ -167,8 +177,25 @@ proof-slice-waiting: $(PROOF_BUILD)/prove/stamp $(PROOF_BUILD)/free_writes/stamp
 	@$(call proof_run,slice_waiting,free_writes,free_writes,FAIL)
 	@$(call proof_run,slice_waiting,slow_read,slow_read,FAIL)
 
-proof-top-rules: $(PROOF_BUILD)/top_prove/stamp
-	@$(call proof_run,top_rules,,top_prove,PASS)
+# The rules at the top are proved in three parts on one harness: the slot timer, the crossing's reset
+# handshake and pointers, and the crossing's drain with the fan-out, which assumes what the second part
+# proves. Each part must fail on a damaged input: a swap taken eight ticks into the frame, a core side
+# that runs while the bus side still acknowledges its reset, and a settling time of 8 edges, shorter than
+# the drain. The parts are separate targets, so make -j runs them side by side.
+top_rules_parts := timer protocol crossing early_swap run_early short_settle
+top_rules_dir_early_swap := early_swap
+top_rules_dir_run_early := run_early
+top_rules_expect_early_swap := FAIL
+top_rules_expect_run_early := FAIL
+top_rules_expect_short_settle := FAIL
+
+.PHONY: $(top_rules_parts:%=proof-top-rules-%)
+
+proof-top-rules: $(top_rules_parts:%=proof-top-rules-%)
+
+$(top_rules_parts:%=proof-top-rules-%): proof-top-rules-%: $(PROOF_BUILD)/top_prove/stamp \
+  $(PROOF_BUILD)/early_swap/stamp $(PROOF_BUILD)/run_early/stamp
+	@$(call proof_run,top_rules,$*,$(or $(top_rules_dir_$*),top_prove),$(or $(top_rules_expect_$*),PASS))
 
 # leave the including makefile's default goal as it was
 .DEFAULT_GOAL := $(formal_default_goal)

@@ -1,8 +1,6 @@
-// what a slice's ports can see of the slot timer and the configuration fan-out, checked at the top and
-// assumed by the slice's own proofs
-module slice_rules #(
-  parameter bit CHECK = 1'b0
-) (
+// what a slice's ports can see of the slot timer and the configuration fan-out, assumed by the slice's
+// own proofs and proved at the top in parts that keep the same state
+module slice_rules (
   input logic       clk,
   input logic       rst_n,
   input logic       tick_valid,
@@ -45,15 +43,10 @@ module slice_rules #(
 
   always @(posedge clk) begin
     if (rst_n) begin
-      if (CHECK) begin
-        assert (tick_in_order);
-        assert (writes_apart);
-      end else begin
-        assume (tick_in_order);
+      assume (tick_in_order);
 `ifndef FREE_WRITES
-        assume (writes_apart);
+      assume (writes_apart);
 `endif
-      end
     end
   end
 

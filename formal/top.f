@@ -36,5 +36,6 @@ rtl/tms_slice_queue_state.sv
 rtl/tms_slice_fetch_tracker.sv
 rtl/tms_slice_pick.sv
 rtl/tms_slice_first_set.sv
-slice_rules.sv
+top_parts.sv
+crossing_protocol.sv
 top_rules.sv

@@ -1,4 +1,5 @@
-// the slice rules checked at the top's eight slice ports, with the bus clock slower than half the core clock
+// the slice rules at the top's eight slice ports, proved in parts, with the bus clock slower than half the
+// core clock
 module top_rules_proof (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -25,28 +26,34 @@ module top_rules_proof (
 );
 
   // clock edges
-  // A register takes its input as it was one step before its clock edge, so a core edge at the step of
-  // a bus edge still sees the old bus value and counts toward the bus period that ends there.
-  (* gclk *) logic formal_clk;
-  logic       core_before = 1'b0;
-  logic       bus_before = 1'b0;
-  logic       core_rise;
-  logic       bus_rise;
-  logic [1:0] core_edges = 2'd2;
+  // The clocks are free inputs, and a register samples its inputs as they were one step before its edge.
+  // A core edge at the step of a bus edge therefore sees the old bus phase and counts toward neither
+  // period, so a bus edge needs two core edges strictly inside the period that it ends. The count uses
+  // the two clocks because the reader ignores a gclk attribute and would leave such registers unclocked.
+  logic       bus_phase = 1'b0;
+  logic       core_phase = 1'b0;
+  logic [1:0] phase_edges = 2'd2;
+  logic [1:0] core_edges;
   logic [1:0] core_resets = '0;
   logic [1:0] bus_resets = '0;
 
-  assign core_rise = core_clk && !core_before;
-  assign bus_rise = bus_clk && !bus_before;
+  always_ff @(posedge bus_clk) begin
+    bus_phase <= !bus_phase;
+  end
 
-  always_ff @(posedge formal_clk) begin
-    core_before <= core_clk;
-    bus_before <= bus_clk;
-    if (bus_rise) begin
-      core_edges <= '0;
-    end else if (core_rise && core_edges != 2'd2) begin
-      core_edges <= core_edges + 2'd1;
+  always_ff @(posedge core_clk) begin
+    if (core_phase != bus_phase) begin
+      core_phase <= bus_phase;
+      phase_edges <= 2'd1;
+    end else if (phase_edges != 2'd2) begin
+      phase_edges <= phase_edges + 2'd1;
     end
+  end
+
+  assign core_edges = core_phase == bus_phase ? phase_edges : 2'd0;
+
+  always @(posedge bus_clk) begin
+    assume (core_edges == 2'd2);
   end
 
   // both resets are held for the first two edges of their clocks
@@ -59,12 +66,6 @@ module top_rules_proof (
   always_ff @(posedge bus_clk) begin
     if (bus_resets != 2'd3) begin
       bus_resets <= bus_resets + 2'd1;
-    end
-  end
-
-  always @(posedge formal_clk) begin
-    if (bus_rise) begin
-      assume (core_edges + 2'(core_rise) >= 2'd2);
     end
   end
 
@@ -117,18 +118,90 @@ module top_rules_proof (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  for (genvar s = 0; s < 8; s++) begin : g_slice
-    slice_rules #(
-      .CHECK (1'b1)
-    ) u_rules (
-      .clk        (core_clk),
-      .rst_n      (u_top.rst_n && core_resets == 2'd3),
-      .tick_valid (u_top.tick_valid),
-      .tick_pos   (u_top.tick_pos),
-      .tick_swap  (u_top.tick_swap),
-      .cfg_valid  (u_top.slice_cfg_valid[s]),
-      .cfg_kind   (u_top.column_kind[s % 4])
-    );
+  // the top's reset register is low between the second and third core edges
+  always_comb begin
+    if (core_resets == 2'd1 || core_resets == 2'd2) begin
+      assert (!u_top.rst_n);
+    end
   end
+
+  // the slice rules' reset, and the count of edges since the end of the table walk
+  logic rules_rst_n;
+  logic settled;
+
+  assign rules_rst_n = u_top.rst_n && core_resets == 2'd3;
+
+  walk_settled u_settled (
+    .clk       (core_clk),
+    .rst_n     (rules_rst_n),
+    .walk_done (u_top.walk_done),
+    .count     (),
+    .settled   (settled)
+  );
+
+  // the slot timer alone, or the crossing with the fan-out
+`ifdef TIMER_PART
+  top_timer_part u_part (
+    .clk          (core_clk),
+    .rst_n        (rules_rst_n),
+    .walk_done    (u_top.walk_done),
+    .walk_count   (u_top.walk_count),
+    .settle_count (u_settled.count),
+    .settled      (settled),
+    .wait_count   (u_top.u_slot_timer.wait_count),
+    .wait_over    (u_top.u_slot_timer.wait_over),
+    .position     (u_top.u_slot_timer.position),
+    .swap_taken   (u_top.u_slot_timer.swap_taken),
+    .tick_valid   (u_top.tick_valid),
+    .tick_pos     (u_top.tick_pos),
+    .tick_swap    (u_top.tick_swap)
+  );
+`else
+  top_crossing_part u_part (
+    .clk                 (core_clk),
+    .rst_n               (rules_rst_n),
+    .core_rst_n          (u_top.rst_n),
+    .settled             (settled),
+    .settle_count        (u_settled.count),
+    .walk_done           (u_top.walk_done),
+    .walk_count          (u_top.walk_count),
+    .core_edges          (core_edges),
+    .core_resets         (core_resets),
+    .bus_resets          (bus_resets),
+    .bus_clk             (bus_clk),
+    .bus_rst_n           (bus_rst_n),
+    .bus_write           (u_top.u_ahb_slave.state == 3'd1),
+    .bus_ready           (u_top.u_ahb_slave.ahb_hreadyout),
+    .bus_clear           (u_top.u_cfg_crossing.bus_clear),
+    .bus_run             (u_top.u_cfg_crossing.bus_run),
+    .bus_request         (u_top.u_cfg_crossing.bus_request),
+    .bus_ack             (u_top.u_cfg_crossing.bus_ack),
+    .core_request_first  (u_top.u_cfg_crossing.u_core_request_sync.first),
+    .core_request_seen   (u_top.u_cfg_crossing.core_request_seen),
+    .core_ack_first      (u_top.u_cfg_crossing.u_core_ack_sync.first),
+    .core_ack_seen       (u_top.u_cfg_crossing.core_ack_seen),
+    .write_count         (u_top.u_cfg_crossing.write_count),
+    .write_gray          (u_top.u_cfg_crossing.write_gray),
+    .read_first          (u_top.u_cfg_crossing.u_read_gray_sync.first),
+    .read_seen           (u_top.u_cfg_crossing.read_gray_seen),
+    .core_clear          (u_top.u_cfg_crossing.core_clear),
+    .core_run            (u_top.u_cfg_crossing.core_run),
+    .core_request        (u_top.u_cfg_crossing.core_request),
+    .core_ack            (u_top.u_cfg_crossing.core_ack),
+    .bus_request_first   (u_top.u_cfg_crossing.u_bus_request_sync.first),
+    .bus_request_seen    (u_top.u_cfg_crossing.bus_request_seen),
+    .bus_ack_first       (u_top.u_cfg_crossing.u_bus_ack_sync.first),
+    .bus_ack_seen        (u_top.u_cfg_crossing.bus_ack_seen),
+    .read_count          (u_top.u_cfg_crossing.read_count),
+    .read_gray           (u_top.u_cfg_crossing.read_gray),
+    .write_first         (u_top.u_cfg_crossing.u_write_gray_sync.first),
+    .write_seen          (u_top.u_cfg_crossing.write_gray_seen),
+    .pop                 (u_top.u_cfg_crossing.pop),
+    .command_valid       (u_top.command_valid),
+    .station_slice_write (u_top.u_cfg_fanout.station_slice_write),
+    .slice_cfg_valid     (u_top.slice_cfg_valid),
+    .column_kind         (u_top.column_kind)
+  );
+`endif
 
 endmodule
