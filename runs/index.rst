@@ -277,3 +277,5 @@ Records
    clock-skew
    release-1.0
    ci
+   lone-dequeue
+   drain

@@ -9,6 +9,8 @@ tb_entries := 8 16 24
 tb_bench := tb/tms_ref_model.sv tb/tms_tb_ahb_master.sv tb/tms_tb_queue_manager.sv tb/tms_tb_link_memory.sv \
             tb/tms_tb_packet_reader.sv tb/tms_tb_port_fifos.sv tb/tms_tb.sv
 tb_models := $(wildcard tb/models/*.sv)
+# checks bound to the slices' ports, in the project's own builds only
+tb_bound := tb/tms_tb_slice_rules.sv
 tb_rtl := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 tb_threads ?= 4
 
@@ -34,9 +36,9 @@ define tb_run_all
 	test $$failed -eq 0
 endef
 
-$(tb_build)/verilator/Vtms_tb: $(tb_rtl) $(tb_models) $(tb_bench)
+$(tb_build)/verilator/Vtms_tb: $(tb_rtl) $(tb_models) $(tb_bench) $(tb_bound)
 	@mkdir -p $(tb_build)/verilator
-	$(tb_verilator) --Mdir $(tb_build)/verilator -o Vtms_tb $(tb_models) $(tb_rtl) $(tb_bench) \
+	$(tb_verilator) --Mdir $(tb_build)/verilator -o Vtms_tb $(tb_models) $(tb_rtl) $(tb_bench) $(tb_bound) \
 	  > $(tb_build)/verilator/build.log 2>&1 || { grep -A3 '%Error' $(tb_build)/verilator/build.log | head -40; exit 1; }
 
 .PHONY: sim sim-one throughput sim-four-state
@@ -54,13 +56,13 @@ sim-one: $(tb_build)/verilator/Vtms_tb
 
 # the bench cannot set parameters, so each entry count builds from a copy of the
 # slice with its default edited
-$(tb_build)/entries%/Vtms_tb: $(tb_rtl) $(tb_models) $(tb_bench)
+$(tb_build)/entries%/Vtms_tb: $(tb_rtl) $(tb_models) $(tb_bench) $(tb_bound)
 	@mkdir -p $(tb_build)/entries$*
 	sed -E 's/(parameter int FETCH_ENTRIES = )[0-9]+/\1$*/' rtl/tms_slice.sv > $(tb_build)/entries$*/tms_slice.sv
 	grep -q 'parameter int FETCH_ENTRIES = $*$$' $(tb_build)/entries$*/tms_slice.sv \
 	  || { echo "no FETCH_ENTRIES default in rtl/tms_slice.sv"; exit 1; }
 	$(tb_verilator) --Mdir $(tb_build)/entries$* -o Vtms_tb $(tb_models) \
-	  $(filter-out rtl/tms_slice.sv,$(tb_rtl)) $(tb_build)/entries$*/tms_slice.sv $(tb_bench) \
+	  $(filter-out rtl/tms_slice.sv,$(tb_rtl)) $(tb_build)/entries$*/tms_slice.sv $(tb_bench) $(tb_bound) \
 	  > $(tb_build)/entries$*/build.log 2>&1 || { grep -A3 '%Error' $(tb_build)/entries$*/build.log | head -40; exit 1; }
 
 throughput: $(foreach e,$(tb_entries),$(tb_build)/entries$(e)/Vtms_tb)
@@ -74,9 +76,9 @@ throughput: $(foreach e,$(tb_entries),$(tb_build)/entries$(e)/Vtms_tb)
 	test $$failed -eq 0
 
 # the reset run in the four-state simulator: no valid, ready or response output may be unknown after reset
-$(tb_build)/four_state/files.f: $(tb_rtl) $(tb_models) $(tb_bench)
+$(tb_build)/four_state/files.f: $(tb_rtl) $(tb_models) $(tb_bench) $(tb_bound)
 	@mkdir -p $(tb_build)/four_state
-	printf '%s\n' $(abspath $(tb_models) $(tb_rtl) $(tb_bench)) > $@
+	printf '%s\n' $(abspath $(tb_models) $(tb_rtl) $(tb_bench) $(tb_bound)) > $@
 
 sim-four-state: $(tb_build)/four_state/files.f
 	cd $(tb_build)/four_state && $(SIM_RUN) $(SIM_FILES) files.f $(SIM_TOP) tms_tb +test=core_reset \
@@ -89,11 +91,11 @@ sim-four-state: $(tb_build)/four_state/files.f
 # must fail its run with the listed text. Assertions are off, so that the bench's own checks are seen.
 tb_fault_build := $(tb_build)/faults
 
-$(tb_fault_build)/Vtms_tb: $(tb_rtl) $(tb_models) $(tb_bench) tests/cases/bench_faults.tsv tb/fault_copy.py
+$(tb_fault_build)/Vtms_tb: $(tb_rtl) $(tb_models) $(tb_bench) $(tb_bound) tests/cases/bench_faults.tsv tb/fault_copy.py
 	@rm -rf $(tb_fault_build)/src && mkdir -p $(tb_fault_build)/src
 	python3 tb/fault_copy.py $(tb_fault_build)/src > $(tb_fault_build)/list.txt
 	$(tb_verilator) --Mdir $(tb_fault_build) -o Vtms_tb $(tb_models) $(tb_fault_build)/src/tms_fault.sv \
-	  $(addprefix $(tb_fault_build)/src/,$(tb_rtl) $(tb_bench)) \
+	  $(addprefix $(tb_fault_build)/src/,$(tb_rtl) $(tb_bench) $(tb_bound)) \
 	  > $(tb_fault_build)/build.log 2>&1 || { grep -A3 '%Error' $(tb_fault_build)/build.log | head -40; exit 1; }
 
 .PHONY: sim-faults

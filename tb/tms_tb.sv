@@ -229,12 +229,18 @@ module tms_tb;
     while (position_now() != position) @(posedge core_clk);
   endtask
 
+  // The slot timer stops while a slice's slot queue is nearly full, and every later tick then comes after its
+  // nominal edge. A case that can fill a slot queue clears this until the next core reset, so that later checks
+  // measure the ticks' offset before they count cycles from them.
+  bit ticks_nominal = 1;
+
   task automatic core_reset(int cycles);
     ahb.error_allowed = 1;
     @(posedge core_clk);
     core_reset_left = cycles;
     while (core_rst_n) @(posedge core_clk);
     board.core_reset();
+    ticks_nominal = 1;
   endtask
 
   task automatic write_reg(int addr, int data);
@@ -1406,12 +1412,15 @@ module tms_tb;
 
   // one packet for each listed slice, enqueued well ahead of the next slot 0. At a limit of 0 each commits at
   // that slot, so the first to leave does so at the same edge after the tick as in every other round of the
-  // phase, and each other one edge after the one before, in the listed order.
+  // phase, and each other one edge after the one before, in the listed order. With the ticks at their nominal
+  // edges that is the latency of the specification, seen one edge later. After a timer stop the first round
+  // measures how far the ticks have moved back.
   task automatic merge_round(string step, int order[$], inout longint offset);
     longint tick;
     bit in_time;
     wait_position(SLOTS - 300);
     tick = WALK_END_EDGE + ((core_edge - WALK_END_EDGE) / SLOTS + 1) * SLOTS;
+    if (offset < 0 && ticks_nominal) offset = DEQ_LATENCY + 1;
     merge_slices.delete();
     merge_edges.delete();
     merge_watch = 1;
@@ -1423,7 +1432,13 @@ module tms_tb;
     for (int i = 0; i < 2 * SLOTS && merge_slices.size() < order.size(); i++) @(posedge core_clk);
     merge_watch = 0;
 
-    if (offset < 0 && merge_edges.size() > 0) offset = merge_edges[0] - tick;
+    if (offset < 0 && merge_edges.size() > 0) begin
+      offset = merge_edges[0] - tick;
+      if (offset < DEQ_LATENCY + 1) begin
+        board.fail($sformatf("merge order %s: left %0d edges after the nominal slot 0 tick edge, ahead of the latency %0d",
+                             step, offset, DEQ_LATENCY + 1));
+      end
+    end
     in_time = merge_slices.size() == order.size();
     foreach (merge_slices[i]) begin
       if (i >= order.size() || merge_slices[i] != order[i] || merge_edges[i] != tick + offset + i) in_time = 0;
@@ -1461,8 +1476,108 @@ module tms_tb;
     // the meeting still follows the preference after the reset, and a lone request leaves as early as the pair's first
     merge_round("of slice 2 alone after the reset", {2}, reset_offset);
     merge_round("with slice 6 preferred after the reset", {6, 2}, reset_offset);
-    $display("SUMMARY %s merge rounds: first departure %0d edges after the slot 0 tick edge before the reset, %0d after it",
-             test_name, prior_offset, reset_offset);
+    $display("SUMMARY %s merge rounds: first departure %0d edges after the nominal slot 0 tick edge before the reset (ticks %0d edges behind), %0d after it",
+             test_name, prior_offset, prior_offset - (DEQ_LATENCY + 1), reset_offset);
+  endtask
+
+  // Configuration queued during the table walk. The crossing holds the first frame word at its head until the
+  // walk ends and then pops one entry a cycle, so slice 5 takes the four words ahead of the swap request and the
+  // three behind it back to back. The other writes follow at the bus's pace. Every word names the flow of one
+  // credited slot, and the two frames after the swap check each slot against the model.
+  localparam int DRAIN_LENGTH = 32;
+  localparam int DRAIN_FRAMES = 2;
+  localparam int DRAIN_HELD = 9;
+
+  task automatic drain_case();
+    int drain_slices[$];
+    int order_slice[$];
+    int order_word[$];
+    int ids[$];
+    int data;
+    longint matched_before;
+    int lost_before;
+
+    core_reset(16);
+    while (!core_rst_n) @(posedge core_clk);
+    wait_configurable();
+    if (core_edge + 60 >= WALK_END_EDGE) board.fail("testbench: the reset handshake left no time to queue writes in the walk");
+
+    // one flow a credited slot, each credited once a frame, with two packets of 64 bytes at a limit of 0
+    drain_slices = {5, 1, 2, 7};
+    foreach (drain_slices[i]) begin
+      int sl;
+      sl = drain_slices[i];
+      board.sequence_on[sl] = 1;
+      for (int p = 0; p < SLOTS; p++) table_buffer[sl][p] = 0;
+      for (int k = 0; k < DRAIN_LENGTH; k++) begin
+        table_buffer[sl][k * SLOTS / DRAIN_LENGTH] = (8 * k + sl + 1) & 255;
+        prime_flow(flow_id(sl, 8 * k + sl + 1), DRAIN_FRAMES, 0);
+      end
+    end
+
+    // held writes first: four to slice 5, the swap, three more to slice 5, then slice 1's first
+    for (int k = 0; k < 7; k++) begin
+      order_slice.push_back(5);
+      order_word.push_back(k * WORDS / DRAIN_LENGTH);
+    end
+    for (int k = 0; k < DRAIN_LENGTH; k++) begin
+      foreach (drain_slices[i]) begin
+        if (drain_slices[i] != 5 || k >= 7) begin
+          order_slice.push_back(drain_slices[i]);
+          order_word.push_back(k * WORDS / DRAIN_LENGTH);
+        end
+      end
+    end
+    foreach (order_slice[i]) begin
+      int sl;
+      int w;
+      sl = order_slice[i];
+      w = order_word[i];
+      data = 0;
+      for (int k = 0; k < 4; k++) data |= (table_buffer[sl][4 * w + k] & 255) << (8 * k);
+      if (i == 4) begin
+        ids.push_back(ahb.push(1, SWAP_ADDRESS, 1, 2));
+        if (!board.swap_issued(core_edge)) board.fail("testbench: swap request in the uncertain window");
+      end
+      ids.push_back(ahb.push(1, frame_word_address(sl, w), data, 2));
+      board.frame_word(sl, w, data);
+    end
+    foreach (drain_slices[i]) begin
+      ids.push_back(ahb.push(1, FRAME_LENGTH_BASE + 4 * drain_slices[i], DRAIN_LENGTH, 2));
+      board.frame_length(drain_slices[i], DRAIN_LENGTH);
+    end
+
+    // the crossing is full and the slave holds the ninth write in its data phase when the walk ends
+    while (core_edge < WALK_END_EDGE - 1) @(posedge core_clk);
+    if (ahb.accepted_count <= ids[DRAIN_HELD - 1] || ahb.completed_count > ids[DRAIN_HELD - 1]) begin
+      board.fail($sformatf("%0d writes accepted and %0d done at the end of the walk, the crossing should hold %0d",
+                           ahb.accepted_count - ids[0], ahb.completed_count - ids[0], DRAIN_HELD - 1));
+    end
+    foreach (ids[i]) begin
+      bit error;
+      bit aborted;
+      ahb.wait_done(ids[i], error, aborted, data);
+      if (error || aborted) board.fail($sformatf("write %0d of the drain failed", i));
+    end
+    if (position_now() + CROSSING_MARGIN >= SWAP_POSITION) board.fail("testbench: the drain's writes ended too late in frame 0");
+
+    matched_before = board.sequence_matched;
+    lost_before = board.sequence_lost;
+    wait_swap_done();
+    foreach (drain_slices[i]) begin
+      expect_reg(ACTIVE_LENGTH_BASE + 4 * drain_slices[i], DRAIN_LENGTH, $sformatf("ACTIVE_LENGTH[%0d]", drain_slices[i]));
+    end
+    while (core_edge < WALK_END_EDGE + (DRAIN_FRAMES + 1) * SLOTS) @(posedge core_clk);
+    settle_sequence(400);
+    if (board.sequence_matched - matched_before != drain_slices.size() * DRAIN_LENGTH * DRAIN_FRAMES ||
+        board.sequence_lost != lost_before) begin
+      board.fail($sformatf("drain: %0d slots matched and %0d left unchecked, expected %0d matched",
+                           board.sequence_matched - matched_before, board.sequence_lost - lost_before,
+                           drain_slices.size() * DRAIN_LENGTH * DRAIN_FRAMES));
+    end
+    $display("SUMMARY %s drain: %0d writes issued in the walk, %0d slots of %0d slices checked one by one",
+             test_name, ids.size(), board.sequence_matched - matched_before, drain_slices.size());
+    foreach (drain_slices[i]) board.sequence_on[drain_slices[i]] = 0;
   endtask
 
   task automatic test_core_reset();
@@ -1582,6 +1697,9 @@ module tms_tb;
     write_table(4, SLOTS, 1);
     request_swap();
     wait_swap_done();
+    // Slice 4 now takes a slot every cycle at an interval of 1. Each cycle in which an enqueue or a pick holds
+    // its bank leaves one slot more in its slot queue, and once that is nearly full the timer stops.
+    ticks_nominal = 0;
     core_cycles(1200);
     for (int i = 0; i < 4; i++) board.push_request(walk_flow, MAX_LENGTH);
     measure_burst(walk_flow, 4, 4000, span);
@@ -1591,6 +1709,10 @@ module tms_tb;
     board.drained_checks();
 
     merge_reset_case();
+    wait_drained(2000);
+    board.drained_checks();
+
+    drain_case();
     wait_drained(2000);
     board.drained_checks();
     finish_run(1000);
