@@ -312,8 +312,8 @@ them.
      - The M7 straps repeat every 1.25 um, which is off the 0.064 um track
        grid, so a strap can block one track more than its width needs.
      - low
-     - No change: the straps follow the bumps' 5 um mesh, and the top's M7
-       carries under 1% of its signal tracks.
+     - No change: the straps followed the bumps' 5 um mesh of release 1.0,
+       and the top's M7 carries under 1% of its signal tracks.
      - global routing of the top
      - M7 carries under 1% of its tracks (runs, spine routing)
    * - C7

@@ -146,10 +146,10 @@ are 70.7 um apart.
      - 32, 16 a rail
    * - pad width taken by the IR analysis
      - 20 um, fed as source points every 5 um along each M9 strap of its
-       rail under the pad (16 a bump in the outer rows, 20 in the inner
-       rows, 288 a rail)
+       rail under the pad (three or four straps a pad, 243 points a rail)
    * - block supply pins
-     - M9 straps, 2 um wide, in VDD and VSS pairs every 5 um
+     - M9 straps, 2 um wide and 1 um apart, in VDD and VSS pairs every
+       6 um, the first VDD strap's centre at x = 7.94 um
 
 Each bump must land on the M9 straps of its rail under its pad, and the
 chip's pads must be at least 20 um wide. A bump map that differs from this

@@ -628,9 +628,18 @@ characterized. The outline that follows the synthesized area is about two
 thirds of the plan's 0.099 mm², so the SRAMs' density is higher than the
 plan's 1.8 W/mm² and the split is to be checked at the first IR runs.
 
-The top's mesh is M9 and M8 straps, sized from an IR run at the floorplan
-stage with the SRAM currents in place. M7 straps carry it down to the
-slices' M6 power pins. Inside the slice, M5 and M6 straps feed the M1 and M2
+The top's mesh is M9 and M8 straps, checked by IR runs with the SRAM
+currents in place. M7 straps carry it down to the slices' M6 power pins.
+The kit asks 1 um between any two long M8 or M9 edges (rules M8.S.8 and
+M9.S.8, and the wide class of the technology LEF's spacing table), so with
+2 um straps, the widest these layers take, a pair of straps needs 6 um and
+a layer is at most two thirds metal. Both layers take that pitch. The M9
+offset puts the most straps of each rail under the bumps' pads, three or
+four a pad, and the M8 offset brings the slices' M6 pins nearest to an M8
+strap of their rail, since a pin's current climbs thin M7 to reach it
+(runs, supply mesh ECO).
+
+Inside the slice, M5 and M6 straps feed the M1 and M2
 rails. The M5 pairs, 0.216 um wide, stand 2.7 um apart, so that three
 cross each SRAM, whose whole current enters where they cross its M4 supply
 pins, and so that every row under an M6 band, where no M6 strap may run, has

@@ -38,7 +38,8 @@ route-check-eco: $(BUILD)/tms_top/stamps/eco.done
 	$(call route_check,$(eco_results)/6_final.odb,$(eco_reports)/route_check.rpt)
 
 route-check-base: $(BUILD)/tms_top/stamps/final.done
-	@mkdir -p $(eco_reports)
+	@mkdir -p $(eco_reports) && rm -f $(eco_reports)/route_check_base.rpt $(eco_reports)/route_check_base.rpt.log
 	! ( $(call route_check,$(base_results)/6_final.odb,$(eco_reports)/route_check_base.rpt) )
+	grep -q 'Number of violations = [1-9]' $(eco_reports)/route_check_base.rpt.log
 	grep -q 'Metal Spacing' $(eco_reports)/route_check_base.rpt
 	@echo "the straps of release 1.0 fail as they should"

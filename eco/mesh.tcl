@@ -93,38 +93,51 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 # M9 straps run the core's height
 # Pairs take the densest pitch the rule allows, 6 um, which does not divide the bump pitch, so a 20 um pad
 # covers three or four straps of its rail. The offset, in steps of 10 nm, is the one that puts the most
-# straps under the pads of the rail that gets fewer.
+# straps under the pads of the rail that gets fewer and, of those, keeps the centre lines furthest inside
+# the pads' edges.
 set m9_pitch [expr {2 * ($width + 1.0)}]
 
+# straps of the poorer rail under its pads, and the least distance of a centre line inside a pad's edge
 proc under_pads {offset} {
-  global m9_pitch columns bump_x bump_pitch bump_pad core_left core_right
+  global m9_pitch columns rows bump_x bump_pitch bump_pad core_left core_right
   set fewest 1e9
-  foreach half {0.0 0.5} {
+  set margin 1e9
+  foreach {rail half} {0 0.0 1 0.5} {
     set count 0
     set lines [centres [expr {$offset + $half * $m9_pitch}] $m9_pitch $core_left $core_right]
-    for {set column 0} {$column < $columns} {incr column} {
-      set x [expr {$bump_x + $column * $bump_pitch}]
-      foreach centre $lines {
-        if {abs($centre - $x) <= $bump_pad / 2} {
-          incr count
+    for {set row 0} {$row < $rows} {incr row} {
+      for {set column 0} {$column < $columns} {incr column} {
+        if {($row + $column) % 2 != $rail} {
+          continue
+        }
+        set x [expr {$bump_x + $column * $bump_pitch}]
+        foreach centre $lines {
+          set inside [expr {$bump_pad / 2 - abs($centre - $x)}]
+          if {$inside >= 0} {
+            incr count
+            set margin [expr {min($margin, $inside)}]
+          }
         }
       }
     }
     set fewest [expr {min($fewest, $count)}]
   }
-  return $fewest
+  return [list $fewest $margin]
 }
 
 set m9_offset 0.0
 set most -1
+set best_margin -1
 for {set step 0} {$step < round($m9_pitch * 100)} {incr step} {
-  set count [under_pads [expr {$step / 100.0}]]
-  if {$count > $most} {
+  lassign [under_pads [expr {$step / 100.0}]] count margin
+  if {$count > $most || ($count == $most && $margin > $best_margin + 1e-9)} {
     set most $count
+    set best_margin $margin
     set m9_offset [expr {$step / 100.0}]
   }
 }
-puts [format "M9 offset %.2f um: %d straps of each rail under the pads of one bump row" $m9_offset $most]
+puts [format "M9 offset %.2f um: %d straps of each rail under its pads, every centre line %.3f um or more inside the pad" \
+  $m9_offset $most $best_margin]
 
 set m9_straps {VDD {} VSS {}}
 foreach {net_name half} {VDD 0.0 VSS 0.5} {

@@ -12,14 +12,15 @@ synth = "build/tms_top/synth/tms_top.v"
 def = "build/tms_top/reports/eco/final.def"
 gds = "build/tms_top/results/asap7/tms_top/eco/6_final.gds"
 
-# A metal-only change of the routed top of release 1.0: the supply straps on M8 and M9 and the vias
-# from M7 to M9 are redrawn, and nothing below them moves.
+# A metal-only change of the routed top of release 1.0: the supply straps on M8 and M9 and their vias down to
+# the M7 straps are redrawn. Every wire and via of every net on M1 to V6 is compared; M7 is left out of the
+# layers, since the new V7 arrays land on the M7 straps of VDD and VSS, and a signal net changed on M7 would
+# count among the rerouted nets.
 [frozen]
 start = "build/tms_top/reports/final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-except = ["VDD", "VSS"]
-reason = "the supply mesh above M7 broke the wide-metal spacing rule of M8 and M9 and is redrawn: the M8 and M9 straps of VDD and VSS, their vias down to the M7 straps and the M9 pins change, and cells, signal wiring and the grid up to M7 stay as they were"
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6"]
+reason = "the supply mesh above M7 broke the wide-metal spacing rule of M8 and M9 and is redrawn: the M8 and M9 straps of VDD and VSS, their vias to M7 and M9 and the M9 pins change, and cells, signal wiring and the grid below M7 stay as they were"
 
 [[goal]]
 figure = "cells_added"
@@ -37,10 +38,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# VDD and VSS, whose straps above M7 are the change; a signal net would also show on the frozen layers, where
-# only the two supply nets are excepted
+# exactly VDD and VSS, whose straps above M7 are the change, so no signal net
 [[goal]]
 figure = "nets_rerouted"
+min = 2
 max = 2
 
 # ports that the locked limits leave out: the resets take the budgets of their own domain's ports,
