@@ -13,7 +13,8 @@ of the changes made to close sign-off: the register on the core reset, the
 spine's height, the slice's supply pins with the top's M7 straps, and the
 insertion delay that the slice's views give the top's tree. C11 is the
 removal of the frame reader's second waiting entry, with the proof that
-covers it.
+covers it. C12 to C16 come from a review of release 1.1: the redrawn supply
+mesh of the top, and the rule on shadow writes that C11 rests on.
 
 A case is graded high when it loses, repeats or corrupts packets,
 descriptors or the configuration stream, stops the bus or traffic beyond one
@@ -27,7 +28,8 @@ the Murphi models (``make model``), placed timing of the enqueue port paths,
 the IR runs of the slice and the top on the power-virus activity, and the
 bump list of the floorplan check. The result column gives the outcome at
 commit 1e0b2d2 (bench runs) and 6ec627a (layout runs) for R1 to R16 and S1
-to S6, and in the release 1.0 run for C1 to C11, as the run records give
+to S6, in the release 1.0 run for C1 to C11 and in the release 1.1 run for
+C12 to C16, as the run records give
 them.
 
 .. list-table::
@@ -362,4 +364,59 @@ them.
      - ``make proof-slice-waiting`` (unbounded, with two inputs that must
        fail); ``make proof-top-rules`` for the rule at the top
      - the slice proof passes; the proof at the top gave no answer in
-       25 minutes and stays open
+       25 minutes at release 1.0, and closes in three parts in release 1.1
+       (runs, rule behind the waiting entry)
+   * - C12
+     - The M9 offset was the first that put 27 straps of each rail under
+       the pads of a bump row, and there the fourth VDD strap of three pads
+       had its centre line 4 nm inside the pad's edge. The IR run fed it
+       like a strap wholly under the pad, and the count rested on 4 nm.
+     - medium
+     - Of the offsets with the most straps under the pads, the ECO takes the
+       one whose centre lines lie furthest inside the pads' edges: 2.44 um,
+       every counted strap at least 0.496 um inside.
+     - sign-off's IR check of the ECO's database
+     - see runs, supply mesh ECO
+   * - C13
+     - The frozen table excepted VDD and VSS on M1 to M7, so any change of
+       the supply grid below V7 would pass, and the bound of two rerouted
+       nets repeated the exception.
+     - medium
+     - The table compares every net on M1 to V6 with no exception and
+       requires exactly two rerouted nets. M7 is left out, since the new V7
+       arrays land on its supply straps, and a comparison of the two DEFs'
+       special nets finds only M8 and M9 straps and V7 and V8 arrays changed.
+     - sign-off's frozen and goals checks of the ECO
+     - frozen passes with 0 changes on every layer, 2 nets rerouted
+   * - C14
+     - The check that the 1.0 database fails the router's count passed on a
+       crash of the router, with an old report left in place.
+     - low
+     - The reports are deleted first, and a count above zero must be read.
+     - ``make route-check-base``
+     - 223 violations, fails as it should
+   * - C15
+     - The documents mixed the releases: the integration notes' IR table and
+       the README's targets gave 1.0 figures beside the 1.1 mesh, the plan
+       said the mesh was sized at the floorplan, row C6 named the 5 um mesh,
+       and the ECO's record joined the rails' ranges unevenly and cited the
+       plan for the 80% of the old mesh.
+     - low
+     - Corrected.
+     - none needed
+     - corrected
+   * - C16
+     - The rule that C11 rests on holds only while the bits of the crossing's
+       write pointer reach the core side within 148 ps of each other. The
+       constraints allow each bit a whole core period, so two pointer steps
+       2.5 ns apart can arrive 1.324 ns apart, and after the first swap a
+       slice can see two shadow writes on consecutive cycles. Three cannot
+       come: three steps span at least 3.824 ns, more than three core
+       periods.
+     - medium
+     - No change to the design: the frame reader loses a write only at five
+       shadow writes in a row to one slice. The slice's proof rests on the
+       rule that holds with that skew, at most two in a row after the first
+       swap (runs, rule behind the waiting entry).
+     - ``make proof-slice-waiting``; the drain case of ``core_reset``
+     - see runs, configuration drain after the table walk

@@ -161,8 +161,10 @@ $(PROOF_BUILD)/%/stamp: $(FORMAL_DIR)/formal.mk $(FORMAL_DIR)/slice.f $(FORMAL_D
 	fi
 	@touch $@
 
-# a proof must pass, and each damaged input must end on a counterexample: the slice without the rule on
-# back-to-back shadow writes, and a frame reader whose read-ahead takes its table at every tick
+# A proof must pass, and each damaged input must end on a counterexample. The slice's proof assumes at most
+# two shadow writes in a row after the first swap, and also holds with three. Its damaged inputs are runs
+# of four, no rule on shadow writes at all, and a frame reader whose read-ahead takes its table at every
+# tick.
 proof_run = cd $(PROOF_BUILD)/$3 && start=$$(date +%s); \
   timeout $(PROOF_TIMEOUT) $(SBY) -f -d run_$2 $1.sby $2 > run_$2.log 2>&1; status=$$?; \
   seconds=$$(( $$(date +%s) - start )); \
@@ -174,6 +176,8 @@ proof_run = cd $(PROOF_BUILD)/$3 && start=$$(date +%s); \
 
 proof-slice-waiting: $(PROOF_BUILD)/prove/stamp $(PROOF_BUILD)/free_writes/stamp $(PROOF_BUILD)/slow_read/stamp
 	@$(call proof_run,slice_waiting,prove,prove,PASS)
+	@$(call proof_run,slice_waiting,runs_of_three,prove,PASS)
+	@$(call proof_run,slice_waiting,runs_of_four,prove,FAIL)
 	@$(call proof_run,slice_waiting,free_writes,free_writes,FAIL)
 	@$(call proof_run,slice_waiting,slow_read,slow_read,FAIL)
 

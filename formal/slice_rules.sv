@@ -1,6 +1,8 @@
 // what a slice's ports can see of the slot timer and the configuration fan-out, assumed by the slice's
-// own proofs and proved at the top in parts that keep the same state
-module slice_rules (
+// own proofs
+module slice_rules #(
+  parameter int LONGEST_RUN = 2
+) (
   input logic       clk,
   input logic       rst_n,
   input logic       tick_valid,
@@ -11,7 +13,7 @@ module slice_rules (
 );
 
   logic       shadow_write;
-  logic       shadow_before;
+  logic [2:0] write_run;
   logic [1:0] word_slot;
   logic       swapped;
 
@@ -19,11 +21,15 @@ module slice_rules (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      shadow_before <= 1'b0;
+      write_run <= '0;
       word_slot <= '0;
       swapped <= 1'b0;
     end else begin
-      shadow_before <= shadow_write;
+      if (!shadow_write) begin
+        write_run <= '0;
+      end else if (write_run != 3'd7) begin
+        write_run <= write_run + 3'd1;
+      end
       if (tick_valid) begin
         word_slot <= tick_pos[1:0] + 2'd1;
       end
@@ -33,19 +39,22 @@ module slice_rules (
     end
   end
 
-  // ticks step through the slots of a word in order from reset, and shadow writes come back to back only
-  // before the first swap, while the crossing drains what the table walk held
+  // ticks step through the slots of a word in order from reset, and after the first swap shadow writes come
+  // at most two in a row
+  // The top's proof keeps them apart after the swap only with ideal synchronizers. The constraints let each
+  // Gray pointer bit of the crossing arrive up to one core period late, so two pops can meet, but three
+  // pointer steps still span more than three core periods.
   logic tick_in_order;
-  logic writes_apart;
+  logic runs_short;
 
   assign tick_in_order = !tick_valid || tick_pos[1:0] == word_slot;
-  assign writes_apart = !swapped || !(shadow_write && shadow_before);
+  assign runs_short = !swapped || !shadow_write || write_run < 3'(LONGEST_RUN);
 
   always @(posedge clk) begin
     if (rst_n) begin
       assume (tick_in_order);
 `ifndef FREE_WRITES
-      assume (writes_apart);
+      assume (runs_short);
 `endif
     end
   end

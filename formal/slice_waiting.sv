@@ -1,5 +1,7 @@
 // the frame reader's waiting entry, with the slice's ports held to slice_rules
-module slice_waiting_proof (
+module slice_waiting_proof #(
+  parameter int LONGEST_RUN = 2
+) (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        scan_en,
@@ -40,7 +42,9 @@ module slice_waiting_proof (
     end
   end
 
-  slice_rules u_rules (
+  slice_rules #(
+    .LONGEST_RUN (LONGEST_RUN)
+  ) u_rules (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .tick_valid (tick_valid),

@@ -203,7 +203,7 @@ whose sources the run read.
      - 0
      - +10.4
      - 49
-     - 223 (M8, M9 router rule only)
+     - 223 (M8 and M9 supply straps, wide-metal spacing)
      - not recorded
    * - top grid at 2.5 um M7, 16-entry slice
      - top
@@ -213,7 +213,7 @@ whose sources the run read.
      - not run
      - not run
      - 32
-     - 223 (M8, M9 router rule only)
+     - 223 (M8 and M9 supply straps, wide-metal spacing)
      - not recorded
    * - 24 entries, one waiting entry, both trees at 15 ps
      - slice
@@ -233,7 +233,7 @@ whose sources the run read.
      - 0
      - +10.4
      - 50
-     - 223 (M8, M9 router rule only)
+     - 223 (M8 and M9 supply straps, wide-metal spacing)
      - 5,193 cells + 8 slices
    * - release 1.0, clean checkout
      - slice
@@ -279,3 +279,6 @@ Records
    ci
    lone-dequeue
    drain
+   waiting-entry-rule
+   mesh-eco
+   release-1.1

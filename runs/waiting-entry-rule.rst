@@ -69,8 +69,10 @@ the protocol part proves them for every reachable state, so the assumption
 removes no behaviour. The timer gives ``!swapped || settled`` and the
 crossing gives ``!settled || !(shadow_write && shadow_before)``, with the
 state of the slice rules and the same reset, and together they are the
-slice rule on consecutive writes. The slice's proof assumes exactly these
-rules, with the slice's own reset, which is the top's reset register.
+rule of no shadow writes on consecutive cycles after the first swap, with
+the slice's own reset, which is the top's reset register. The slice's proof
+now assumes a weaker rule, which holds with the skew that the constraints
+allow (section Pointer skew).
 
 Drain after the walk
 --------------------
@@ -154,14 +156,72 @@ starts three edges after the walk, failed there with the fourth pop due.
 Not checked
 -----------
 
-Each synchronizer is two registers that sample exactly at their edge. A
-first stage that resolves a change one edge late, followed by one that
-catches the next change at once, is not modelled. Two write pointer changes
-could then reach the core side on consecutive edges. The rule rests there
-on the 148 ps by which a bus period exceeds two core periods, less jitter
-and the synchronizer's aperture, and no run here checks that margin.
+Each synchronizer is two registers that sample exactly at their edge, and
+the pointer's bits arrive together. Skew between the bits, and a first stage
+that resolves a change one edge late, are not modelled, so the proof at the
+top holds for ideal synchronizers only. Section Pointer skew gives the rule
+that holds without that assumption, on which the slice's proof now rests.
 
 An attempt on the whole top, with the invariants of all three parts stated
 together and the slice rules checked directly, gave no answer by PDR in 19
 minutes. It is not part of ``make proof``, and the parts rest on the
 argument above for how they join.
+
+Pointer skew
+------------
+
+The proof at the top takes each synchronizer of the crossing as two ideal
+registers, and the stronger rule it proves holds only under that model.
+The top's timing constraints hold each Gray pointer bit to one core period
+(1,176 ps) from the bus edge to the first synchronizer stage, so the bits
+of one pointer step can arrive up to a core period apart. Two write pointer
+steps 2.5 ns apart at the bus side can then reach the core side 1.324 ns
+apart, and the crossing pops on consecutive core cycles after the first
+swap. With ideal synchronizers a bus period exceeds two core periods by
+148 ps, a margin that the constraints do not ensure. Three consecutive steps still span at least
+5.0 - 1.176 = 3.824 ns at the core side, more than three core periods
+(3.528 ns), so they cannot pop on three consecutive cycles.
+
+The slice's proof now assumes only that after the first ``tick_swap`` no
+more than two shadow writes come in a row. This rule is argued from the
+constraints above and is not proved at the top. ``make
+proof-slice-waiting`` also proves the entry with runs of three and must
+find a counterexample with runs of four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - longest run of shadow writes after the swap
+     - result
+     - time
+   * - prove
+     - 2
+     - proved
+     - 2 s
+   * - runs of three
+     - 3
+     - proved
+     - 2 s
+   * - runs of four
+     - 4
+     - waiting entry held when a write arrives
+     - 5 s
+   * - free writes
+     - no rule
+     - waiting entry held when a write arrives
+     - 3 s
+   * - read-ahead at every tick (damaged copy)
+     - 2
+     - waiting entry held when a write arrives
+     - 2 s
+
+The times are from one run of ``make -j3 proof``, which took 5 min 11 s in
+all, the protocol part of the top taking 310 s. In the counterexample with
+runs of four a write waits for the read of the next frame's table at
+position 1019, and three more writes keep the entry full until the
+read-ahead holds it again at the next word end. Three writes after that
+keep it full to the word end that follows, where a fourth write finds it
+held. The slice's rules let the position jump between words and a swap
+come at any time, so this trace is not one the slot timer produces, and the
+margin at the top may be more than the one write shown here.
