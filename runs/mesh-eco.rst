@@ -26,9 +26,8 @@ and M9 asks 0.5 um between wires of 0.5 um width or more, but 1.0 um
 between wires of 1 um width or more, over a parallel run of 1.8 um or more.
 The kit's rules M8.S.8 and M9.S.8 ask 1.0 um wherever one of the two edges
 is 1 um long or more, whatever the width, so no long strap of any width may
-stand closer than 1 um to another. The first IR run had set the 80% (design
-plan, section Power grid and IR drop), and the spacing table's wide class
-was missed.
+stand closer than 1 um to another. The 1.0 grid script took the 80% from the
+first IR runs of the top, and the spacing table's wide class was missed.
 
 Mesh within the rules
 ---------------------
@@ -66,11 +65,12 @@ cross the pin the current climbs thin M7 to the nearest M8 strap of its
 rail. Each layer was then set as follows:
 
 - M9 takes pairs every 6 um. This pitch does not divide the 50 um bump
-  pitch, so a 20 um pad covers three or four straps of its rail, 27 of each
-  rail under the eight pads of a bump row. The offset is the one, in
-  10 nm steps, that gives the rail with fewer straps under its pads the
-  most. Eight pairs a bump pitch (6.25 um), which give every bump three
-  straps of its rail, dropped 0.1% more.
+  pitch, so a 20 um pad covers three or four straps of its rail, 54 under
+  the 16 pads of each rail. Of the offsets, in 10 nm steps, that put the
+  most straps under the pads of the poorer rail, the ECO takes the one
+  whose centre lines lie furthest inside the pads' edges (0.496 um or
+  more). Eight pairs a bump pitch (6.25 um), which give every bump three
+  straps of its rail, dropped up to 0.1% more.
 - M8 takes pairs every 6 um. Its offset is the one, in 10 nm steps, that
   brings the slices' 224 M6 supply pins nearest to an M8 strap of their
   rail: 0.645 um of M7 between a pin and a strap edge on average, against
@@ -100,33 +100,43 @@ then writes the netlist, parasitics, DEF and GDS of the flow variant
      - release 1.1
    * - M9
      - 79 VDD and 78 VSS straps, pairs every 5 um, 0.5 um apart
-     - 65 VDD and 66 VSS straps, pairs every 6 um, 1 um apart
+     - 66 straps a rail, pairs every 6 um, 1 um apart
    * - M8
      - 34 straps a rail, pairs every 5 um, 0.5 um apart
      - 28 straps a rail, pairs every 6 um, 1 um apart
    * - V7 and V8 arrays
      - 10,676 and 5,338
-     - 8,792 and 3,668
+     - 8,792 and 3,696
    * - source points of the bumps
      - 288 a rail
      - 243 a rail
 
 Sign-off's frozen check compares the ECO's DEF with the DEF of release 1.0:
-ports, netlist, clock tree, placement, cells and fill, pin shapes and order,
-outline, and every wire and via on M1 to M7 are unchanged, except the V7
-arrays on the M7 straps of VDD and VSS, which the configuration names.
+ports, netlist, clock tree, placement, cells and fill, signal pin shapes and
+order, outline, and every wire and via of every net on M1 to V6 are
+unchanged, and exactly two nets, VDD and VSS, are rerouted. M7 is left out
+of the compared layers, because the new V7 arrays land on the M7 supply
+straps, and a signal net changed on M7 would count as a third rerouted net.
+A comparison of the two DEFs' special nets, made for this record and not
+committed, found only M8 and M9 straps and V7 and V8 arrays changed::
+
+   VDD  M8 straps 34 -> 28   M9 straps 79 -> 66   V7 arrays 5,338 -> 4,396   V8 arrays 2,686 -> 1,848
+   VSS  M8 straps 34 -> 28   M9 straps 78 -> 66   V7 arrays 5,338 -> 4,396   V8 arrays 2,652 -> 1,848
 
 Results
 -------
 
-IR drop from sign-off's IR check at the power-virus activity (391.78 mW);
-the spine's cells and the slices' nodes are the largest drops in its
-voltage table. The rows before the last are IR runs of trial databases
-(``--only power,ir``), not committed.
+IR drop from sign-off's IR check at the power-virus activity (391.78 mW),
+each bump fed as source points on its rail's M9 straps under the pad. The
+spine's cells and the slices' nodes are the largest drops in the check's
+voltage table, VDD then VSS. The middle rows are IR runs (``--only
+power,ir``) of trial databases, not committed. The last row is the run of
+the ECO's database (``eco.ir2``), whose DEF make rebuilds byte for byte from
+a clean checkout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 14 14 14
+   :widths: 30 12 12 14 20 12
 
    * - mesh
      - top VDD
@@ -138,28 +148,49 @@ voltage table. The rows before the last are IR runs of trial databases
      - 1.525%
      - 1.455%
      - 4.6, 4.5
-     - 9.4 to 10.7
+     - 9.4 to 10.7, 8.7 to 10.2
      - 223
    * - eight pairs a bump pitch on both layers
      - 1.927%
      - 1.978%
      - 6.3, 6.6
-     - 11.9 to 13.8
+     - 11.9 to 13.5, 12.1 to 13.8
      - 0
    * - M8 every 6 um over the slices' pins
      - 1.850%
      - 1.884%
      - 6.2, 6.2
-     - 11.0 to 13.2
+     - 11.4 to 12.9, 11.0 to 13.2
      -
-   * - release 1.1, M9 every 6 um as well
+   * - M9 every 6 um as well, first offset with the most straps
      - 1.817%
      - 1.785%
      - 5.8, 5.8
-     - 10.6 to 12.7
+     - 11.1 to 12.7, 10.6 to 12.5
+     -
+   * - release 1.1, M9 offset with its centre lines inside the pads
+     - 1.814%
+     - 1.814%
+     - 5.9, 5.6
+     - 11.1 to 12.7, 10.5 to 12.7
      - 0
 
 The top meets its 1.9% share on both rails, with less margin than in 1.0,
 which the rules cost. With the slice's own 0.237% and 0.265%, the two
-levels at 1.25 times the power come to 2.57% on VDD and 2.56% on VSS,
-against 3%.
+levels at 1.25 times the power come to 2.56% on VDD and 2.60% on VSS,
+against 3%. Flat timing on the ECO's parasitics gave the same slack as 1.0
+within 0.1 ps (func SS setup +125.6 ps and hold +33.0 ps, FF hold +12.3 ps).
+
+The router's count on the ECO's database (``make route-check-eco``)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+
+Not run
+-------
+
+The ECO's full sign-off, with its DRC of the new mesh, runs in the release
+run (runs, release 1.1). The sign-off DRC samples windows of the die; the
+router's count above covers the whole top. Electromigration was not checked:
+the kit's LEF gives no current limits, and the largest currents in the IR
+run's current tables are 2.5 mA in one V7 array, 1.6 mA in one V8 array,
+5.6 mA in one M8 segment and 6.4 mA in one M9 segment.
