@@ -28,3 +28,18 @@ tms_top,setup_slack_ns,0.193304
 tms_top,synth_cells,20810
 tms_top,timed_endpoints,40057
 tms_top,wire_length_um,348649
+tms_top-eco,bench_deq_mpps,850.3
+tms_top-eco,bench_slot_to_deq_cycles,10
+tms_top-eco,cell_area_um2,5135.13
+tms_top-eco,core_area_um2,13874.3
+tms_top-eco,die_area_um2,68107.7
+tms_top-eco,excepted_endpoints,408
+tms_top-eco,exceptions,17
+tms_top-eco,hold_slack_ns,0.012056
+tms_top-eco,max_delays_ns,1.176
+tms_top-eco,period_ns,1.176
+tms_top-eco,power_mw,391.784
+tms_top-eco,setup_slack_ns,0.193228
+tms_top-eco,synth_cells,20810
+tms_top-eco,timed_endpoints,40057
+tms_top-eco,wire_length_um,348649
