@@ -577,8 +577,8 @@ def clocks(results, corner, path):
 
 def ir_drops(path, level):
     report = json.load(open(path))
-    if report.get("name") != level:
-        raise Unreadable(f"{path}: a report of {report.get('name')}, not {level}")
+    if report.get("top") != level:
+        raise Unreadable(f"{path}: a report of {report.get('top')}, not {level}")
     items = report.get("checks", {}).get("ir", {}).get("items", [])
     drops = {}
     for item in items:
