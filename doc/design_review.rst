@@ -376,7 +376,7 @@ them.
        one whose centre lines lie furthest inside the pads' edges: 2.44 um,
        every counted strap at least 0.496 um inside.
      - sign-off's IR check of the ECO's database
-     - see runs, supply mesh ECO
+     - release 1.1: the top drops 1.814% on each rail (share 1.9%)
    * - C13
      - The frozen table excepted VDD and VSS on M1 to M7, so any change of
        the supply grid below V7 would pass, and the bound of two rerouted
@@ -419,4 +419,5 @@ them.
        rule that holds with that skew, at most two in a row after the first
        swap (runs, rule behind the waiting entry).
      - ``make proof-slice-waiting``; the drain case of ``core_reset``
-     - see runs, configuration drain after the table walk
+     - the entry is proved with runs of two and of three, and a
+       counterexample is found with runs of four; core_reset passes

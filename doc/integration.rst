@@ -8,8 +8,10 @@ the shared logic and every pin of the block. The interface specification
 gives its ports, registers and descriptor formats, and the hand-off views give
 its shapes and timing arcs. These notes give the rest of what the chip needs.
 
-Each figure names the run that made it. The release run is the one that the
-record of the release run describes. Figures that rest on the SRAMs'
+Each figure names the run that made it. The release run is that of release
+1.1, whose top is release 1.0's routed top with its supply mesh redrawn
+(runs, supply mesh ECO); the slice, and every figure of the top that the
+mesh does not move, are as in release 1.0. Figures that rest on the SRAMs'
 typical-only timing view or on their stated power are marked as estimates.
 
 Floorplan
@@ -193,19 +195,19 @@ drop, up to the bumps, must leave the block that whole share.
      - 0.265%
      - 0.5%
    * - top
-     - 1.525%
-     - 1.455%
+     - 1.814%
+     - 1.814%
      - 1.9%
    * - both, at 1.25 times the power
-     - 2.20%
-     - 2.15%
+     - 2.56%
+     - 2.60%
      - 3%
 
 Both levels keep their shares. Each slice takes its supply from 14 M6 pins a
 rail, and the block's M7 straps, 0.544 um wide in VDD and VSS pairs every
 2.5 um, cross them over the width of the slice. The top's drop is largest
-at the slices' supply nodes, 9.4 to 10.7 mV on VDD and 8.7 to 10.2 mV on
-VSS, and the spine's own cells see at most 0.65% on each rail.
+at the slices' supply nodes, 11.1 to 12.7 mV on VDD and 10.5 to 12.7 mV on
+VSS, and the spine's own cells see at most 0.84% on VDD and 0.80% on VSS.
 
 Clocks
 ------
@@ -244,24 +246,24 @@ delay as their minimum and maximum clock tree paths.
      - TT
      - FF
    * - ``core_clk``
-     - 416.5 ps
-     - 307.9 ps
-     - 246.0 ps
+     - 415.3 ps
+     - 307.1 ps
+     - 245.4 ps
    * - ``bus_clk``
-     - 144.5 ps
-     - 104.2 ps
+     - 144.4 ps
+     - 104.1 ps
      - 81.7 ps
 
-Every register on a port path lies within 23.2 ps of its clock's mean
-arrival (30 ps at most), and the clock skew is 39.7 ps. These are
+Every register on a port path lies within 22.9 ps of its clock's mean
+arrival (30 ps at most), and the clock skew is 39.2 ps. These are
 sign-off's figures, which time each slice by its view. A slice's views give
 the top's tree the mean clock arrival at the slice's port registers as the
 slice's insertion delay, 182.2 ps at SS, 132.6 ps at TT and 104.2 ps at FF,
 so the top's registers are balanced against the slice registers that they
-exchange data with. Timed flat, the top's core registers see 428.7 to
-469.1 ps at SS and the slices' registers 383.8 to 493.2 ps, and registers
-on the two sides of a slice edge are at most 23.1 ps apart at SS and
-18.4 ps at FF (release run, flat timing).
+exchange data with. Timed flat in release 1.0, the top's core registers saw
+428.7 to 469.1 ps at SS and the slices' registers 383.8 to 493.2 ps. In the
+release run, registers on the two sides of a slice edge are at most 23.1 ps
+apart at SS and 18.5 ps at FF (flat timing).
 
 Resets
 ------

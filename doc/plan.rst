@@ -639,14 +639,14 @@ four a pad, and the M8 offset brings the slices' M6 pins nearest to an M8
 strap of their rail, since a pin's current climbs thin M7 to reach it
 (runs, supply mesh ECO).
 
-Inside the slice, M5 and M6 straps feed the M1 and M2
-rails. The M5 pairs, 0.216 um wide, stand 2.7 um apart, so that three
-cross each SRAM, whose whole current enters where they cross its M4 supply
-pins, and so that every row under an M6 band, where no M6 strap may run, has
-an M5 pair within 1.35 um. The M6 straps are 0.576 um wide and stay out of
-the chip's bands. At the first IR run a 5.4 um pitch with 0.12 um M5 and
-0.288 um M6 straps dropped 1.4% on VDD and 1.6% on VSS, three times the
-slice's share (runs, slice through routing).
+Inside the slice, M5 and M6 straps feed the M1 and M2 rails. The M5 pairs,
+0.216 um wide, stand 2.7 um apart, so that three cross each SRAM, whose
+whole current enters where they cross its M4 supply pins, and so that every
+row under an M6 band, where no M6 strap may run, has an M5 pair within 1.35
+um. The M6 straps are 0.576 um wide and stay out of the chip's bands. At the
+first IR run a 5.4 um pitch with 0.12 um M5 and 0.288 um M6 straps dropped
+1.4% on VDD and 1.6% on VSS, three times the slice's share (runs, slice
+through routing).
 
 Slice supply pins
 ~~~~~~~~~~~~~~~~~

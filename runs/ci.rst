@@ -40,7 +40,17 @@ Results
      - 4, 6 and 2
      - 12 of 12
      - 12.3 minutes (737 s)
+   * - three lanes, fresh clone of 0b1f243 (release 1.1), empty HOME,
+       beside the release run's sign-off at ``-j 8``
+     - 2, 3 and 2
+     - 12 of 12
+     - 25.3 minutes (1,518 s)
 
 The slowest lanes are the two function checks, 687 s for the slice and
 711 s for the top, most of it their mutant runs. CI no longer places the
 top, so the top's placed checks and tap rule run only in ``make signoff``.
+
+The run of release 1.1 shared the machine with the release run's sign-off,
+so its lanes had 7 threads in all, not 12. Its top lane took 1,491 s,
+nearly all of it the top's function checks, and the slice lane 1,166 s.
+With the lanes' own 12 threads, as in the run of c89ad27, it was not timed.

@@ -255,6 +255,46 @@ whose sources the run read.
      - 38
      - 0 (223 M8, M9 router rule only)
      - 5,135 cells + 8 slices
+   * - mesh ECO, eight pairs a bump pitch
+     - top
+     - 1f4a2ce
+     - ECO, power and IR
+     - not run
+     - not run
+     - not run
+     - 38
+     - 0
+     - 5,135 cells + 8 slices
+   * - release 1.1, clean checkout
+     - slice
+     - 1f4a2ce
+     - GDS, sign-off
+     - +136.5
+     - 0
+     - +12.2
+     - 10
+     - 0
+     - 1,822 cells + 1,826 macros
+   * - release 1.1, clean checkout
+     - top of 1.0
+     - 1f4a2ce
+     - GDS, sign-off
+     - +193.3
+     - 0
+     - +12.1
+     - 38
+     - 0 (223 M8 and M9 supply straps, wide-metal spacing)
+     - 5,135 cells + 8 slices
+   * - release 1.1, clean checkout
+     - top, mesh ECO
+     - 1f4a2ce
+     - ECO, sign-off
+     - +193.2
+     - 0
+     - +12.1
+     - 38
+     - 0 (router 0)
+     - 5,135 cells + 8 slices
 
 Records
 -------

@@ -171,16 +171,16 @@ Pointer skew
 ------------
 
 The proof at the top takes each synchronizer of the crossing as two ideal
-registers, and the stronger rule it proves holds only under that model.
-The top's timing constraints hold each Gray pointer bit to one core period
-(1,176 ps) from the bus edge to the first synchronizer stage, so the bits
-of one pointer step can arrive up to a core period apart. Two write pointer
+registers, and the stronger rule it proves holds only under that model. The
+top's timing constraints hold each Gray pointer bit to one core period
+(1,176 ps) from the bus edge to the first synchronizer stage, so the bits of
+one pointer step can arrive up to a core period apart. Two write pointer
 steps 2.5 ns apart at the bus side can then reach the core side 1.324 ns
 apart, and the crossing pops on consecutive core cycles after the first
-swap. With ideal synchronizers a bus period exceeds two core periods by
-148 ps, a margin that the constraints do not ensure. Three consecutive steps still span at least
-5.0 - 1.176 = 3.824 ns at the core side, more than three core periods
-(3.528 ns), so they cannot pop on three consecutive cycles.
+swap. With ideal synchronizers a bus period exceeds two core periods by 148
+ps, a margin that the constraints do not ensure. Three consecutive steps
+still span at least 5.0 - 1.176 = 3.824 ns at the core side, more than three
+core periods (3.528 ns), so they cannot pop on three consecutive cycles.
 
 The slice's proof now assumes only that after the first ``tick_swap`` no
 more than two shadow writes come in a row. This rule is argued from the
