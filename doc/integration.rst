@@ -151,7 +151,7 @@ are 70.7 um apart.
        rail under the pad (three or four straps a pad, 243 points a rail)
    * - block supply pins
      - M9 straps, 2 um wide and 1 um apart, in VDD and VSS pairs every
-       6 um, the first VDD strap's centre at x = 7.94 um
+       6 um, the first VDD strap's centre at x = 2.44 um
 
 Each bump must land on the M9 straps of its rail under its pad, and the
 chip's pads must be at least 20 um wide. A bump map that differs from this
