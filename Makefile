@@ -1,4 +1,4 @@
-BUILD ?= build
+include flow/grade.mk
 .DEFAULT_GOAL := all
 SIGNOFF_CORES ?= 8
 
@@ -22,10 +22,10 @@ function_checks ?= lock,design,bench,mutants,coverage
 define signoff_rules
 .PHONY: function-$1 early-$1
 function-$1: $4
-	signoff run signoff/$1.toml -j $(SIGNOFF_CORES) $3 --only $(function_checks) --out $(BUILD)/signoff/$1.function
+	signoff run signoff/$1$(grade).toml -j $(SIGNOFF_CORES) $3 --only $(function_checks) --out $(BUILD)/signoff/$1.function
 
 early-$1: $2 $4
-	signoff run signoff/$1.toml -j $(SIGNOFF_CORES) $3 --early $2 --out $(BUILD)/signoff/$1.early
+	signoff run signoff/$1$(grade).toml -j $(SIGNOFF_CORES) $3 --early $2 --out $(BUILD)/signoff/$1.early
 endef
 
 # The top's checks here take the placed slice's netlist and views in place of the routed ones, which its
@@ -141,7 +141,7 @@ layout: $(BUILD)/tms_slice/reports/final.def $(BUILD)/tms_top/reports/final.def
 # (SIGNOFF_FLAGS_tms_slice, SIGNOFF_FLAGS_tms_top): make signoff SIGNOFF_FLAGS='--release --record'
 SIGNOFF_FLAGS ?=
 signoff-tms_slice signoff-tms_top: signoff-%: layout
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$*) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*$(grade).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$*) --out $(BUILD)/signoff/$*$(grade)
 
 signoff-tms_top-eco: layout eco
 	signoff run signoff/tms_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_tms_top-eco) \
@@ -178,7 +178,7 @@ top_view = VIEW_KIND=$1 VIEW_LEVEL=tms_top VIEW_LIBS='$2' VIEW_DB=$(release_resu
 # $(call timing_report,LEVEL,MODE,CORNER): one session a mode and corner, every session runs
 timing_report = TIMING_LEVEL=$1 TIMING_MODE=$2 TIMING_CORNER=$3 TIMING_LIBS='$(call handoff_libs_$1,$3)' \
   TIMING_DB=$(release_results_$1)/6_final.odb TIMING_SPEF=$(release_results_$1)/6_final.spef \
-  TIMING_SDC=constraints/$1_$2.sdc TIMING_OUT=$(handoff)/timing/$1_$2_$3.rpt \
+  TIMING_SDC=$(call sdc,$1,$2) TIMING_OUT=$(handoff)/timing/$1_$2_$3.rpt \
   $(PNR_RUN) flow/timing_reports.tcl > $(handoff)/timing/$1_$2_$3.log 2>&1 \
   || { failed=$$((failed + 1)); tail -10 $(handoff)/timing/$1_$2_$3.log; };
 
@@ -190,11 +190,11 @@ handoff: layout eco $(slice_views)/views.done
 	  cp $(release_results_$(level))/6_final.v $(handoff)/$(level).v && \
 	  cp $(release_results_$(level))/6_final.spef $(handoff)/$(level).spef && \
 	  cp $(release_def_$(level)) $(handoff)/$(level).def && \
-	  cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(handoff)/ &&) true
+	  cp $(call sdc,$(level),func) $(call sdc,$(level),shift) $(handoff)/ &&) true
 	cp $(slice_views)/tms_slice.lef $(slice_views)/tms_slice_ss.lib $(slice_views)/tms_slice_tt.lib \
 	  $(slice_views)/tms_slice_ff.lib $(handoff)/
 
-	sed '/set_driving_cell/d' constraints/tms_top_func.sdc > $(top_views)/tms_top_views.sdc
+	sed '/set_driving_cell/d' $(call sdc,tms_top,func) > $(top_views)/tms_top_views.sdc
 	$(call top_view,lef,,tms_top.lef)
 	$(call top_view,ss,$(call handoff_libs_tms_top,ss),tms_top_ss.lib)
 	$(call top_view,tt,$(call handoff_libs_tms_top,tt),tms_top_tt.lib)

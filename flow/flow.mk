@@ -1,4 +1,4 @@
-BUILD ?= build
+include flow/grade.mk
 FLOW_HOME ?= /opt/orfs/flow
 RTL_DIR ?= rtl
 
@@ -52,14 +52,14 @@ $(eval $(call equiv_rules,tms_top,$(BUILD)/tms_top/synth/tms_top.v,$(BUILD)/tms_
 
 # layout by stage, each from the database of the stage before
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$1/config.mk) \
-         WORK_HOME=$(abspath $(BUILD)/$1) $(PNR_FLOW_VARS) $(PNR_FLOW_VARS_$1) DONT_USE_CELLS='$(dont_use_cells)'
+         WORK_HOME=$(abspath $(BUILD)/$1) TMS_GRADE='$(grade)' $(PNR_FLOW_VARS) $(PNR_FLOW_VARS_$1) DONT_USE_CELLS='$(dont_use_cells)'
 results = $(BUILD)/$1/results/asap7/$1/base
 
 define flow_rules
 $(BUILD)/$1/stamps/floorplan.sha: FORCE $(BUILD)/$1/stamps/synth.sha
 	$$(call content_hash,$(BUILD)/$1/stamps/synth.sha tools/tools.mk flow/$1/config.mk flow/$1/floorplan.tcl \
 	  flow/$1/pdn.tcl $(wildcard flow/$1/sram_pin_vias.tcl) flow/scan_replace.tcl flow/rows_under_blockages.tcl \
-	  constraints/$1_func.sdc,$(dont_use_cells))
+	  $(call sdc,$1,func),$(dont_use_cells))
 
 $(BUILD)/$1/stamps/floorplan.done: $(BUILD)/$1/stamps/floorplan.sha | $(BUILD)/$1/synth/$1.v
 	$(call orfs,$1) do-yosys do-1_synth do-floorplan
@@ -91,7 +91,7 @@ lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
        $(patsubst $(asap7_libs)/%.lib,$(FLOW_HOME)/platforms/asap7/lef/%.lef,$($1_macros))
 
 # the placed level's checks; any of them fails the stage
-check_placed = CHECK_DB=$2 CHECK_MODE=$3 CHECK_SDC=constraints/$1_$3.sdc \
+check_placed = CHECK_DB=$2 CHECK_MODE=$3 CHECK_SDC=$(call sdc,$1,$3) \
   CHECK_LIBS='$(ss_libs) $($1_macros)' CHECK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
   CHECK_REPORTS=$(BUILD)/$1/reports \
   $(PNR_RUN) flow/check_placed.tcl > $(BUILD)/$1/reports/check_placed_$3.log 2>&1 \

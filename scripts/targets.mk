@@ -68,7 +68,7 @@ flat-timing:
 	  mode=$${run%:*}; corner=$${run#*:}; \
 	  if [ $$corner = SS ]; then libs='$(flat_libs_SS)'; else libs='$(flat_libs_FF)'; fi; \
 	  rm -f $(FLAT_REPORTS)/$${mode}_$$corner.tsv; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/tms_top_$$mode.sdc \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/tms_top$(grade)_$$mode.sdc \
 	    FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_SLICE_SPEF=$(SLICE_SPEF) \
 	    FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_REPORTS=$(FLAT_REPORTS) \
 	    $(PNR_RUN) flow/flat_timing.tcl > $(FLAT_REPORTS)/$${mode}_$$corner.log 2>&1 || failed=$$((failed + 1)); \

@@ -7,8 +7,8 @@ project_dir := $(realpath $(level_dir)/../..)
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/tms_slice.v
-export SDC_FILE = $(project_dir)/constraints/tms_slice_func.sdc
-export FLOW_SDC_FILE = $(project_dir)/constraints/tms_slice_func.sdc
+export SDC_FILE = $(project_dir)/constraints/tms_slice$(TMS_GRADE)_func.sdc
+export FLOW_SDC_FILE = $(project_dir)/constraints/tms_slice$(TMS_GRADE)_func.sdc
 export LAYOUT_FLOW = 1
 
 # libraries

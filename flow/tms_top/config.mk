@@ -8,8 +8,8 @@ slice_views = $(WORK_HOME)/../tms_slice/views
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/tms_top.v
-export SDC_FILE = $(project_dir)/constraints/tms_top_func.sdc
-export FLOW_SDC_FILE = $(project_dir)/constraints/tms_top_func.sdc
+export SDC_FILE = $(project_dir)/constraints/tms_top$(TMS_GRADE)_func.sdc
+export FLOW_SDC_FILE = $(project_dir)/constraints/tms_top$(TMS_GRADE)_func.sdc
 export LAYOUT_FLOW = 1
 
 # libraries

@@ -12,10 +12,10 @@ slice_view = VIEW_KIND=$1 VIEW_LIBS='$2' LAYOUT_FLOW=1 VIEW_DB=$(call results,tm
 
 $(slice_views)/views.sha: FORCE $(BUILD)/tms_slice/stamps/final.sha
 	$(call content_hash,$(BUILD)/tms_slice/stamps/final.sha flow/tms_top/slice_views.tcl \
-	  constraints/tms_slice_func.sdc,$(view_libs_ss) $(view_libs_tt) $(view_libs_ff))
+	  $(call sdc,tms_slice,func),$(view_libs_ss) $(view_libs_tt) $(view_libs_ff))
 
 $(slice_views)/views.done: $(slice_views)/views.sha | $(BUILD)/tms_slice/stamps/final.done
-	sed '/set_driving_cell/d' constraints/tms_slice_func.sdc > $(slice_views)/tms_slice_views.sdc
+	sed '/set_driving_cell/d' $(call sdc,tms_slice,func) > $(slice_views)/tms_slice_views.sdc
 	$(call slice_view,lef,,tms_slice.lef)
 	$(call slice_view,ss,$(view_libs_ss),tms_slice_ss.lib)
 	$(call slice_view,tt,$(view_libs_tt),tms_slice_tt.lib)
@@ -32,10 +32,10 @@ placed_view = VIEW_KIND=$1 VIEW_LIBS='$2' LAYOUT_FLOW=1 VIEW_DB=$(placed_db) \
 
 $(placed_views)/views.sha: FORCE $(BUILD)/tms_slice/stamps/place.sha
 	$(call content_hash,$(BUILD)/tms_slice/stamps/place.sha flow/tms_top/slice_views.tcl \
-	  flow/tms_top/placed_slice_view.tcl constraints/tms_slice_func.sdc,$(view_libs_ss) $(view_libs_tt) $(view_libs_ff))
+	  flow/tms_top/placed_slice_view.tcl $(call sdc,tms_slice,func),$(view_libs_ss) $(view_libs_tt) $(view_libs_ff))
 
 $(placed_views)/views.done: $(placed_views)/views.sha | $(BUILD)/tms_slice/stamps/place.done
-	sed '/set_driving_cell/d' constraints/tms_slice_func.sdc > $(placed_views)/tms_slice_views.sdc
+	sed '/set_driving_cell/d' $(call sdc,tms_slice,func) > $(placed_views)/tms_slice_views.sdc
 	VIEW_KIND=lef VIEW_LIBS= VIEW_DB=$(placed_db) VIEW_OUT=$(placed_views)/tms_slice.lef \
 	  $(PNR_RUN) flow/tms_top/slice_views.tcl > $(placed_views)/lef.log 2>&1 || { tail -20 $(placed_views)/lef.log; exit 1; }
 	$(call placed_view,ss,$(view_libs_ss),tms_slice_ss.lib)
@@ -50,7 +50,7 @@ $(BUILD)/tms_top/stamps/floorplan.sha: FORCE $(BUILD)/tms_top/stamps/synth.sha $
 	$(call content_hash,$(BUILD)/tms_top/stamps/synth.sha $(slice_views)/views.sha tools/tools.mk \
 	  flow/tms_top/config.mk flow/tms_top/floorplan.tcl flow/tms_top/pdn.tcl flow/tms_top/bump_grid.tcl flow/tms_top/fastroute.tcl \
 	  flow/tms_top/bumps.tcl flow/tms_top/scan_replace.tcl flow/scan_replace.tcl \
-	  constraints/tms_top_func.sdc)
+	  $(call sdc,tms_top,func))
 
 $(BUILD)/tms_top/stamps/floorplan.done: $(BUILD)/tms_top/stamps/floorplan.sha | $(BUILD)/tms_top/synth/tms_top.v \
   $(slice_views)/views.done
@@ -61,7 +61,7 @@ $(BUILD)/tms_top/stamps/floorplan.done: $(BUILD)/tms_top/stamps/floorplan.sha | 
 	touch $@
 
 # top placement through global placement, with its checks in both modes
-top_check = CHECK_DB=$(top_results)/3_3_place_gp.odb CHECK_MODE=$1 CHECK_SDC=constraints/tms_top_$1.sdc \
+top_check = CHECK_DB=$(top_results)/3_3_place_gp.odb CHECK_MODE=$1 CHECK_SDC=$(call sdc,tms_top,$1) \
   CHECK_LIBS='$(ss_libs) $(slice_views)/tms_slice_ss.lib' CHECK_RC=flow/tms_top/layer_rc.tcl \
   SET_RC_TCL=$(FLOW_HOME)/platforms/asap7/setRC.tcl CHECK_REPORTS=$(BUILD)/tms_top/reports \
   $(PNR_RUN) flow/check_placed.tcl > $(BUILD)/tms_top/reports/check_placed_$1.log 2>&1 \
@@ -69,7 +69,7 @@ top_check = CHECK_DB=$(top_results)/3_3_place_gp.odb CHECK_MODE=$1 CHECK_SDC=con
 
 $(BUILD)/tms_top/stamps/place.sha: FORCE $(BUILD)/tms_top/stamps/floorplan.sha
 	$(call content_hash,$(BUILD)/tms_top/stamps/floorplan.sha flow/scan_stitch.tcl flow/check_placed.tcl tools/top_parts.tcl \
-	  flow/tms_top/layer_rc.tcl constraints/tms_top_shift.sdc)
+	  flow/tms_top/layer_rc.tcl $(call sdc,tms_top,shift))
 
 $(BUILD)/tms_top/stamps/place.done: $(BUILD)/tms_top/stamps/place.sha | $(BUILD)/tms_top/stamps/floorplan.done
 	$(call orfs,tms_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
