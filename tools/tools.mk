@@ -41,14 +41,14 @@ define synth_rules
 $(BUILD)/$1/synth/$1.v: $(BUILD)/$1/stamps/synth.sha
 	@mkdir -p $(BUILD)/$1/synth
 	SYNTH_RTL='$($1_rtl)' SYNTH_LIBS='$(ss_libs)' SYNTH_MACRO_LIBS='$($1_macros)' \
-	SYNTH_BLACKBOX='$($1_blackbox)' SYNTH_SDC=constraints/$1_func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_BLACKBOX='$($1_blackbox)' SYNTH_SDC=$(call sdc,$1,func) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_DONT_USE='$(dont_use_cells)' SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(SYNTH) tools/synth.tcl $1 $(BUILD)/$1/synth > $(BUILD)/$1/synth/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/$1/synth/synth.log; exit 1; }
 	@grep -h 'cells\|area\|slack' $(BUILD)/$1/synth/results.rpt
 
 $(BUILD)/$1/stamps/synth.sha: FORCE
-	$$(call content_hash,$($1_rtl) constraints/$1_func.sdc tools/synth.tcl tools/tools.mk,$(ss_libs) $($1_macros) $($1_blackbox))
+	$$(call content_hash,$($1_rtl) $(call sdc,$1,func) tools/synth.tcl tools/tools.mk,$(ss_libs) $($1_macros) $($1_blackbox))
 
 .PHONY: synth-$1
 synth-$1: $(BUILD)/$1/synth/$1.v
