@@ -116,25 +116,37 @@ ci test:
 	echo "$$passed passed, $$failed failed, $$(($$(date +%s) - start)) s in all"; \
 	test $$failed -eq 0
 
-# the released databases: the slice of release 1.0, and the top after the ECO of release 1.1
+# the released databases
+# The 850 MHz grade releases the slice of release 1.0 and the top after the ECO of release 1.1. The 1 GHz grade
+# releases its routed slice and top.
 release_results_tms_slice = $(call results,tms_slice)
-release_results_tms_top = $(eco_results)
 release_def_tms_slice = $(BUILD)/tms_slice/reports/final.def
+ifeq ($(GRADE),)
+release_results_tms_top = $(eco_results)
 release_def_tms_top = $(eco_reports)/final.def
+release_report_tms_top := tms_top-eco
+release_layout := layout eco
+grade_steps := signoff-tms_slice signoff-tms_top signoff-tms_top-eco route-check-eco route-check-base
+else
+release_results_tms_top = $(call results,tms_top)
+release_def_tms_top = $(BUILD)/tms_top/reports/final.def
+release_report_tms_top := tms_top$(grade)
+release_layout := layout
+grade_steps := signoff-tms_slice signoff-tms_top route-check-tms_top
+endif
 
-# sign-off: every level to GDS with the ECO, sign-off of both levels of release 1.0 and of the ECO, then the
+# sign-off: every level of the grade to GDS, with the ECO at 850 MHz, sign-off of each configuration, then the
 # own checks on the released databases
 routed_checks = SCAN_NETLIST_tms_slice=$(release_results_tms_slice)/6_final.v \
   SCAN_NETLIST_tms_top=$(release_results_tms_top)/6_final.v \
   RESET_NETLIST_tms_slice=$(release_results_tms_slice)/6_final.v RESET_NETLIST_tms_top=$(release_results_tms_top)/6_final.v \
   TOP_DEF=$(release_def_tms_top) TOP_NETLIST=$(release_results_tms_top)/6_final.v \
   TOP_SPEF=$(release_results_tms_top)/6_final.spef M4_WIDTH_GDS=$(release_results_tms_top)/6_final.gds \
-  SLICE_IR=$(BUILD)/signoff/tms_slice/report.json TOP_IR=$(BUILD)/signoff/tms_top-eco/report.json
-signoff_steps := signoff-tms_slice signoff-tms_top signoff-tms_top-eco route-check-eco route-check-base \
-                 scan-shift-tms_slice scan-shift-tms_top reset-x-rtl reset-x-netlist flat-timing check-targets \
-                 m4-width-tms_top m4-width-damaged
+  SLICE_IR=$(BUILD)/signoff/tms_slice$(grade)/report.json TOP_IR=$(BUILD)/signoff/$(release_report_tms_top)/report.json
+signoff_steps := $(grade_steps) scan-shift-tms_slice scan-shift-tms_top reset-x-rtl reset-x-netlist flat-timing \
+                 check-targets m4-width-tms_top m4-width-damaged
 
-.PHONY: signoff layout signoff-tms_slice signoff-tms_top signoff-tms_top-eco
+.PHONY: signoff signoff-grade layout signoff-tms_slice signoff-tms_top signoff-tms_top-eco route-check-tms_top
 layout: $(BUILD)/tms_slice/reports/final.def $(BUILD)/tms_top/reports/final.def
 
 # A release run adds the release bars and records the figures, for every level (SIGNOFF_FLAGS) or one
@@ -147,14 +159,27 @@ signoff-tms_top-eco: layout eco
 	signoff run signoff/tms_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_tms_top-eco) \
 	  --out $(BUILD)/signoff/tms_top-eco
 
-signoff: layout eco handoff
+# the router's count of violations on the routed top must be zero
+route-check-tms_top: $(BUILD)/tms_top/stamps/final.done
+	$(call route_check,$(call results,tms_top)/6_final.odb,$(BUILD)/tms_top/reports/route_check.rpt)
+
+# one grade: its steps in order, each run whatever the one before gave
+signoff-grade: $(release_layout) handoff
 	@passed=0; failed=0; \
 	for step in $(signoff_steps); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step $(routed_checks); then passed=$$((passed + 1)); echo "=== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed$(if $(GRADE), in the $(GRADE) grade)"; \
+	test $$failed -eq 0
+
+# every grade: the 850 MHz grade here, the 1 GHz grade in its own build folder
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-grade || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory GRADE=1ghz BUILD=$(BUILD)/1ghz signoff-grade || failed=$$((failed + 1)); \
+	echo "$$failed of 2 grades failed"; \
 	test $$failed -eq 0
 
 # hand-off views of the slice and the top: GDS, LEF, Liberty, netlist, SPEF, DEF and SDC, with the timing
@@ -183,7 +208,7 @@ timing_report = TIMING_LEVEL=$1 TIMING_MODE=$2 TIMING_CORNER=$3 TIMING_LIBS='$(c
   || { failed=$$((failed + 1)); tail -10 $(handoff)/timing/$1_$2_$3.log; };
 
 .PHONY: handoff
-handoff: layout eco $(slice_views)/views.done
+handoff: $(release_layout) $(slice_views)/views.done
 	rm -rf $(handoff) $(top_views)
 	mkdir -p $(handoff)/timing $(top_views)
 	$(foreach level,$(levels),cp $(release_results_$(level))/6_final.gds $(handoff)/$(level).gds && \
@@ -217,11 +242,11 @@ handoff: layout eco $(slice_views)/views.done
 	done
 
 # pictures of the routed levels, drawn into doc/images
-routed_picture = PICTURE_LEFS='$2' PICTURE_DEF=$(release_def_$1) PICTURE_PNG=doc/images/$1_routed.png \
+routed_picture = PICTURE_LEFS='$2' PICTURE_DEF=$(release_def_$1) PICTURE_PNG=doc/images/$1$(grade)_routed.png \
   PICTURE_RESOLUTION=$3 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
   > $(BUILD)/$1/reports/picture_routed.log 2>&1 || { tail -20 $(BUILD)/$1/reports/picture_routed.log; exit 1; }
 
 .PHONY: picture-routed
-picture-routed: layout eco
+picture-routed: $(release_layout)
 	$(call routed_picture,tms_slice,$(call lefs,tms_slice),0.12)
 	$(call routed_picture,tms_top,$(call lefs,tms_top) $(slice_views)/tms_slice.lef,0.4)

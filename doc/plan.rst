@@ -9,7 +9,8 @@ router line card. It shapes 2,048 flows with shaped deficit round-robin
 logic. Each slice is one hardened partition, placed eight times. The kit is
 ASAP7 and the core clock is 850 MHz (1.176 ns). Ports, registers and the
 outcome of colliding requests are given in the interface specification; this
-plan gives the structure, the sizes and the margins.
+plan gives the structure, the sizes and the margins. A second grade of the
+same block at 1 GHz is given in section 1 GHz speed grade.
 
 Data flow
 ---------
@@ -343,7 +344,8 @@ register, the steering register and the slice register into the queue table
    round trip + 10 ≤ 8·E
 
 which at E = 8 gives 54 cycles. The integration notes ask for at most 48,
-and the testbench's link memory answers in 48 cycles.
+and the testbench's link memory answers in 48 cycles. At 1 GHz these 48
+cycles are 48 ns (section 1 GHz speed grade).
 
 Resets
 ------
@@ -371,7 +373,8 @@ One register therefore leaves about half the period, and a second stage
 would only add a cycle. The path from the register to the farthest slice
 pin, about 350 um, needs about 340 ps with the skew to the slice's
 registers, within the top's 500 ps share of a slice port (section Slice port
-budgets).
+budgets). At 1 GHz the budget is 965 ps and the top's share 450 ps (section
+1 GHz speed grade).
 
 Edge A is the first edge at which the pin is sampled low, and edge 0 the
 first at which it is sampled high again. The reset then reaches the logic
@@ -437,7 +440,8 @@ Uncertainty is 35 ps for setup and 10 ps for hold. Timing is signed off at SS
 (0.63 V, 100 C) and FF, with 5% OCV, and the SRAMs, which have a typical view
 only, carry a 10% derate. The two clocks cross only through the
 configuration FIFO and the reset handshake, each bounded by set_max_delay of
-one core period with its hold check removed.
+one core period with its hold check removed. The clocks and bounds of the
+1 GHz grade are given in section 1 GHz speed grade.
 
 Scan and clock gating
 ---------------------
@@ -613,7 +617,8 @@ The top takes the larger share because its mesh carries the whole block's
 current to bumps that lie 71 um apart on each rail, while a slice's grid
 carries only its own current from pins at its edge. The split is revisited
 once, at RTL freeze, from the first IR runs of both levels. The sum stays
-2.4%.
+2.4%. The 1 GHz grade splits it as 0.35% and 2.05% and scales the SRAM
+power below by 1,000/850 (section 1 GHz speed grade).
 
 The SRAMs have no characterized power model. Each is given 3 mW (256x32) or
 4 mW (128x64) at one access per cycle, times the reads and writes per cycle
@@ -727,6 +732,365 @@ registers can stand back from the pins where the logic needs them, and each
 side keeps about three times its need. In shift mode the scan ports take 40%
 of the 10 ns period, as at the top, and the other ports keep 500 ps. Ports
 are driven by BUFx4_ASAP7_75t_R and loaded with 5 fF, as the top's are.
+The 1 GHz grade shares 965 ps as 450 ps for the top and 515 ps for the
+slice (section 1 GHz speed grade).
+
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade is the same block timed at a core clock of 1.000 ns, one
+dequeue request a cycle at 1,000 Mpps. It is planned as a drop-in for the
+850 MHz grade, which stays as released. The constraints and the implementation
+follow the faster clock, and the supply connection between the slices and
+the top may change with them.
+
+.. list-table:: Kept from the 850 MHz grade
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - setting
+   * - RTL
+     - as released, with ``FETCH_ENTRIES`` at 24, unless a timing report
+       shows a path that no implementation change closes (see Timing margin)
+   * - testbench and reference model
+     - unchanged
+   * - ports, pin order and pin positions
+     - unchanged at both levels
+   * - outlines
+     - slice 97.20 × 64.80 um, top 397.872 × 171.180 um, with the same
+       spine and channels, as long as the outline rule allows (see Outline)
+   * - layers
+     - slice M1 to M6 with a third of its M6 tracks free, top M1 to M7 with
+       M8 and M9 for power, the same bump pattern
+   * - clocks and test
+     - bus clock 400 MHz, shift clock 100 MHz, modes func and shift, full
+       scan, clock gating
+   * - corners
+     - SS (0.63 V, 100 C) and FF, 5% OCV, 35 ps setup and 10 ps hold
+       uncertainty
+   * - block port delays
+     - the statement of work's delays in picoseconds (see Clocks and port
+       delays)
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - target
+     - 850 MHz
+     - 1 GHz
+   * - core clock period
+     - 1.176 ns
+     - 1.000 ns
+   * - bound of the crossing paths (set_max_delay), func and shift
+     - 1.176 ns
+     - 1.000 ns
+   * - throughput, 3,999 dequeues in the bench's 4,000-cycle window
+     - ≥ 850 Mpps
+     - ≥ 999.7 Mpps
+   * - slot to dequeue
+     - ≤ 10 cycles
+     - ≤ 10 cycles
+   * - static IR at the power-virus power, slice
+     - ≤ 0.5%
+     - ≤ 0.35%
+   * - static IR at the power-virus power, top
+     - ≤ 1.9%
+     - ≤ 2.05%
+   * - static IR of both levels at 1.25 times the power
+     - ≤ 3%
+     - ≤ 3%
+   * - SLVT share of the cells at each level
+     - ≤ 32%
+     - ≤ 32%
+   * - die area
+     - slice ≤ 6,500 um², top ≤ 72,000 um²
+     - slice ≤ 6,500 um², top ≤ 72,000 um²
+   * - planned size
+     - slice 50,000 cells, top 32,000 cells
+     - slice 50,000 cells, top 32,000 cells
+
+The 850 MHz shift constraints bound the crossing paths at 1,176 ps, one
+functional period. The grade's shift constraints set 1,000 ps as well,
+because the 1.0 ns limit applies in both modes.
+
+Clocks and port delays
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - core_clk
+     - bus_clk
+     - scan_en
+   * - func
+     - 1.000 ns
+     - 2.5 ns, asynchronous
+     - 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - timed as an input
+
+The core clock now runs 2.5 times the bus clock, against 2.125 times at
+850 MHz. The crossing's paths keep their set_max_delay of one core period,
+now 1,000 ps, which also bounds the skew between the bits of a Gray pointer
+to one core period. In release 1.1 the crossing had +703.4 ps of slack
+against 1,176 ps (flat timing, shift mode at SS), about +527 ps against the
+new bound. The crossing's proofs assume two core edges strictly inside each
+bus period, which holds at 2.5 as at 2.125 for any phase, and they are run
+again at the new ratio.
+
+The block's port delays are those of the statement of work, in picoseconds,
+for both grades. Keeping them absolute is the conservative reading, because
+the partners' clock-to-output and wire delays do not shrink with the block's
+clock. The time left inside the block is the period less the port delay and
+the setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - interface
+     - delay outside the block
+     - left inside, 850 MHz
+     - left inside, 1 GHz
+   * - enqueue, core reset
+     - 470 ps
+     - 671 ps
+     - 495 ps
+   * - core scan chains in func mode, 40% of the core period
+     - 470 ps, 400 ps
+     - 671 ps
+     - 565 ps
+   * - dequeue
+     - 530 ps
+     - 611 ps
+     - 435 ps
+   * - link fetch
+     - 640 ps
+     - 501 ps
+     - 325 ps
+   * - credits
+     - 590 ps
+     - 551 ps
+     - 375 ps
+   * - AHB-Lite, bus reset
+     - 1.0 ns
+     - 1,465 ps
+     - 1,465 ps
+
+In shift mode the scan ports keep 40% of the 10 ns period.
+
+Slice port budgets at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path across a slice edge has one period less the setup uncertainty::
+
+   1,000 − 35 = 965 ps
+
+The needs of section Slice port budgets do not depend on the clock, about
+150 ps on each side. The top's side loses 50 ps and the slice's side the
+rest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - side
+     - need
+     - budget, 850 MHz
+     - budget, 1 GHz
+   * - top
+     - about 150 ps
+     - 500 ps
+     - 450 ps
+   * - slice
+     - about 150 ps
+     - 641 ps
+     - 515 ps
+
+Every functional port of the slice has an input or output delay of 450 ps,
+with a minimum of 0, counted from the mean clock arrival at the slice's
+registers. Each side still keeps about three times its need. In shift mode
+the scan ports take 40% of the 10 ns period and the other ports keep
+450 ps. The core reset's path from its register to the farthest slice pin
+needs about 340 ps, within the top's 450 ps, and its path to the top's own
+registers needs about 540 ps of the 965 ps.
+
+Timing margin
+~~~~~~~~~~~~~
+
+The period is 176 ps shorter. Taken off the released slack at SS, with the
+implementation unchanged, that gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 18 18
+
+   * - path
+     - run
+     - slack at 1.176 ns
+     - at 1.000 ns, projected
+   * - slice, worst setup
+     - release 1.1, sign-off
+     - +136.5 ps
+     - about −40 ps
+   * - top, fetch response input to the steering register
+     - release 1.0, timing reports
+     - +191.3 ps
+     - about +15 ps
+   * - flat, func mode setup
+     - release 1.1, flat timing
+     - +125.6 ps
+     - about −50 ps
+
+The top's path is the worst core path of release 1.0's timing reports, and
+release 1.1 keeps that signal wiring. The slice's worst path in the same
+reports runs from the queue word's address register into the deficit
+register of the flow-state pipeline.
+
+The grade is expected to close without an RTL change. SLVT cells go on the
+deficit path and on the port paths, within the 32% share, and the
+flow-state pipeline is placed against its register files. The deficit add,
+the compare with the head length and the forwarding stay in one cycle,
+because a flow can be credited in consecutive cycles (section Slot
+operation). No register may be added between the slot and the dequeue,
+since the bench measures 10 cycles there, the limit itself. An RTL change
+needs a timing report showing that changes of placement, sizing, Vt and
+floorplan were tried and did not close the path.
+
+SLVT cells are also faster at FF, and hold repair grows with them. The top
+already carries thousands of hold buffers, most of them on scan inputs. In
+one routed top, 4,630 of its 5,465 hold buffers drove a scan input (runs,
+spine routing).
+
+Outline
+~~~~~~~
+
+The outline rule is unchanged. The die is 3:2, at the least step that
+holds 54% utilization at the first placement. The 850 MHz slice starts at
+53.8%, which leaves the drop-in outline a little room::
+
+   cells     1,470 um² with scan twins
+   macros    1,826 um²
+   core      6,124.8 um², holding 0.54 × 6,124.8 − 1,826 ≈ 1,481 um² of cells
+
+That is 11 um² (0.8%) more than release 1.1. Speed therefore has to come
+from mapping and Vt. ASAP7's SLVT cells share the LVT footprints, and a Vt swap
+costs no area. Above 1,481 um² the slice grows one step and the top
+follows::
+
+   slice        98.01 × 65.34 um, 6,404 um², about 1,537 um² of cells
+   pitch        98.01 + 2 → 100.224 um
+   top width    3 × 100.224 + 98.01 + 2.592 ≈ 401.3 um
+   top height   2 × 65.34 + 39.42 + 2.16 ≈ 172.3 um, about 69,100 um²
+
+Both stay within their die-area limits, but the grade is then no longer a
+drop-in. The next step, 98.82 × 65.88 um (6,510 um²), breaks the slice's
+6,500 um² limit. Cell area more than about 4.6% above release 1.1 is
+therefore a miss, not a larger outline, and ``FETCH_ENTRIES`` stays 24.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+At the same activity the power scales with the clock, by
+1,000 / 850 ≈ 1.176::
+
+   block     391.8 mW × 1.176 ≈ 461 mW, 659 mA on each rail at 0.7 V
+   256x32    3 mW × 1.176 = 3.53 mW at one access per cycle
+   128x64    4 mW × 1.176 = 4.71 mW at one access per cycle
+   SRAMs     8 × (2 × 3.53 + 4 × 4.71) mW ≈ 207 mW at least
+             207 mW / 0.068 mm² ≈ 3.0 W/mm²
+
+The SRAM figures keep the statement of work's energy per access. They and
+every figure derived from them are estimates, because the SRAMs have no
+characterized power model. The leakage of the added SLVT cells comes on top
+of these projections.
+
+The IR limit is unchanged, and so is its 2.4% at the power-virus power.
+The grade moves 0.15% of it from the slice to the top::
+
+   3% / 1.25 = 2.4%
+   slice 0.35% + top 2.05% = 2.4%
+
+In release 1.1 the top dropped 12.7 mV (1.814%) at the slices' nodes, in
+two parts (runs, supply mesh ECO). Both scale with the current:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - part of the top's drop at the slices' nodes
+     - release 1.1
+     - 1 GHz, projected
+   * - spreading in the M9 and M8 mesh from the bumps
+     - 5.9 mV
+     - 6.9 mV
+   * - local path from a slice's M6 pin up the M7 strap and V7 array to
+       the nearest M8 strap of its rail
+     - 6.8 mV
+     - 8.0 mV
+   * - total
+     - 12.7 mV (1.814%)
+     - 14.9 mV (2.13%)
+
+The top's share is 2.05% × 700 mV = 14.35 mV. About 0.6 mV, 8% of the
+local path, must therefore come off. Because the M8 and M9 straps already
+stand at the densest pitch that the wide-metal rule allows (2 um straps
+1 um apart, pairs every 6 um), the saving must come from the local path:
+
+- the count and width of the slice's supply pins, which stay in the two
+  thirds of M6 that the chip's bands leave
+- the M7 straps over the slices
+- the V7 arrays above the pins
+
+Wider or more pins also lower the slice's own drop, which with release
+1.1's grid scales from 0.265% (VSS, the larger rail) to about 0.31%, within
+0.35%. The grade's IR runs decide the change, and they must meet the
+figures above.
+
+Fetch round trip at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound of section Fetch round trip is counted in core cycles, and at
+8 entries it still allows 54 cycles. The bench's link memory answers in
+48 cycles, and throughput at 8 entries holds for a link memory that answers
+within 48 core cycles. These are 48 ns at 1 GHz against 56.5 ns at
+850 MHz. A link memory that keeps 56.5 ns takes 57 cycles. An entry then
+lives 67 cycles, and with 8 entries the block reaches::
+
+   8 slices × 8 / 67 ≈ 0.955 dequeues a cycle, 955 Mpps
+
+The block as built, with 24 entries, allows 8 × 24 − 10 = 182 cycles.
+
+Names and build
+~~~~~~~~~~~~~~~
+
+The modules keep their names ``tms_slice`` and ``tms_top``. The grade has
+its own sign-off configurations and constraints, and builds into
+``build/1ghz`` with ``make GRADE=1ghz <target>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - level
+     - configuration
+     - constraints
+   * - slice
+     - ``tms_slice_1ghz``
+     - ``constraints/tms_slice_1ghz_func.sdc``,
+       ``constraints/tms_slice_1ghz_shift.sdc``
+   * - top
+     - ``tms_top_1ghz``
+     - ``constraints/tms_top_1ghz_func.sdc``,
+       ``constraints/tms_top_1ghz_shift.sdc``
 
 RTL freeze
 ----------

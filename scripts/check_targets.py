@@ -137,6 +137,18 @@ def outline(results, def_path, synth_path, lef_paths):
                  f"the least 3:2 step that holds {UTILIZATION_PCT:.0f}%")
 
 
+def drop_in(results, def_path, outline_text):
+    die = read_def(def_path)[0]
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    old_width, old_height = (float(value) for value in outline_text.lower().split("x"))
+    same = abs(width - old_width) < 1e-3 and abs(height - old_height) < 1e-3
+    step = abs(width - old_width - DIE_STEP_UM[0]) < 1e-3 and abs(height - old_height - DIE_STEP_UM[1]) < 1e-3
+    results.line(same or step, "drop-in outline",
+                 f"{width:.2f} x {height:.2f} um against {old_width:.2f} x {old_height:.2f} um: "
+                 f"{'the same outline' if same else 'one 3:2 step larger, not a drop-in' if step else 'neither the same nor one step larger'}")
+
+
 # slices in the top: channels and the spine
 
 def slice_instances(components):
@@ -595,9 +607,13 @@ def ir_drops(path, level):
     return drops
 
 
-def static_ir(results, slice_report, top_report):
+def static_ir(results, slice_report, top_report, shares):
     slice_drops = ir_drops(slice_report, "tms_slice")
     top_drops = ir_drops(top_report, "tms_top")
+    for level, drops in (("tms_slice", slice_drops), ("tms_top", top_drops)):
+        for rail in RAILS:
+            results.line(drops[rail] <= shares[level], f"static IR {level} {rail}",
+                         f"{drops[rail]:.3f}% of the supply; its share of the split at most {shares[level]}%")
     for rail in RAILS:
         total = IR_SCALE * (slice_drops[rail] + top_drops[rail])
         results.line(total <= IR_MAX_PCT, f"static IR {rail}",
@@ -616,7 +632,13 @@ def main():
     parser.add_argument("--flat", action="append", default=[], metavar="CORNER=TSV")
     parser.add_argument("--slice-ir", required=True)
     parser.add_argument("--top-ir", required=True)
+    parser.add_argument("--ir-split", default="0.5,1.9", metavar="SLICE,TOP",
+                        help="each level's share of the IR limit at the workload's power, in %% of the supply")
+    parser.add_argument("--drop-in", metavar="WIDTHxHEIGHT",
+                        help="the slice outline that the grade replaces; the slice must keep it or grow one 3:2 step")
     args = parser.parse_args()
+    split = [float(value) for value in args.ir_split.split(",")]
+    shares = {"tms_slice": split[0], "tms_top": split[1]}
 
     results = Results()
     if not args.lef:
@@ -625,6 +647,8 @@ def main():
     run(results, "SLVT share tms_top", [args.top_def], lambda: slvt_share(results, "tms_top", args.top_def))
     run(results, "slice outline", [args.slice_def, args.slice_synth] + args.lef,
         lambda: outline(results, args.slice_def, args.slice_synth, args.lef))
+    if args.drop_in:
+        run(results, "drop-in outline", [args.slice_def], lambda: drop_in(results, args.slice_def, args.drop_in))
     run(results, "channels between slices", [args.top_def, args.slice_lef],
         lambda: channels(results, args.top_def, args.slice_lef))
     run(results, "slice pins", [args.slice_lef, args.slice_def, args.top_def],
@@ -644,7 +668,7 @@ def main():
     for corner, path in corners.items():
         run(results, f"clocks func {corner}", [path], lambda: clocks(results, corner, path))
 
-    run(results, "static IR", [args.slice_ir, args.top_ir], lambda: static_ir(results, args.slice_ir, args.top_ir))
+    run(results, "static IR", [args.slice_ir, args.top_ir], lambda: static_ir(results, args.slice_ir, args.top_ir, shares))
 
     print(f"{results.failed} failed")
     return 1 if results.failed else 0

@@ -27,7 +27,10 @@ target_lefs := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7sc7p5t_28_L_1
 check_targets = python3 scripts/check_targets.py --slice-def $1 --top-def $2 --slice-lef $(SLICE_LEF) \
   --slice-synth $(SLICE_SYNTH) --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(addprefix --lef ,$(target_lefs)) --flat SS=$(FLAT_REPORTS)/func_SS.tsv --flat FF=$(FLAT_REPORTS)/func_FF.tsv \
-  --slice-ir $(SLICE_IR) --top-ir $(TOP_IR)
+  --slice-ir $(SLICE_IR) --top-ir $(TOP_IR) --ir-split $(ir_split) $(if $(GRADE),--drop-in 97.2x64.8)
+
+# each level's share of the IR limit, by grade (design plan, sections Power grid and IR drop and 1 GHz speed grade)
+ir_split := $(if $(GRADE),0.35$(comma)2.05,0.5$(comma)1.9)
 
 .PHONY: check-targets check-targets-damaged flat-timing ir-tms_slice ir-tms_top
 check-targets:
@@ -51,10 +54,10 @@ check-targets-damaged:
 
 # static IR of each level, as sign-off measures it
 ir-tms_slice:
-	signoff run signoff/tms_slice.toml --only ir -j $(IR_CORES) --out $(targets_dir)/slice.ir
+	signoff run signoff/tms_slice$(grade).toml --only ir -j $(IR_CORES) --out $(targets_dir)/slice.ir
 
 ir-tms_top:
-	signoff run signoff/tms_top.toml --only ir -j $(IR_CORES) --out $(targets_dir)/top.ir
+	signoff run signoff/tms_top$(grade).toml --only ir -j $(IR_CORES) --out $(targets_dir)/top.ir
 
 # flat timing, one session for each mode and corner; every session runs, and any that fails fails the target
 flat_libs_SS = $(ss_libs) $(tms_slice_macros)
@@ -78,15 +81,25 @@ flat-timing:
 	test $$failed -eq 0
 
 # IR maps of both rails at both levels, from the full sign-off runs, drawn into doc/images
-# The top's maps come from the sign-off run of its ECO database.
+# The 850 MHz grade's top maps come from the sign-off run of its ECO database. Each map's scale is its level's
+# share of the grade's IR split.
+ifeq ($(GRADE),)
 ir_run_tms_slice := tms_slice
 ir_run_tms_top := tms_top-eco
+ir_share_tms_slice := 0.5
+ir_share_tms_top := 1.9
+else
+ir_run_tms_slice := tms_slice$(grade)
+ir_run_tms_top := tms_top$(grade)
+ir_share_tms_slice := 0.35
+ir_share_tms_top := 2.05
+endif
 ir_map = python3 scripts/ir_map.py --voltages $(BUILD)/signoff/$(ir_run_$1)/ir/$2.voltage.csv --net $2 --width $3 --height $4 \
-  --supply 0.7 --scale $5 --output doc/images/$1_ir_$2.png
+  --supply 0.7 --scale $(ir_share_$1) --output doc/images/$1$(grade)_ir_$2.png
 
 .PHONY: ir-maps
 ir-maps:
-	$(call ir_map,tms_slice,VDD,97.2,64.8,0.5)
-	$(call ir_map,tms_slice,VSS,97.2,64.8,0.5)
-	$(call ir_map,tms_top,VDD,397.872,171.18,1.9)
-	$(call ir_map,tms_top,VSS,397.872,171.18,1.9)
+	$(call ir_map,tms_slice,VDD,97.2,64.8)
+	$(call ir_map,tms_slice,VSS,97.2,64.8)
+	$(call ir_map,tms_top,VDD,397.872,171.18)
+	$(call ir_map,tms_top,VSS,397.872,171.18)
