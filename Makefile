@@ -59,23 +59,30 @@ check-floorplan-damaged-tms_slice: $(BUILD)/tms_slice/stamps/place.done
 	@echo "the damaged floorplan fails as it should"
 
 # the test command
-# The steps run in three lanes side by side, each step with its own log, and the tally closes the run. A lane's
-# steps run in order, with the lane's thread count pinned on every tool, so that the lanes together hold 12
+# The steps run in four lanes side by side, each step with its own log, and the tally closes the run. A lane's
+# steps run in order, with the lane's thread count pinned on every tool, so that the lanes together hold 15
 # cores. The top's function checks need only the placed slice's netlist, so they follow placement in their lane.
 CI_SLICE_THREADS ?= 4
 CI_TOP_THREADS ?= 6
 CI_CHECK_THREADS ?= 2
+CI_GRADE_THREADS ?= 3
 ci_lane_slice := function-tms_slice
 ci_lane_top := place-tms_slice function-tms_top
 ci_lane_checks := reset-x-rtl reset-x-damaged check-floorplan-tms_slice check-floorplan-damaged-tms_slice \
                   scan-shift-tms_slice scan-shift-damaged equiv-tms_slice early-tms_slice early-tms_top
-ci_steps := $(ci_lane_slice) $(ci_lane_top) $(ci_lane_checks)
+# The 1 GHz grade's lane places its slice and runs the early checks and the lock, design and bench checks of
+# both levels. Mutants and coverage are left to make signoff, since the RTL and the bench are the 850 MHz grade's.
+ci_lane_grade := 1ghz-place-tms_slice 1ghz-early-tms_slice 1ghz-function-tms_slice 1ghz-function-tms_top \
+                 1ghz-early-tms_top
+ci_steps := $(ci_lane_slice) $(ci_lane_top) $(ci_lane_checks) $(ci_lane_grade)
 ci_out := $(BUILD)/ci
 
 ci_threads = PNR_THREADS=$1 SYNTH_THREADS=$1 SIM_THREADS=$1 EQUIV_THREADS=$1 SIGNOFF_CORES=$1
 $(foreach step,$(ci_lane_slice),$(eval ci_options_$(step) = $$(call ci_threads,$$(CI_SLICE_THREADS))))
 $(foreach step,$(ci_lane_top),$(eval ci_options_$(step) = $$(call ci_threads,$$(CI_TOP_THREADS))))
 $(foreach step,$(ci_lane_checks),$(eval ci_options_$(step) = $$(call ci_threads,$$(CI_CHECK_THREADS))))
+$(foreach step,$(ci_lane_grade),$(eval ci_options_$(step) = $$(call ci_threads,$$(CI_GRADE_THREADS)) \
+  function_checks=lock$$(comma)design$$(comma)bench))
 
 # Steps after placement take the placed slice as it stands (-o), so that no two of them remake its stamps at once.
 ci_placed := function-tms_top check-floorplan-tms_slice check-floorplan-damaged-tms_slice scan-shift-tms_slice \
@@ -86,6 +93,7 @@ $(foreach step,$(ci_placed),$(eval ci_options_$(step) += -o $(BUILD)/tms_slice/s
 ci_order = $(if $(word 2,$1),$(eval ci-$(word 2,$1): ci-$(word 1,$1))$(call ci_order,$(wordlist 2,$(words $1),$1)))
 $(call ci_order,$(ci_lane_top))
 $(call ci_order,$(ci_lane_checks))
+$(call ci_order,$(ci_lane_grade))
 ci-check-floorplan-tms_slice: ci-place-tms_slice
 
 # A step never stops the others: its verdict and wall time go to its result file. Each step runs with -j1,
@@ -102,7 +110,7 @@ $(addprefix ci-,$(ci_steps)): ci-%:
 ci test:
 	@rm -rf $(ci_out) && mkdir -p $(ci_out)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 3 $(addprefix ci-,$(ci_steps)); \
+	$(MAKE) --no-print-directory -j 4 $(addprefix ci-,$(ci_steps)); \
 	passed=0; failed=0; \
 	for step in $(ci_steps); do \
 	  read verdict seconds 2>/dev/null < $(ci_out)/$$step.result || { verdict=FAILED; seconds=-; }; \
@@ -115,6 +123,10 @@ ci test:
 	done; \
 	echo "$$passed passed, $$failed failed, $$(($$(date +%s) - start)) s in all"; \
 	test $$failed -eq 0
+
+# a target of the 1 GHz grade, in its own build folder: make 1ghz-place-tms_slice
+1ghz-%:
+	$(MAKE) --no-print-directory GRADE=1ghz BUILD=$(BUILD)/1ghz $*
 
 # the released databases
 # The 850 MHz grade releases the slice of release 1.0 and the top after the ECO of release 1.1. The 1 GHz grade
