@@ -421,3 +421,140 @@ them.
      - ``make proof-slice-waiting``; the drain case of ``core_reset``
      - the entry is proved with runs of two and of three, and a
        counterexample is found with runs of four; core_reset passes
+
+1 GHz speed grade
+-----------------
+
+The plan of the 1 GHz grade (the design plan, section 1 GHz speed grade) had
+two reviews by reviewers who had no part in it. G1 to G6 come from the
+review of the grade's draft plan and limits, before the work began. G7 to
+G11 come from a second review of the plan as written, given only the
+statement of work and the plan. The plan was fixed as the table states
+before the grade's layout was judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 31 12 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - G1
+     - The 850 MHz slice starts at 53.8% (1,470 um² of cells, 1,826 um² of
+       SRAMs, 6,124.8 um² of core), so the drop-in outline holds only 11 um²
+       more cells. Synthesis at 1.0 ns that grows the cells by 1% starts
+       above 54%, and two 3:2 steps (6,510 um²) break the slice's die-area
+       limit.
+     - high
+     - A cell-area budget of about 1,481 um² for the drop-in outline, with
+       speed from mapping and Vt. Above it one step (98.01 × 65.34 um),
+       with the top following and the grade no longer a drop-in. Beyond
+       about +4.6% a listed miss.
+     - the floorplan's die sizing; the targets check (drop-in outline);
+       runs, 1 GHz grade
+     - see the table's note
+   * - G2
+     - The top's 12.7 mV at the slices' nodes is 5.9 mV of mesh spreading and
+       6.8 mV of local path. At 1 GHz a 2.0% share (14.0 mV) would need 12%
+       off the local path, not 6%, while the slice left 0.09 points of a
+       0.4% share unused.
+     - high
+     - The drop is stated by part. The split is 0.35% for the slice and
+       2.05% for the top, still 2.4% in all, and the top's 0.6 mV comes
+       from the slice pins and the M7 and V7 over them.
+     - IR runs of both levels on the grade's power-virus activity, a table
+       of each grid change, the IR sum in the targets check
+     - see the table's note
+   * - G3
+     - A link memory that meets the 850 MHz note (48 cycles, 56.5 ns) takes
+       57 cycles at 1 GHz. At 8 entries 57 + 10 > 64 gives 955 Mpps.
+     - low
+     - The integration notes state 48 ns as a changed requirement that only
+       the 8-entry setting needs. 24 entries allow 182 cycles.
+     - ``make throughput`` at 8, 16 and 24 entries at 1.0 ns; integration
+       notes
+     - see the table's note
+   * - G4
+     - A throughput bound of 999 Mpps at 1.0 ns accepts 3,996 dequeues in the
+       4,000-cycle window, where 850 Mpps at 1.176 ns needs all 4,000.
+     - low
+     - The bound is 999.7 Mpps, which needs 3,999.
+     - the bench's workload on the 1 GHz configuration
+     - see the table's note
+   * - G5
+     - The released shift constraints bound the crossing at 1,176 ps, which
+       fails a 1.0 ns longest delay in shift mode.
+     - low
+     - Both modes of the grade bound the crossing at 1,000 ps.
+     - sign-off's constraint checks in both modes of the 1 GHz top
+     - see the table's note
+   * - G6
+     - The pending list's one row, ``*``, lets any item of any
+       configuration be listed, the 850 MHz grade's included.
+     - low
+     - None. A speed push must be able to list any miss with its figure,
+       the 850 MHz grade's too if an RTL change reopens it. The README and
+       the closing record name every row.
+     - the release run's pending list
+     - see the table's note
+   * - G7
+     - Scaled by 1.176, the top drops 2.134% and the slice 0.312%, 2.446% in
+       all, over 2.4% whatever the split. The plan's M7 straps and V7 stacks
+       are already at their widest and densest, so only the slice's pins are
+       left, and more of them changes the slice's abstract, which the plan
+       listed as unchanged.
+     - high
+     - The plan states that the grid change must lower the drop, not move
+       it, that new slice supply pins change the abstract but no signal
+       pin, and that the IR runs take the power of the grade's own
+       power-virus run rather than a flat scaling.
+     - IR runs of both levels of the grade; the floorplan check of the M6
+       bands; the slice's routing
+     - see the table's note
+   * - G8
+     - The plan forbade a register on the slot-to-dequeue path because the
+       bench measures 10 cycles, while its own Latency table sums to 9, so a
+       stage seemed free for the slice's -40 ps.
+     - high
+     - The plan states where the bench counts from and to. It counts from
+       the edge that issues the tick to the edge at which it sees
+       ``deq_valid``, one edge after the nine stages load it, so the figure
+       is 10 and a register would make it 11.
+     - the bench's latency run (``FIGURE slot_to_deq_cycles``); the slice's
+       timing at 1.0 ns
+     - see the table's note
+   * - G9
+     - The top's side of a slice port was sized for 75 um of wire, but the
+       pick reports of a west-column slice run about 300 um to the credit
+       counters at the east end, as does the fetch steering register to
+       the same slices, about 240 ps of the 450 ps with the skew.
+     - medium
+     - The plan names these paths and holds them by the top's own timing
+       and by flat timing, not by the share alone.
+     - sign-off timing of the 1 GHz top; flat timing at SS and FF
+     - see the table's note
+   * - G10
+     - The port delays are held in picoseconds, but the link memory's round
+       trip in cycles. At 8 entries a link memory that keeps 56.5 ns (57
+       cycles) gives 955 Mpps, below 999.7 Mpps.
+     - low
+     - The plan and the integration notes give the bound as 8·E − 10
+       cycles, and a 56.5 ns link memory needs at least 9 entries.
+     - ``make throughput`` at 8 entries at 1.0 ns with the bench's 48-cycle
+       link memory; integration notes
+     - see the table's note
+   * - G11
+     - 3,999 dequeues in 4,000 cycles at 850 MHz give 849.8 Mpps, below the
+       850 Mpps target, so the plan's row that asked for 3,999 at both
+       grades misstated the 850 MHz bound.
+     - low
+     - The targets table asks for 4,000 dequeues at 850 MHz and 3,999 at
+       1 GHz.
+     - the bench's workload at both grades
+     - see the table's note
+
+The result of each row is given by the runs of the grade (runs, 1 GHz
+grade), which name the run that decided it.

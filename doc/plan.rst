@@ -755,8 +755,10 @@ the top may change with them.
        shows a path that no implementation change closes (see Timing margin)
    * - testbench and reference model
      - unchanged
-   * - ports, pin order and pin positions
-     - unchanged at both levels
+   * - signal ports, pin order and pin positions
+     - unchanged at both levels; the slice's supply pins may change with
+       the grid (see Power and IR drop), which changes its abstract but no
+       signal pin
    * - outlines
      - slice 97.20 × 64.80 um, top 397.872 × 171.180 um, with the same
        spine and channels, as long as the outline rule allows (see Outline)
@@ -789,9 +791,9 @@ Targets
    * - bound of the crossing paths (set_max_delay), func and shift
      - 1.176 ns
      - 1.000 ns
-   * - throughput, 3,999 dequeues in the bench's 4,000-cycle window
-     - ≥ 850 Mpps
-     - ≥ 999.7 Mpps
+   * - throughput in the bench's 4,000-cycle window
+     - ≥ 850 Mpps, 4,000 dequeues
+     - ≥ 999.7 Mpps, 3,999 dequeues
    * - slot to dequeue
      - ≤ 10 cycles
      - ≤ 10 cycles
@@ -915,6 +917,12 @@ rest:
      - 641 ps
      - 515 ps
 
+The longest paths on the top's side run along the spine: the pick reports
+from a slice in the west column to the credit counters at the east end, and
+the fetch steering register to the same slices, about 300 um of wire, or
+about 240 ps with the skew, of the top's 450 ps. These are held by the
+top's own timing and by flat timing, not by the share alone.
+
 Every functional port of the slice has an input or output delay of 450 ps,
 with a minimum of 0, counted from the mean clock arrival at the slice's
 registers. Each side still keeps about three times its need. In shift mode
@@ -960,8 +968,10 @@ deficit path and on the port paths, within the 32% share, and the
 flow-state pipeline is placed against its register files. The deficit add,
 the compare with the head length and the forwarding stay in one cycle,
 because a flow can be credited in consecutive cycles (section Slot
-operation). No register may be added between the slot and the dequeue,
-since the bench measures 10 cycles there, the limit itself. An RTL change
+operation). No register may be added between the slot and the dequeue.
+The bench counts from the edge that issues the tick to the edge at which it
+sees ``deq_valid``, one edge after the nine stages of section Latency load
+it, and its figure of 10 cycles is the limit itself. An RTL change
 needs a timing report showing that changes of placement, sizing, Vt and
 floorplan were tried and did not close the path.
 
@@ -1052,8 +1062,16 @@ stand at the densest pitch that the wide-metal rule allows (2 um straps
 
 Wider or more pins also lower the slice's own drop, which with release
 1.1's grid scales from 0.265% (VSS, the larger rail) to about 0.31%, within
-0.35%. The grade's IR runs decide the change, and they must meet the
-figures above.
+0.35%. Scaled alone, the two levels sum to 0.31% + 2.13% = 2.45%, over the
+2.4% whatever the split, so the grid change must lower the drop and not only
+move it between the levels. New or wider slice supply pins change the
+slice's abstract and its M6 use, which the floorplan check of the M6 bands
+and the slice's routing then judge.
+
+The flat scaling overstates some parts and leaves out others. The bus
+domain stays at 400 MHz and leakage does not follow the clock, while the
+added SLVT cells leak more. The grade's IR runs therefore take the power of
+its own power-virus run at 1.0 ns, and they decide the grid change.
 
 Fetch round trip at 1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1067,7 +1085,10 @@ lives 67 cycles, and with 8 entries the block reaches::
 
    8 slices × 8 / 67 ≈ 0.955 dequeues a cycle, 955 Mpps
 
-The block as built, with 24 entries, allows 8 × 24 − 10 = 182 cycles.
+The block as built, with 24 entries, allows 8 × 24 − 10 = 182 cycles. At
+the bottom of the accepted range the bound is therefore a requirement on
+the link memory in cycles, 8·E − 10, and a link memory that keeps 56.5 ns
+needs at least 9 entries (8 × 9 = 72 ≥ 67).
 
 Names and build
 ~~~~~~~~~~~~~~~
