@@ -322,3 +322,5 @@ Records
    waiting-entry-rule
    mesh-eco
    release-1.1
+   grade-1ghz
+   slice-ir-1ghz

@@ -48,4 +48,6 @@ export SCAN_MAX_FLOPS = 1200
 export SKIP_REPORT_METRICS = 1
 
 # clock tree and routing
+# The 1 GHz grade gives each SRAM clock buffer a rail segment of its own between two M5 straps.
+export SRAM_CLOCK_BUFFER_PLACE = $(if $(TMS_GRADE),spread,first_pin)
 include $(level_dir)/route.mk
