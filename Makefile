@@ -164,33 +164,64 @@ layout: $(BUILD)/tms_slice/reports/final.def $(BUILD)/tms_top/reports/final.def
 # A release run adds the release bars and records the figures, for every level (SIGNOFF_FLAGS) or one
 # (SIGNOFF_FLAGS_tms_slice, SIGNOFF_FLAGS_tms_top): make signoff SIGNOFF_FLAGS='--release --record'
 SIGNOFF_FLAGS ?=
+# $(call signoff_run,CONFIGURATION,LEVEL,REPORT,CORES): one configuration's sign-off, with no layout step
+signoff_run = signoff run signoff/$1.toml -j $4 $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$2) --out $(BUILD)/signoff/$3
+
 signoff-tms_slice signoff-tms_top: signoff-%: layout
-	signoff run signoff/$*$(grade).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$*) --out $(BUILD)/signoff/$*$(grade)
+	$(call signoff_run,$*$(grade),$*,$*$(grade),$(SIGNOFF_CORES))
 
 signoff-tms_top-eco: layout eco
-	signoff run signoff/tms_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_tms_top-eco) \
-	  --out $(BUILD)/signoff/tms_top-eco
+	$(call signoff_run,tms_top_eco,tms_top-eco,tms_top-eco,$(SIGNOFF_CORES))
 
 # the router's count of violations on the routed top must be zero
 route-check-tms_top: $(BUILD)/tms_top/stamps/final.done
 	$(call route_check,$(call results,tms_top)/6_final.odb,$(BUILD)/tms_top/reports/route_check.rpt)
 
-# one grade: its steps in order, each run whatever the one before gave
+# One grade. The slice's sign-off comes first, since the top's check of its levels reads the slice's report.
+# The grade's top configurations then run side by side, each with its share of the cores, and the own checks
+# follow one by one. Every step runs whatever the one before gave, and its log stays in signoff/steps.
+SIGNOFF_SLICE_CORES ?= 7
+SIGNOFF_TOP_CORES ?= 5
+signoff_steps_dir := $(BUILD)/signoff/steps
+signoff_tops := tms_top$(grade) $(if $(GRADE),,tms_top-eco)
+signoff_config_tms_top$(grade) := tms_top$(grade)
+signoff_config_tms_top-eco := tms_top_eco
+signoff_level_tms_top$(grade) := tms_top
+signoff_level_tms_top-eco := tms_top-eco
+signoff_checks := $(filter-out signoff-%,$(signoff_steps))
+
+# $(call signoff_step,NAME,COMMAND): runs a step into its log and writes its verdict
+signoff_step = echo "=== $1 started"; \
+  if $2 > $(signoff_steps_dir)/$1.log 2>&1; then echo passed > $(signoff_steps_dir)/$1.result; \
+  else echo FAILED > $(signoff_steps_dir)/$1.result; fi; \
+  grep -h '^SIGNOFF \|^FAIL\|^ERROR\|^OPEN' $(signoff_steps_dir)/$1.log | cut -c1-240; \
+  echo "=== $1 $$(cat $(signoff_steps_dir)/$1.result)"
+
 signoff-grade: $(release_layout) handoff
+	@rm -rf $(signoff_steps_dir) && mkdir -p $(signoff_steps_dir)
+	@$(call signoff_step,signoff-tms_slice,$(call signoff_run,tms_slice$(grade),tms_slice,tms_slice$(grade),$(SIGNOFF_SLICE_CORES)))
+	@$(foreach top,$(signoff_tops),( $(call signoff_step,signoff-$(top),$(call signoff_run,$(signoff_config_$(top)),$(signoff_level_$(top)),$(top),$(SIGNOFF_TOP_CORES))) ) & ) wait
+	@$(foreach step,$(signoff_checks),$(call signoff_step,$(step),$(MAKE) --no-print-directory -j1 $(step) $(routed_checks));)
 	@passed=0; failed=0; \
-	for step in $(signoff_steps); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step $(routed_checks); then passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	for step in signoff-tms_slice $(addprefix signoff-,$(signoff_tops)) $(signoff_checks); do \
+	  if [ "$$(cat $(signoff_steps_dir)/$$step.result 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed$(if $(GRADE), in the $(GRADE) grade)"; \
+	echo "$$passed passed, $$failed failed in the $(or $(GRADE),850 MHz) grade"; \
 	test $$failed -eq 0
 
-# every grade: the 850 MHz grade here, the 1 GHz grade in its own build folder
+# every grade, side by side: the 850 MHz grade here, the 1 GHz grade in its own build folder
 signoff:
+	@mkdir -p $(BUILD)/1ghz
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-grade || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory GRADE=1ghz BUILD=$(BUILD)/1ghz signoff-grade || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -j1 signoff-grade > $(BUILD)/signoff_850mhz.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory -j1 GRADE=1ghz BUILD=$(BUILD)/1ghz signoff-grade > $(BUILD)/1ghz/signoff_1ghz.log 2>&1 & \
+	second=$$!; \
+	wait $$first || failed=$$((failed + 1)); \
+	wait $$second || failed=$$((failed + 1)); \
+	for log in $(BUILD)/signoff_850mhz.log $(BUILD)/1ghz/signoff_1ghz.log; do \
+	  echo "--- $$log"; grep -h '^===\|^SIGNOFF \|^FAILED\|passed, .* failed' $$log; \
+	done; \
 	echo "$$failed of 2 grades failed"; \
 	test $$failed -eq 0
 
