@@ -324,3 +324,4 @@ Records
    release-1.1
    grade-1ghz
    slice-ir-1ghz
+   ir-1ghz

@@ -35,6 +35,8 @@ export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(level_dir)/pdn.tcl
 export POST_PDN_TCL = $(level_dir)/sram_pin_vias.tcl
+# the grid script reads the speed grade
+export TMS_GRADE
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

@@ -23,6 +23,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offs
 # These straps are the slice's supply pins, and the top feeds each slice through the via stacks where its M7
 # straps cross them. Pairs stand 2.7 um apart inside each stretch between bands, no closer than 0.5 um to a
 # band, so that each rail has about sixteen pins over the slice's height.
+# The 1 GHz grade draws about 18% more current, and its pairs stand 2.1 um apart: nineteen pins a rail, with
+# two thirds of today's free M6 tracks left between them for the slice's own routing.
+set grade $::env(TMS_GRADE)
+switch -- $grade {
+  "" {set pin_pitch 2.7}
+  _1ghz {set pin_pitch 2.1}
+  default {error "unknown speed grade '$grade'"}
+}
 set m6_bands {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -37,7 +45,7 @@ foreach band [concat $m6_bands [list [list [$core yMax] [$core yMax]]]] {
   set from [expr {$free_from / double($dbu) + 0.5}]
   set to [expr {min($band_bottom, [$core yMax]) / double($dbu) - 0.5 - 1.248}]
   if {$to > $from} {
-    set pairs [expr {int(($to - $from) / 2.7) + 1}]
+    set pairs [expr {int(($to - $from) / $pin_pitch) + 1}]
     set step [expr {$pairs > 1 ? ($to - $from) / ($pairs - 1) : 0}]
     for {set pair 0} {$pair < $pairs} {incr pair} {
       set y [expr {($pairs > 1 ? $from + $pair * $step : ($from + $to) / 2) - [$core yMin] / double($dbu)}]

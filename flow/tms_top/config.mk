@@ -34,6 +34,8 @@ export POST_FLOORPLAN_TCL = $(level_dir)/scan_replace.tcl
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(level_dir)/pdn.tcl
+# the grid script reads the speed grade
+export TMS_GRADE
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(level_dir)/fastroute.tcl
