@@ -164,7 +164,8 @@ $(PROOF_BUILD)/%/stamp: $(FORMAL_DIR)/formal.mk $(FORMAL_DIR)/slice.f $(FORMAL_D
 # A proof must pass, and each damaged input must end on a counterexample. The slice's proof assumes at most
 # two shadow writes in a row after the first swap, and also holds with three. Its damaged inputs are runs
 # of four, no rule on shadow writes at all, and a frame reader whose read-ahead takes its table at every
-# tick.
+# tick. The slice has the core clock only, and the bound of two holds at both clock ratios, so its runs
+# serve both grades.
 proof_run = cd $(PROOF_BUILD)/$3 && start=$$(date +%s); \
   timeout $(PROOF_TIMEOUT) $(SBY) -f -d run_$2 $1.sby $2 > run_$2.log 2>&1; status=$$?; \
   seconds=$$(( $$(date +%s) - start )); \
@@ -185,21 +186,35 @@ proof-slice-waiting: $(PROOF_BUILD)/prove/stamp $(PROOF_BUILD)/free_writes/stamp
 # handshake and pointers, and the crossing's drain with the fan-out, which assumes what the second part
 # proves. Each part must fail on a damaged input: a swap taken eight ticks into the frame, a core side
 # that runs while the bus side still acknowledges its reset, and a settling time of 8 edges, shorter than
-# the drain. The parts are separate targets, so make -j runs them side by side.
-top_rules_parts := timer protocol crossing early_swap run_early short_settle
+# the drain. The timer's part and its damaged input keep no logic of the bus clock and run once. The others
+# run at the clock ratio of each grade, 2,500/1,176 (850 MHz) and 2,500/1,000 (1 GHz), and their targets end
+# in the ratio. The parts are separate targets, so make -j runs them side by side.
+top_rules_ratios := 2.125 2.5
+top_rules_by_ratio := protocol crossing run_early short_settle
+top_rules_parts := timer early_swap \
+  $(foreach part,$(top_rules_by_ratio),$(addprefix $(part)-ratio,$(top_rules_ratios)))
 top_rules_dir_early_swap := early_swap
 top_rules_dir_run_early := run_early
 top_rules_expect_early_swap := FAIL
 top_rules_expect_run_early := FAIL
 top_rules_expect_short_settle := FAIL
 
-.PHONY: $(top_rules_parts:%=proof-top-rules-%)
+# a run's part, its task in the proof's configuration, its folder and the result it must give
+top_rules_part = $(firstword $(subst -, ,$1))
+top_rules_task = $(subst .,_,$(subst -,_,$1))
+top_rules_dir = $(or $(top_rules_dir_$(call top_rules_part,$1)),top_prove)
+top_rules_expect = $(or $(top_rules_expect_$(call top_rules_part,$1)),PASS)
+
+.PHONY: $(top_rules_parts:%=proof-top-rules-%) $(top_rules_ratios:%=proof-top-rules-ratio%)
 
 proof-top-rules: $(top_rules_parts:%=proof-top-rules-%)
 
+$(foreach ratio,$(top_rules_ratios),$(eval proof-top-rules-ratio$(ratio): proof-top-rules-timer \
+  proof-top-rules-early_swap $(foreach part,$(top_rules_by_ratio),proof-top-rules-$(part)-ratio$(ratio))))
+
 $(top_rules_parts:%=proof-top-rules-%): proof-top-rules-%: $(PROOF_BUILD)/top_prove/stamp \
   $(PROOF_BUILD)/early_swap/stamp $(PROOF_BUILD)/run_early/stamp
-	@$(call proof_run,top_rules,$*,$(or $(top_rules_dir_$*),top_prove),$(or $(top_rules_expect_$*),PASS))
+	@$(call proof_run,top_rules,$(call top_rules_task,$*),$(call top_rules_dir,$*),$(call top_rules_expect,$*))
 
 # leave the including makefile's default goal as it was
 .DEFAULT_GOAL := $(formal_default_goal)

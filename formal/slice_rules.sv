@@ -43,7 +43,9 @@ module slice_rules #(
   // at most two in a row
   // The top's proof keeps them apart after the swap only with ideal synchronizers. The constraints let each
   // Gray pointer bit of the crossing arrive up to one core period late, so two pops can meet, but three
-  // pointer steps still span more than three core periods.
+  // pointer steps still span more than three core periods. Two bus periods less one core period is
+  // 3.824 ns against 3.528 ns at 850 MHz, and 4.0 ns against 3.0 ns at 1 GHz, so the bound is the same
+  // at both clock ratios.
   logic tick_in_order;
   logic runs_short;
 

@@ -36,6 +36,7 @@ rtl/tms_slice_queue_state.sv
 rtl/tms_slice_fetch_tracker.sv
 rtl/tms_slice_pick.sv
 rtl/tms_slice_first_set.sv
+clock_ratio.sv
 top_parts.sv
 crossing_protocol.sv
 top_rules.sv

@@ -1,6 +1,9 @@
 // the slice rules at the top's eight slice ports, proved in parts, with the bus clock slower than half the
-// core clock
-module top_rules_proof (
+// core clock, or at the exact ratio of the two periods given
+module top_rules_proof #(
+  parameter int CORE_PERIOD_PS = 0,
+  parameter int BUS_PERIOD_PS = 2500
+) (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        bus_clk,
@@ -25,36 +28,19 @@ module top_rules_proof (
   input  logic [39:0] scan_in
 );
 
-  // clock edges
-  // The clocks are free inputs, and a register samples its inputs as they were one step before its edge.
-  // A core edge at the step of a bus edge therefore sees the old bus phase and counts toward neither
-  // period, so a bus edge needs two core edges strictly inside the period that it ends. The count uses
-  // the two clocks because the reader ignores a gclk attribute and would leave such registers unclocked.
-  logic       bus_phase = 1'b0;
-  logic       core_phase = 1'b0;
-  logic [1:0] phase_edges = 2'd2;
+  // clocks: at least two core edges strictly inside every bus period, or the exact ratio given
   logic [1:0] core_edges;
   logic [1:0] core_resets = '0;
   logic [1:0] bus_resets = '0;
 
-  always_ff @(posedge bus_clk) begin
-    bus_phase <= !bus_phase;
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (core_phase != bus_phase) begin
-      core_phase <= bus_phase;
-      phase_edges <= 2'd1;
-    end else if (phase_edges != 2'd2) begin
-      phase_edges <= phase_edges + 2'd1;
-    end
-  end
-
-  assign core_edges = core_phase == bus_phase ? phase_edges : 2'd0;
-
-  always @(posedge bus_clk) begin
-    assume (core_edges == 2'd2);
-  end
+  clock_ratio #(
+    .CORE_PERIOD_PS (CORE_PERIOD_PS),
+    .BUS_PERIOD_PS  (BUS_PERIOD_PS)
+  ) u_clocks (
+    .core_clk   (core_clk),
+    .bus_clk    (bus_clk),
+    .core_edges (core_edges)
+  );
 
   // both resets are held for the first two edges of their clocks
   always_ff @(posedge core_clk) begin
@@ -139,7 +125,8 @@ module top_rules_proof (
     .settled   (settled)
   );
 
-  // the slot timer alone, or the crossing with the fan-out
+  // the slot timer alone, which keeps no logic of the bus clock and so holds at any ratio, or the crossing
+  // with the fan-out
 `ifdef TIMER_PART
   top_timer_part u_part (
     .clk          (core_clk),

@@ -325,3 +325,5 @@ Records
    grade-1ghz
    slice-ir-1ghz
    ir-1ghz
+   proof-1ghz
+   throughput-1ghz

@@ -3,7 +3,7 @@ include tools/tools.mk
 BUILD ?= build
 tb_build := $(BUILD)/tb
 tb_tests := workload latency shaping long_queue credit swap core_reset bus_reset enq_flood fetch idle_slots random
-tb_period_ns := 1.176
+tb_period_ns = $(or $(core_period_ns),1.176)
 tb_entries := 8 16 24
 
 tb_bench := tb/tms_ref_model.sv tb/tms_tb_ahb_master.sv tb/tms_tb_queue_manager.sv tb/tms_tb_link_memory.sv \
@@ -65,14 +65,37 @@ $(tb_build)/entries%/Vtms_tb: $(tb_rtl) $(tb_models) $(tb_bench) $(tb_bound)
 	  $(filter-out rtl/tms_slice.sv,$(tb_rtl)) $(tb_build)/entries$*/tms_slice.sv $(tb_bench) $(tb_bound) \
 	  > $(tb_build)/entries$*/build.log 2>&1 || { grep -A3 '%Error' $(tb_build)/entries$*/build.log | head -40; exit 1; }
 
+# The grade's least dequeue rate is 3,999 dequeues in the workload's window of 4,000 cycles, and the latency
+# run must take at most 10 cycles from slot to dequeue. A core period without its own least rate fails
+# unless TB_LEAST_MPPS is given.
+tb_least_mpps_1.176 := 850.0
+tb_least_mpps_1.0 := 999.7
+TB_LEAST_MPPS ?= $(tb_least_mpps_$(tb_period_ns))
+TB_MOST_SLOT_CYCLES ?= 10
+
+# $(call tb_figure,LOG,NAME,LIMIT,COMPARISON): the FIGURE line's value, which must be a number and
+# compare with the limit as >= or <=
+tb_figure = value=$$(sed -n 's/^FIGURE $2 //p' $1); \
+  if awk -v value="$$value" -v limit="$3" \
+       'BEGIN { exit !(value ~ /^[0-9]+(\.[0-9]+)?$$/ && limit ~ /^[0-9]+(\.[0-9]+)?$$/ && value + 0 $4 limit + 0) }'; \
+  then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+  echo "  $2 $${value:-missing}, limit $4 $(or $3,missing): $$verdict"
+
 throughput: $(foreach e,$(tb_entries),$(tb_build)/entries$(e)/Vtms_tb)
 	@failed=0; \
 	for e in $(tb_entries); do \
-	  $(tb_build)/entries$$e/Vtms_tb +test=workload +period_ns=$(tb_period_ns) > $(tb_build)/entries$$e/workload.log 2>&1; \
-	  verdict=$$(grep -v '^- ' $(tb_build)/entries$$e/workload.log | tail -1); \
-	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
-	  echo "FETCH_ENTRIES $$e: $$(grep '^FIGURE deq_mpps' $(tb_build)/entries$$e/workload.log || echo 'FIGURE deq_mpps missing'), $$verdict"; \
+	  echo "FETCH_ENTRIES $$e at $(tb_period_ns) ns:"; \
+	  for t in workload latency; do \
+	    log=$(tb_build)/entries$$e/$$t.log; \
+	    $(tb_build)/entries$$e/Vtms_tb +test=$$t +period_ns=$(tb_period_ns) > $$log 2>&1; \
+	    verdict=$$(grep -v '^- ' $$log | tail -1); \
+	    if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then failed=$$((failed + 1)); verdict="BENCH FAIL"; fi; \
+	    echo "  $$t: $$verdict"; \
+	  done; \
+	  $(call tb_figure,$(tb_build)/entries$$e/workload.log,deq_mpps,$(TB_LEAST_MPPS),>=); \
+	  $(call tb_figure,$(tb_build)/entries$$e/latency.log,slot_to_deq_cycles,$(TB_MOST_SLOT_CYCLES),<=); \
 	done; \
+	echo "$$failed failed"; \
 	test $$failed -eq 0
 
 # the reset run in the four-state simulator: no valid, ready or response output may be unknown after reset
