@@ -197,7 +197,7 @@ signoff_step = echo "=== $1 started"; \
   grep -h '^SIGNOFF \|^FAIL\|^ERROR\|^OPEN' $(signoff_steps_dir)/$1.log | cut -c1-240; \
   echo "=== $1 $$(cat $(signoff_steps_dir)/$1.result)"
 
-signoff-grade: $(release_layout) handoff
+signoff-grade: $(release_layout) handoff-grade
 	@rm -rf $(signoff_steps_dir) && mkdir -p $(signoff_steps_dir)
 	@$(call signoff_step,signoff-tms_slice,$(call signoff_run,tms_slice$(grade),tms_slice,tms_slice$(grade),$(SIGNOFF_SLICE_CORES)))
 	@$(foreach top,$(signoff_tops),( $(call signoff_step,signoff-$(top),$(call signoff_run,$(signoff_config_$(top)),$(signoff_level_$(top)),$(top),$(SIGNOFF_TOP_CORES))) ) & ) wait
@@ -250,8 +250,12 @@ timing_report = TIMING_LEVEL=$1 TIMING_MODE=$2 TIMING_CORNER=$3 TIMING_LIBS='$(c
   $(PNR_RUN) flow/timing_reports.tcl > $(handoff)/timing/$1_$2_$3.log 2>&1 \
   || { failed=$$((failed + 1)); tail -10 $(handoff)/timing/$1_$2_$3.log; };
 
-.PHONY: handoff
-handoff: $(release_layout) $(slice_views)/views.done
+.PHONY: handoff handoff-grade
+# every grade: the 850 MHz grade into build/handoff, the 1 GHz grade into build/1ghz/handoff
+handoff: handoff-grade
+	$(if $(GRADE),,$(MAKE) --no-print-directory GRADE=1ghz BUILD=$(BUILD)/1ghz handoff-grade)
+
+handoff-grade: $(release_layout) $(slice_views)/views.done
 	rm -rf $(handoff) $(top_views)
 	mkdir -p $(handoff)/timing $(top_views)
 	$(foreach level,$(levels),cp $(release_results_$(level))/6_final.gds $(handoff)/$(level).gds && \

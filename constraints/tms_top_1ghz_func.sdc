@@ -91,12 +91,14 @@ if {[info exists ::env(LAYOUT_FLOW)]} {
 }
 
 # The budgets count from the mean arrival at all registers of a clock, the slices' own included, which the
-# layout sees only through their views. The slices' registers come up to 35 ps ahead of the top's (flat
-# timing of the first routed top), so repair pads the core inputs' hold by 40 ps more.
+# layout sees only through their views. In the grade's first routed top that mean lay within 2 ps of the
+# top's own at SS and FF (flat timing), and the inputs reach the top's registers alone, so repair pads the
+# core inputs' hold by 15 ps more. The 40 ps of the 850 MHz grade left 71 ps of hold at FF on the fetch
+# response inputs and cost them their setup at SS.
 if {[info exists ::env(LAYOUT_FLOW)]} {
   set core_inputs [get_ports {core_rst_n enq_valid enq_desc[*] deq_ready fetch_req_ready fetch_rsp_valid
     fetch_rsp_data[*] credit_strobe[*]}]
-  set_input_delay {*}$core -min -40 $core_inputs
+  set_input_delay {*}$core -min -15 $core_inputs
 }
 
 # configuration crossing

@@ -66,7 +66,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 # The slice's routed netlist stands in for each instance in the top's netlist simulations. Its power at the
 # top is then given here, as the slice's own sign-off records it.
 [power]
-macro_mw.tms_slice = 56.6
+macro_mw.tms_slice = 56.43
 
 [[macro]]
 name = "tms_slice"
