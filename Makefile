@@ -262,7 +262,8 @@ handoff-grade: $(release_layout) $(slice_views)/views.done
 	  cp $(release_results_$(level))/6_final.v $(handoff)/$(level).v && \
 	  cp $(release_results_$(level))/6_final.spef $(handoff)/$(level).spef && \
 	  cp $(release_def_$(level)) $(handoff)/$(level).def && \
-	  cp $(call sdc,$(level),func) $(call sdc,$(level),shift) $(handoff)/ &&) true
+	  cp $(call sdc,$(level),func) $(handoff)/$(level)_func.sdc && \
+	  cp $(call sdc,$(level),shift) $(handoff)/$(level)_shift.sdc &&) true
 	cp $(slice_views)/tms_slice.lef $(slice_views)/tms_slice_ss.lib $(slice_views)/tms_slice_tt.lib \
 	  $(slice_views)/tms_slice_ff.lib $(handoff)/
 
