@@ -70,7 +70,8 @@ reset_rtl := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wil
 
 # $(call reset_run,FOLDER,SOURCES,OPTIONS): the reset bench, its report and its verdict
 reset_run = rm -rf $1 && mkdir -p $1 && printf '%s\n' $(abspath $2 scripts/reset_x_tb.sv) > $1/files.f \
-  && cd $1 && { $(SIM_RUN) $(SIM_CHECK_FLAGS) $3 $(SIM_FILES) files.f $(SIM_TOP) reset_x_tb > sim.log 2>&1; \
+  && cd $1 && { $(SIM_RUN) $(SIM_CHECK_FLAGS) $3 $(SIM_FILES) files.f $(SIM_TOP) reset_x_tb \
+  +core_period_ns=$(or $(core_period_ns),1.176) > sim.log 2>&1; \
   status=$$?; tail -20 sim.log; test $$status -eq 0 && grep -q '^RESET X PASS' sim.log; }
 
 .PHONY: reset-x-rtl reset-x-netlist reset-x-damaged

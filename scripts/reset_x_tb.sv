@@ -2,12 +2,13 @@
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD_NS = 1.176;
   localparam real BUS_PERIOD_NS = 2.5;
   localparam int RESET_CYCLES = 16;
   localparam int POWER_UP_CYCLES = 24;
   localparam int RUN_CYCLES = 300;
 
+  // core period of the grade, +core_period_ns=1.0 for the 1 GHz grade
+  real core_period_ns = 1.176;
   logic core_clk = 1'b0;
   logic bus_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -63,12 +64,16 @@ module reset_x_tb;
     .scan_out        (scan_out)
   );
 
-  always #(CORE_PERIOD_NS / 2) core_clk = ~core_clk;
-
-  // bus clock, offset from the core clock
+  // clocks, the bus clock offset from the core clock
   initial begin
-    #(CORE_PERIOD_NS / 3);
-    forever #(BUS_PERIOD_NS / 2) bus_clk = ~bus_clk;
+    void'($value$plusargs("core_period_ns=%f", core_period_ns));
+    fork
+      forever #(core_period_ns / 2) core_clk = ~core_clk;
+      begin
+        #(core_period_ns / 3);
+        forever #(BUS_PERIOD_NS / 2) bus_clk = ~bus_clk;
+      end
+    join
   end
 
   always @(negedge core_clk) begin
