@@ -295,6 +295,96 @@ whose sources the run read.
      - 38
      - 0 (router 0)
      - 5,135 cells + 8 slices
+   * - 1 GHz first synthesis
+     - slice
+     - e292b35
+     - synthesis
+     - +5
+     - 0
+     -
+     -
+     -
+     - 3,095 (9,185 cells)
+   * - 1 GHz first synthesis
+     - top
+     - e292b35
+     - synthesis
+     - +9
+     - 0
+     -
+     -
+     -
+     - 3,602 (20,928 cells)
+   * - 1 GHz first placement
+     - slice
+     - e292b35
+     - global placement
+     - +68.7
+     - 0
+     - +17.0
+     -
+     -
+     -
+   * - 1 GHz first placement
+     - top
+     - e292b35
+     - global placement
+     - +123.2
+     - 0
+     - +20.9
+     -
+     -
+     -
+   * - 1 GHz first routing, release 1.0 mesh
+     - slice
+     - e292b35
+     - GDS, sign-off
+     - +59.1
+     - 0
+     - +12.3
+     - 4
+     - 0
+     - 1,803 cells + 1,826 macros
+   * - 1 GHz first routing, release 1.0 mesh
+     - top
+     - e292b35
+     - GDS, timing
+     - +33.1
+     - 0
+     - +10.7
+     - 70
+     - 223 (M8 and M9 supply straps)
+     -
+   * - 1 GHz grid and spread SRAM clock buffers
+     - slice
+     - e292b35
+     - GDS, sign-off
+     - +58.4
+     - 0
+     - +10.9
+     -
+     - 0
+     - 1,856 cells + 1,826 macros
+   * - 1 GHz grid
+     - top
+     - e292b35
+     - GDS, timing
+     - -9.2
+     - -202.7
+     - +11.1
+     -
+     - 0 (router 0)
+     -
+   * - 1 GHz grid, 15 ps input hold pad
+     - top
+     - e292b35
+     - GDS, timing
+     - +10.4
+     - 0
+     - +10.4
+     -
+     - 0 (router 0)
+     -
 
 Records
 -------
@@ -327,3 +417,4 @@ Records
    ir-1ghz
    proof-1ghz
    throughput-1ghz
+   closure-1ghz
