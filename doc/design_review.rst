@@ -455,7 +455,7 @@ before the grade's layout was judged.
        about +4.6% a listed miss.
      - the floorplan's die sizing; the targets check (drop-in outline);
        runs, 1 GHz grade
-     - see the table's note
+     - 1,468 um² of cells at scan-flop area, 53.8%, drop-in outline kept
    * - G2
      - The top's 12.7 mV at the slices' nodes is 5.9 mV of mesh spreading and
        6.8 mV of local path. At 1 GHz a 2.0% share (14.0 mV) would need 12%
@@ -467,7 +467,7 @@ before the grade's layout was judged.
        from the slice pins and the M7 and V7 over them.
      - IR runs of both levels on the grade's power-virus activity, a table
        of each grid change, the IR sum in the targets check
-     - see the table's note
+     - top 1.764% and 1.776%, slice 0.244% and 0.273%, both levels at 1.25 times 2.51% and 2.56%
    * - G3
      - A link memory that meets the 850 MHz note (48 cycles, 56.5 ns) takes
        57 cycles at 1 GHz. At 8 entries 57 + 10 > 64 gives 955 Mpps.
@@ -476,21 +476,21 @@ before the grade's layout was judged.
        the 8-entry setting needs. 24 entries allow 182 cycles.
      - ``make throughput`` at 8, 16 and 24 entries at 1.0 ns; integration
        notes
-     - see the table's note
+     - 1,000.0 Mpps at 8, 16 and 24 entries at 1.0 ns
    * - G4
      - A throughput bound of 999 Mpps at 1.0 ns accepts 3,996 dequeues in the
        4,000-cycle window, where 850 Mpps at 1.176 ns needs all 4,000.
      - low
      - The bound is 999.7 Mpps, which needs 3,999.
      - the bench's workload on the 1 GHz configuration
-     - see the table's note
+     - 1,000.0 Mpps, 4,000 dequeues
    * - G5
      - The released shift constraints bound the crossing at 1,176 ps, which
        fails a 1.0 ns longest delay in shift mode.
      - low
      - Both modes of the grade bound the crossing at 1,000 ps.
      - sign-off's constraint checks in both modes of the 1 GHz top
-     - see the table's note
+     - both modes bound at 1,000 ps; the sdc checks pass
    * - G6
      - The pending list's one row, ``*``, lets any item of any
        configuration be listed, the 850 MHz grade's included.
@@ -499,7 +499,7 @@ before the grade's layout was judged.
        the 850 MHz grade's too if an RTL change reopens it. The README and
        the closing record name every row.
      - the release run's pending list
-     - see the table's note
+     - the rows name the bench run test=swap and the runs that need it
    * - G7
      - Scaled by 1.176, the top drops 2.134% and the slice 0.312%, 2.446% in
        all, over 2.4% whatever the split. The plan's M7 straps and V7 stacks
@@ -513,7 +513,7 @@ before the grade's layout was judged.
        power-virus run rather than a flat scaling.
      - IR runs of both levels of the grade; the floorplan check of the M6
        bands; the slice's routing
-     - see the table's note
+     - drop lowered at both levels; sum 2.01% and 2.05% at the power-virus power
    * - G8
      - The plan forbade a register on the slot-to-dequeue path because the
        bench measures 10 cycles, while its own Latency table sums to 9, so a
@@ -525,7 +525,7 @@ before the grade's layout was judged.
        is 10 and a register would make it 11.
      - the bench's latency run (``FIGURE slot_to_deq_cycles``); the slice's
        timing at 1.0 ns
-     - see the table's note
+     - 10 cycles at 1.0 ns; slice setup +70.9 ps with no register added
    * - G9
      - The top's side of a slice port was sized for 75 um of wire, but the
        pick reports of a west-column slice run about 300 um to the credit
@@ -535,7 +535,7 @@ before the grade's layout was judged.
      - The plan names these paths and holds them by the top's own timing
        and by flat timing, not by the share alone.
      - sign-off timing of the 1 GHz top; flat timing at SS and FF
-     - see the table's note
+     - top setup +10.4 ps at the fetch inputs, flat +9.8 ps; the pick paths are not the worst
    * - G10
      - The port delays are held in picoseconds, but the link memory's round
        trip in cycles. At 8 entries a link memory that keeps 56.5 ns (57
@@ -545,7 +545,7 @@ before the grade's layout was judged.
        cycles, and a 56.5 ns link memory needs at least 9 entries.
      - ``make throughput`` at 8 entries at 1.0 ns with the bench's 48-cycle
        link memory; integration notes
-     - see the table's note
+     - 1,000.0 Mpps at 8 entries with the bench's 48-cycle link memory
    * - G11
      - 3,999 dequeues in 4,000 cycles at 850 MHz give 849.8 Mpps, below the
        850 Mpps target, so the plan's row that asked for 3,999 at both
@@ -554,7 +554,7 @@ before the grade's layout was judged.
      - The targets table asks for 4,000 dequeues at 850 MHz and 3,999 at
        1 GHz.
      - the bench's workload at both grades
-     - see the table's note
+     - 850.3 Mpps (4,000) at 1.176 ns, 1,000.0 Mpps at 1.0 ns
 
 The result of each row is given by the runs of the grade (runs, 1 GHz
 grade), which name the run that decided it.

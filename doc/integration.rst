@@ -12,7 +12,9 @@ Each figure names the run that made it. The release run is that of release
 1.1, whose top is release 1.0's routed top with its supply mesh redrawn
 (runs, supply mesh ECO); the slice, and every figure of the top that the
 mesh does not move, are as in release 1.0. Figures that rest on the SRAMs'
-typical-only timing view or on their stated power are marked as estimates.
+typical-only timing view or on their stated power are marked as estimates. The
+1 GHz grade's figures, in section 1 GHz grade, come from the sign-off runs
+of release 1.2.
 
 Floorplan
 ---------
@@ -457,6 +459,78 @@ credit limit, and a served port's limit must be above the reserve of 40, so
 a served port needs a FIFO of at least 41 packets. The limits return to 64 at
 every core reset, so a FIFO shallower than 64 packets needs its limit written
 before the first frame swap.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is the same block built for a core clock of 1.000 ns, 1,000
+Mpps. It replaces the 850 MHz grade in place: the outline, the pins and
+their order, the bump plan, the block's supply pins on M9 and the layers are
+those of the sections above, and so are the resets, scan, the port budgets
+and the hand-off. The grade's views and reports are written into
+``build/1ghz/handoff`` (``make handoff``). This section gives what differs.
+
+.. list-table:: What differs at 1 GHz (release run of release 1.2)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 850 MHz grade
+     - 1 GHz grade
+   * - ``core_clk`` in func mode
+     - 850 MHz (1.176 ns)
+     - 1 GHz (1.000 ns)
+   * - core to bus clock ratio
+     - 2.125
+     - 2.5
+   * - bound of the configuration crossing's paths, both modes
+     - 1,176 ps
+     - 1,000 ps
+   * - core scan chains in func mode, 40% of the period
+     - 470 ps
+     - 400 ps
+   * - clock insertion delay in the top's views, ``core_clk``, SS / TT / FF
+     - see section Clocks
+     - 326 to 363 ps / 241 to 272 ps / 192 to 221 ps
+   * - clock insertion delay in the top's views, ``bus_clk``, SS / TT / FF
+     - see section Clocks
+     - 108 to 120 ps / 81 to 89 ps / 65 to 72 ps
+   * - link memory's round trip
+     - 48 core cycles (56.5 ns)
+     - 48 core cycles (48 ns)
+   * - power at the power-virus activity (estimate)
+     - 391.8 mW
+     - 459.1 mW, of which the slices take 8 × 56.43 mW
+   * - current on each rail (estimate)
+     - 560 mA, 700 mA at 1.25 times
+     - 656 mA, 820 mA at 1.25 times
+   * - mean current of one bump (estimate)
+     - 35 mA, 44 mA at 1.25 times
+     - 41 mA, 51 mA at 1.25 times
+   * - static IR drop, slice (estimate)
+     - 0.237% VDD, 0.265% VSS, share 0.5%
+     - 0.244% VDD, 0.273% VSS, share 0.35%
+   * - static IR drop, top (estimate)
+     - 1.814% on each rail, share 1.9%
+     - 1.764% VDD, 1.776% VSS, share 2.05%
+   * - both levels at 1.25 times the power (estimate)
+     - 2.56% VDD, 2.60% VSS
+     - 2.51% VDD, 2.56% VSS
+
+The outline did not move: the slice synthesized to 1,468 um² of cells at
+scan-flop area, inside the 1,481 um² that its outline holds at 54%, so the
+grade is a drop-in. Inside the block the grid differs, which the chip does
+not see. Each slice has 19 M6 supply pins a rail, every 2.1 um, and the
+top's M7 straps stand in VDD and VSS pairs every 1.874 um. The M9 straps
+that the bumps land on are those of section Power, the first VDD strap's
+centre at x = 2.44 um.
+
+The link memory's bound of 48 core cycles stays as section Partners in the
+core clock domain gives it, and at 1 GHz it is 48 ns, where the 850 MHz
+grade allowed 56.5 ns. Only a block built with 8 tracker entries needs it.
+The bound is 8·E − 10 cycles for E entries (the design plan, section Fetch
+round trip), so the block as built, with 24, allows 182 cycles, and a link
+memory that keeps its 56.5 ns (57 cycles) needs 9 entries or more.
 
 Hand-off
 --------
