@@ -45,6 +45,12 @@ Results
      - 2, 3 and 2
      - 12 of 12
      - 25.3 minutes (1,518 s)
+   * - four lanes, fresh clone of 8f8514f (release 1.2), no ``HOME``
+       (``.ci/run``), beside the release run's 1 GHz sign-off at ``-j 7``
+       and ``-j 5``
+     - 4, 6, 2 and 3
+     - 17 of 17
+     - 15.0 minutes (897 s)
 
 The slowest lanes are the two function checks, 687 s for the slice and
 711 s for the top, most of it their mutant runs. CI no longer places the
@@ -54,3 +60,12 @@ The run of release 1.1 shared the machine with the release run's sign-off,
 so its lanes had 7 threads in all, not 12. Its top lane took 1,491 s,
 nearly all of it the top's function checks, and the slice lane 1,166 s.
 With the lanes' own 12 threads, as in the run of c89ad27, it was not timed.
+
+Release 1.2 adds a fourth lane of 3 threads for the 1 GHz grade: its slice
+through global placement with the placed checks (29 s), sign-off's early
+checks of both levels (115 s and 180 s) and the lock, design and bench
+checks of both levels (197 s and 174 s), 695 s in all. The grade's function
+checks end OPEN, since its bench run ``test=swap`` is on the pending list,
+and an OPEN verdict passes the step. The run shared the machine with the
+release run, so its lanes had fewer than their 15 threads. It was not timed
+alone.
