@@ -385,6 +385,56 @@ whose sources the run read.
      -
      - 0 (router 0)
      -
+   * - release 1.2, clean checkout
+     - slice
+     - e292b35
+     - GDS, sign-off
+     - +136.5
+     - 0
+     - +12.2
+     - 10
+     - 0
+     - 1,822 cells + 1,826 macros
+   * - release 1.2, clean checkout
+     - top of 1.0
+     - e292b35
+     - GDS, sign-off
+     - +193.3
+     - 0
+     - +12.1
+     - 38
+     - 0 (223 M8 and M9 supply straps, wide-metal spacing)
+     - 5,135 cells + 8 slices
+   * - release 1.2, clean checkout
+     - top, mesh ECO
+     - e292b35
+     - ECO, sign-off
+     - +193.2
+     - 0
+     - +12.1
+     - 38
+     - 0 (router 0)
+     - 5,135 cells + 8 slices
+   * - release 1.2, clean checkout, 1 GHz
+     - slice
+     - e292b35
+     - GDS, sign-off
+     - +70.9
+     - 0
+     - +13.7
+     - 10
+     - 0
+     - 1,856 cells + 1,826 macros
+   * - release 1.2, record run, 1 GHz
+     - top
+     - e292b35
+     - GDS, sign-off
+     - +10.4
+     - 0
+     - +10.4
+     - 37
+     - 0 (router 0)
+     - 5,112 cells + 8 slices
 
 Records
 -------
@@ -418,3 +468,4 @@ Records
    proof-1ghz
    throughput-1ghz
    closure-1ghz
+   release-1.2
