@@ -43,19 +43,17 @@ Every figure of the 850 MHz grade equals release 1.1's: setup +136.5 ps
 and hold +12.2 ps in the slice, +193.2 ps and +12.1 ps in the ECO's top,
 IR 0.237% and 0.265% in the slice and 1.814% at the top, 850.3 Mpps.
 
-1 GHz grade::
+1 GHz grade, 9 of 11 steps passed in 85.9 minutes::
 
    SIGNOFF FAIL tms_slice_1ghz (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF OPEN tms_top_1ghz (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, faults, record
+   SIGNOFF FAIL tms_top_1ghz (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, faults
+   9 passed, 2 failed in the 1ghz grade
 
-The first line is the release run's. The second is the top's record run on
-the same database, without the release bars, under which its open items
-fail
-
-The slice's 25 passed checks include timing, IR, DRC, LVS, equivalence,
-crossings and the record. Its failures are the bench run ``test=swap`` and
-the runs that need it, which are on the pending list and, under the release
-bars, fail::
+The passed checks of both levels include timing, IR, DRC, LVS,
+equivalence, crossings and the record. The failures are the bench run
+``test=swap`` and the runs that need it, which are on the pending list and,
+under the release bars, fail, and at the top the check of levels, which
+fails with the slice's report::
 
    fail run/test=swap: BENCH FAIL, after: ERROR swap edge 2172: testbench: frame-end write to word 224 ended at position 1019
    error run: run test=swap of tms_tb does not pass [coverage]
@@ -109,14 +107,12 @@ Figures
      - 1,000.0 Mpps, 10 cycles
      -
 
-The own checks of the 1 GHz grade ran in the clone's first run at be8144f,
-before any sign-off report existed. The router's count on the routed top
-(0), scan shift through the slice's 4 and the top's 40 chains, the
-four-state reset of the RTL and of the routed netlists at 1.0 ns, flat
-timing in both modes at SS and FF, and the M4 width of the merged top (with
-its damaged copy, which failed as it must) passed. The targets check, which
-reads the sign-off reports, failed for want of them, and passed with none
-failed on the record runs' reports, which come from the same databases::
+Every own check of the 1 GHz grade passed: the router's count on the
+routed top (0), scan shift through the slice's 4 and the top's 40 chains,
+the four-state reset of the RTL and of the routed netlists at 1.0 ns (1,002
+core and 392 bus cycles after reset), flat timing in both modes at SS and
+FF, the targets check, and the M4 width of the merged top with its damaged
+copy, which failed as it must::
 
    PASS  drop-in outline: 97.20 x 64.80 um against 97.20 x 64.80 um: the same outline
    PASS  SLVT share tms_slice: 2.0% (268 of 13453 cells without tap, fill and decap; at most 32%)
