@@ -73,151 +73,99 @@ proc nearest_leaf {block root x y} {
   return [$best getInst]
 }
 
-# rail segments for SRAM clock buffers
-# An SRAM clock buffer draws as much current as ten flops or more. Set at its pins, it is legalized into the
-# strip that the channel's blockage leaves at the row end beside its SRAM, where the rail reaches an M5 strap
-# on one side only, and both buffers of a facing pair can land on one rail there. SRAM_CLOCK_BUFFER_PLACE=spread
-# fixes each buffer in a rail segment between VDD and VSS straps that no other SRAM clock buffer touches.
-# first_pin, the default, leaves it at its SRAM's first clock pin for the detailed placer.
+# SRAM clock buffer placement
+# first_pin, the default, sets each buffer at its SRAM's first clock pin for the detailed placer. row_end fixes
+# it (FIRM) at the end of the channel row that holds the pins, beside the row's end cap, where the grid gives
+# the rails a short VSS and VDD strap pair (the grid's clock pin straps). The buffer's rails then reach M5
+# on both sides, which this script checks.
 set sram_buffer_placement first_pin
 if {[info exists ::env(SRAM_CLOCK_BUFFER_PLACE)] && $::env(SRAM_CLOCK_BUFFER_PLACE) ne ""} {
   set sram_buffer_placement $::env(SRAM_CLOCK_BUFFER_PLACE)
 }
-if {$sram_buffer_placement ni {first_pin spread}} {
-  error "SRAM_CLOCK_BUFFER_PLACE is first_pin or spread, not $sram_buffer_placement"
+if {$sram_buffer_placement ni {first_pin row_end}} {
+  error "SRAM_CLOCK_BUFFER_PLACE is first_pin or row_end, not $sram_buffer_placement"
 }
 
-proc m5_straps {block net_name} {
-  set straps {}
+# M5 strap centres of a net that cross a row
+proc row_straps {block net_name box} {
+  set xs {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia] || [$sbox getWireShapeType] ne "STRIPE" || [[$sbox getTechLayer] getName] ne "M5"} {
         continue
       }
-      lappend straps [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [$sbox yMin] [$sbox yMax]]
-    }
-  }
-  if {![llength $straps]} {
-    error "no M5 straps on $net_name"
-  }
-  return $straps
-}
-
-# straps of a net that cross the whole row, sorted by x
-proc row_straps {straps box} {
-  set xs {}
-  foreach strap $straps {
-    lassign $strap x bottom top
-    if {$x > [$box xMin] && $x < [$box xMax] && $bottom <= [$box yMin] && $top >= [$box yMax]} {
-      lappend xs $x
-    }
-  }
-  return [lsort -integer -unique $xs]
-}
-
-proc overlaps_fixed {fixed x_min y_min x_max y_max} {
-  foreach box $fixed {
-    lassign $box left bottom right top
-    if {$x_min < $right && $x_max > $left && $y_min < $top && $y_max > $bottom} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# pairs of neighbouring straps
-proc segments {xs} {
-  set pairs {}
-  for {set index 1} {$index < [llength $xs]} {incr index} {
-    lappend pairs [lindex $xs [expr {$index - 1}]] [lindex $xs $index]
-  }
-  return $pairs
-}
-
-# the free site nearest the middle of a segment, or empty
-proc free_site {row fixed left right width} {
-  set box [$row getBBox]
-  set left [expr {max($left, [$box xMin])}]
-  set right [expr {min($right, [$box xMax])}]
-  set origin [lindex [$row getOrigin] 0]
-  set site [$row getSpacing]
-  set middle [expr {$origin + round(double(($left + $right - $width) / 2 - $origin) / $site) * $site}]
-  for {set step 0} {$step * $site <= $right - $left} {incr step} {
-    foreach cell_x [list [expr {$middle - $step * $site}] [expr {$middle + $step * $site}]] {
-      if {$cell_x >= $left && $cell_x + $width <= $right
-          && ![overlaps_fixed $fixed $cell_x [$box yMin] [expr {$cell_x + $width}] [$box yMax]]} {
-        return $cell_x
+      if {[$sbox yMin] <= [$box yMin] && [$sbox yMax] >= [$box yMax]} {
+        lappend xs [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
       }
     }
   }
-  return ""
+  return $xs
 }
 
-# the free site nearest the pins in a rail segment that no SRAM clock buffer has yet
-proc rail_slot {block master x y} {
-  set width [$master getWidth]
+# the site at the end of the row that holds (x, y) and ends nearest x, clear of the row's end cap
+proc row_end_site {block master x y} {
   set best {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    set fixed {}
-    foreach cell $::fixed_boxes {
-      if {[lindex $cell 1] < [$box yMax] && [lindex $cell 3] > [$box yMin]} {
-        lappend fixed $cell
-      }
+    if {$y < [$box yMin] || $y >= [$box yMax]} {
+      continue
     }
-    foreach {vss_left vss_right} [segments [row_straps $::rail_straps(VSS) $box]] {
-      foreach {vdd_left vdd_right} [segments [row_straps $::rail_straps(VDD) $box]] {
-        set left [expr {max($vss_left, $vdd_left)}]
-        set right [expr {min($vss_right, $vdd_right)}]
-        if {$right - $left < $width} {
-          continue
-        }
-        set keys {}
-        set taken 0
-        foreach rail [list [$box yMin] [$box yMax]] {
-          foreach key [list "VSS $rail $vss_left" "VDD $rail $vdd_left"] {
-            lappend keys $key
-            if {[dict exists $::rail_segments_taken $key]} {
-              set taken 1
-            }
-          }
-        }
-        if {$taken} {
-          continue
-        }
-        set cell_x [free_site $row $fixed $left $right $width]
-        if {$cell_x eq ""} {
-          continue
-        }
-        set distance [expr {abs($cell_x + $width / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
-        if {![llength $best] || $distance < [lindex $best 0]} {
-          set best [list $distance $row $cell_x $keys]
-        }
+    foreach row_end [list [$box xMin] [$box xMax]] {
+      if {![llength $best] || abs($row_end - $x) < [lindex $best 0]} {
+        set best [list [expr {abs($row_end - $x)}] $row $row_end]
       }
     }
   }
   if {![llength $best]} {
-    error "no free rail segment between M5 straps for an SRAM clock buffer near ($x, $y)"
+    error "no row at the clock pins ($x, $y)"
   }
-  return [lrange $best 1 end]
-}
-
-if {$sram_buffer_placement eq "spread"} {
-  foreach net_name {VSS VDD} {
-    set ::rail_straps($net_name) [m5_straps $block $net_name]
-  }
-  set ::rail_segments_taken {}
-  set ::fixed_boxes {}
+  lassign $best distance row row_end
+  set box [$row getBBox]
+  set cap 0
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
-      set box [$inst getBBox]
-      lappend ::fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set cell [$inst getBBox]
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
+        && [$cell yMin] == [$box yMin] && ([$cell xMin] == $row_end || [$cell xMax] == $row_end)} {
+      set cap [$cell getDX]
     }
   }
-  # The detailed placer keeps every cell out of the channels' partial blockages too, so all blockages count.
+  if {$row_end == [$box xMin]} {
+    return [list $row [expr {$row_end + $cap}]]
+  }
+  return [list $row [expr {$row_end - $cap - [$master getWidth]}]]
+}
+
+# A placement blockage under a fixed buffer fails the placement check, so the blockage is cut around the
+# buffer: it is made again as the pieces of its area outside the buffer, with its density.
+proc open_blockage {block box} {
   foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend ::fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set area [$blockage getBBox]
+    lassign [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] left bottom right top
+    if {$right <= [$box xMin] || $left >= [$box xMax] || $top <= [$box yMin] || $bottom >= [$box yMax]} {
+      continue
+    }
+    set pieces [list \
+      [list $left $bottom $right [$box yMin]] \
+      [list $left [$box yMax] $right $top] \
+      [list $left [$box yMin] [$box xMin] [$box yMax]] \
+      [list [$box xMax] [$box yMin] $right [$box yMax]]]
+    set density [$blockage getMaxDensity]
+    set soft [$blockage isSoft]
+    odb::dbBlockage_destroy $blockage
+    foreach piece $pieces {
+      lassign $piece x_min y_min x_max y_max
+      set x_min [expr {max($x_min, $left)}]
+      set x_max [expr {min($x_max, $right)}]
+      set y_min [expr {max($y_min, $bottom)}]
+      set y_max [expr {min($y_max, $top)}]
+      if {$x_max > $x_min && $y_max > $y_min} {
+        set new [odb::dbBlockage_create $block $x_min $y_min $x_max $y_max]
+        $new setMaxDensity $density
+        if {$soft} {
+          $new setSoft
+        }
+      }
+    }
   }
 }
 
@@ -230,23 +178,7 @@ foreach entry $::sram_clock_pins {
 dict for {name entries} $sram_pins {
   lassign [lindex $entries 0] pin root
   lassign [$pin getAvgXY] found x y
-  if {$sram_buffer_placement eq "spread"} {
-    set x 0.0
-    set y 0.0
-    foreach entry $entries {
-      lassign [[lindex $entry 0] getAvgXY] found pin_x pin_y
-      set x [expr {$x + double($pin_x) / [llength $entries]}]
-      set y [expr {$y + double($pin_y) / [llength $entries]}]
-    }
-  }
   set leaf [nearest_leaf $block $root $x $y]
-  if {$sram_buffer_placement eq "spread"} {
-    # The slot can lie far from the pins, so the leaf nearest the slot feeds it: the long wire is then the
-    # buffer's own output, not a branch of the net above the leaves.
-    lassign [rail_slot $block [$leaf getMaster] $x $y] row slot_x keys
-    set leaf [nearest_leaf $block $root [expr {$slot_x + [[$leaf getMaster] getWidth] / 2}] [[$row getBBox] yMin]]
-    lassign [rail_slot $block [$leaf getMaster] $x $y] row slot_x keys
-  }
   set feed NULL
   foreach iterm [$leaf getITerms] {
     if {[$iterm isInputSignal]} {
@@ -267,19 +199,39 @@ dict for {name entries} $sram_pins {
   foreach entry $entries {
     [lindex $entry 0] connect $net
   }
-  if {$sram_buffer_placement eq "spread"} {
-    $buffer setOrient [$row getOrient]
-    $buffer setLocation $slot_x [[$row getBBox] yMin]
-    $buffer setPlacementStatus FIRM
-    foreach key $keys {
-      dict set ::rail_segments_taken $key $buffer_name
+  if {$sram_buffer_placement eq "row_end"} {
+    set pin_x 0.0
+    set pin_y 0.0
+    foreach entry $entries {
+      lassign [[lindex $entry 0] getAvgXY] found entry_x entry_y
+      set pin_x [expr {$pin_x + double($entry_x) / [llength $entries]}]
+      set pin_y [expr {$pin_y + double($entry_y) / [llength $entries]}]
     }
+    lassign [row_end_site $block [$leaf getMaster] $pin_x $pin_y] row cell_x
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $cell_x [[$row getBBox] yMin]
+    $buffer setPlacementStatus FIRM
     set box [$buffer getBBox]
-    lappend ::fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    open_blockage $block $box
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach net_name {VSS VDD} {
+      set west 0
+      set east 0
+      foreach strap [row_straps $block $net_name [$row getBBox]] {
+        if {$strap <= $middle} {
+          incr west
+        } else {
+          incr east
+        }
+      }
+      if {!$west || !$east} {
+        error "the $net_name rail of $buffer_name in row [$row getName] reaches no M5 strap on one side"
+      }
+    }
     set dbu [$block getDbUnitsPerMicron]
     puts [format "sram clock: %s fixed in row %s at (%.3f, %.3f), clock pins at (%.3f, %.3f)" $buffer_name \
       [$row getName] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-      [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      [expr {$pin_x / $dbu}] [expr {$pin_y / $dbu}]]
   } else {
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED

@@ -58,7 +58,7 @@ results = $(BUILD)/$1/results/asap7/$1/base
 define flow_rules
 $(BUILD)/$1/stamps/floorplan.sha: FORCE $(BUILD)/$1/stamps/synth.sha
 	$$(call content_hash,$(BUILD)/$1/stamps/synth.sha tools/tools.mk flow/$1/config.mk flow/$1/floorplan.tcl \
-	  flow/$1/pdn.tcl $(wildcard flow/$1/sram_pin_vias.tcl) flow/scan_replace.tcl flow/rows_under_blockages.tcl \
+	  flow/$1/pdn.tcl $(wildcard flow/$1/sram_*.tcl) flow/scan_replace.tcl flow/rows_under_blockages.tcl \
 	  $(call sdc,$1,func),$(dont_use_cells))
 
 $(BUILD)/$1/stamps/floorplan.done: $(BUILD)/$1/stamps/floorplan.sha | $(BUILD)/$1/synth/$1.v

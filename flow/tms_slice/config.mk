@@ -34,7 +34,8 @@ export POST_TAPCELL_TCL = $(project_dir)/flow/rows_under_blockages.tcl
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(level_dir)/pdn.tcl
-export POST_PDN_TCL = $(level_dir)/sram_pin_vias.tcl
+# The 1 GHz grade adds a short strap pair at each SRAM's clock pins, for the buffer there.
+export POST_PDN_TCL = $(level_dir)/$(if $(TMS_GRADE),sram_clock_straps.tcl,sram_pin_vias.tcl)
 # the grid script reads the speed grade
 export TMS_GRADE
 export MIN_ROUTING_LAYER = M2
@@ -50,6 +51,6 @@ export SCAN_MAX_FLOPS = 1200
 export SKIP_REPORT_METRICS = 1
 
 # clock tree and routing
-# The 1 GHz grade gives each SRAM clock buffer a rail segment of its own between two M5 straps.
-export SRAM_CLOCK_BUFFER_PLACE = $(if $(TMS_GRADE),spread,first_pin)
+# The 1 GHz grade fixes each SRAM clock buffer at the row end beside its pins, over that strap pair.
+export SRAM_CLOCK_BUFFER_PLACE = $(if $(TMS_GRADE),row_end,first_pin)
 include $(level_dir)/route.mk
