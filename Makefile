@@ -173,6 +173,12 @@ signoff-tms_slice signoff-tms_top: signoff-%: layout
 signoff-tms_top-eco: layout eco
 	$(call signoff_run,tms_top_eco,tms_top-eco,tms_top-eco,$(SIGNOFF_CORES))
 
+# slew and arrival at the slice's SRAM clock pins at SS, with the parasitics of the slice's sign-off run
+sram-clock-pins: $(BUILD)/tms_slice/stamps/final.done
+	QUERY_LIBS='$(ss_libs) $(tms_slice_macros)' QUERY_DB=$(call results,tms_slice)/6_final.odb \
+	  QUERY_SPEF=$(or $(QUERY_SPEF),$(BUILD)/signoff/tms_slice$(grade)/parasitics/SS.spef) \
+	  QUERY_SDC=$(call sdc,tms_slice,func) $(PNR_RUN) scripts/sram_clock_pins.tcl 2>&1 | grep ' from the pin$$'
+
 # the router's count of violations on the routed top must be zero
 route-check-tms_top: $(BUILD)/tms_top/stamps/final.done
 	$(call route_check,$(call results,tms_top)/6_final.odb,$(BUILD)/tms_top/reports/route_check.rpt)

@@ -435,6 +435,36 @@ whose sources the run read.
      - 37
      - 0 (router 0)
      - 5,112 cells + 8 slices
+   * - 1 GHz SRAM clock buffers at their pins, whole via column
+     - slice
+     - e292b35
+     - routing
+     -
+     -
+     -
+     -
+     - 202 (router)
+     -
+   * - 1 GHz SRAM clock buffers at their pins, stacks at the buffer row
+     - slice
+     - e292b35
+     - routing
+     -
+     -
+     -
+     -
+     - 24 (router)
+     -
+   * - 1 GHz SRAM clock buffers at their pins (try3)
+     - slice
+     - e292b35
+     - GDS, timing, IR
+     - +61.7
+     - 0
+     - +13.5
+     -
+     - 0 (router 0)
+     - 1,805 cells + 1,826 macros
 
 Records
 -------
@@ -469,3 +499,4 @@ Records
    throughput-1ghz
    closure-1ghz
    release-1.2
+   sram-clock-1ghz
