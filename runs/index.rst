@@ -465,6 +465,26 @@ whose sources the run read.
      -
      - 0 (router 0)
      - 1,805 cells + 1,826 macros
+   * - release 1.3, record run, 1 GHz
+     - slice
+     - e292b35
+     - GDS, sign-off
+     - +61.7
+     - 0
+     - +13.5
+     -
+     - 0 (router 0)
+     - 1,805 cells + 1,826 macros
+   * - release 1.3, record run, 1 GHz
+     - top
+     - e292b35
+     - GDS, sign-off
+     - +58.5
+     - 0
+     - +3.7
+     -
+     - 0 (router 0)
+     - 5,037 cells + 8 slices
 
 Records
 -------

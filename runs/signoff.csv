@@ -15,18 +15,18 @@ tms_slice,timed_endpoints,12465
 tms_slice,wire_length_um,87345.8
 tms_slice_1ghz,bench_deq_mpps,1000
 tms_slice_1ghz,bench_slot_to_deq_cycles,10
-tms_slice_1ghz,cell_area_um2,1855.61
+tms_slice_1ghz,cell_area_um2,1804.9
 tms_slice_1ghz,core_area_um2,6124.77
 tms_slice_1ghz,die_area_um2,6298.56
 tms_slice_1ghz,excepted_endpoints,0
 tms_slice_1ghz,exceptions,1
-tms_slice_1ghz,hold_slack_ns,0.013702
+tms_slice_1ghz,hold_slack_ns,0.01346
 tms_slice_1ghz,period_ns,1
-tms_slice_1ghz,power_mw,56.4287
-tms_slice_1ghz,setup_slack_ns,0.070866
+tms_slice_1ghz,power_mw,56.3719
+tms_slice_1ghz,setup_slack_ns,0.061721
 tms_slice_1ghz,synth_cells,9179
 tms_slice_1ghz,timed_endpoints,12465
-tms_slice_1ghz,wire_length_um,85147.4
+tms_slice_1ghz,wire_length_um,84900.1
 tms_top,bench_deq_mpps,850.3
 tms_top,bench_slot_to_deq_cycles,10
 tms_top,cell_area_um2,5135.13
@@ -59,16 +59,16 @@ tms_top-eco,timed_endpoints,40057
 tms_top-eco,wire_length_um,348649
 tms_top_1ghz,bench_deq_mpps,1000
 tms_top_1ghz,bench_slot_to_deq_cycles,10
-tms_top_1ghz,cell_area_um2,5111.79
+tms_top_1ghz,cell_area_um2,5037.24
 tms_top_1ghz,core_area_um2,13874.3
 tms_top_1ghz,die_area_um2,68107.7
 tms_top_1ghz,excepted_endpoints,408
 tms_top_1ghz,exceptions,17
-tms_top_1ghz,hold_slack_ns,0.010387
+tms_top_1ghz,hold_slack_ns,0.003678
 tms_top_1ghz,max_delays_ns,1
 tms_top_1ghz,period_ns,1
-tms_top_1ghz,power_mw,459.113
-tms_top_1ghz,setup_slack_ns,0.010359
+tms_top_1ghz,power_mw,459.131
+tms_top_1ghz,setup_slack_ns,0.058516
 tms_top_1ghz,synth_cells,20920
 tms_top_1ghz,timed_endpoints,40057
-tms_top_1ghz,wire_length_um,351517
+tms_top_1ghz,wire_length_um,350324
