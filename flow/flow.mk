@@ -115,7 +115,7 @@ endef
 
 define route_rules
 $(call layout_rules,$1,detail_place,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,place)
-$(call layout_rules,$1,cts,flow/cts_prepare.tcl flow/cts_repair.tcl flow/$1/route.mk,do-4_1_cts do-4_cts,detail_place)
+$(call layout_rules,$1,cts,flow/cts_prepare.tcl flow/cts_repair.tcl flow/$1/route.mk $(wildcard flow/$1/cts_*.tcl),do-4_1_cts do-4_cts,detail_place)
 $(call layout_rules,$1,global_route,flow/sram_pin_edges.tcl,do-5_1_grt,cts)
 $(call layout_rules,$1,route,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,global_route)
 $(call layout_rules,$1,final,,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,route)
