@@ -14,7 +14,7 @@ Each figure names the run that made it. The release run is that of release
 mesh does not move, are as in release 1.0. Figures that rest on the SRAMs'
 typical-only timing view or on their stated power are marked as estimates. The
 1 GHz grade's figures, in section 1 GHz grade, come from the sign-off runs
-of release 1.2.
+of release 1.3.
 
 Floorplan
 ---------
@@ -470,7 +470,7 @@ those of the sections above, and so are the resets, scan, the port budgets
 and the hand-off. The grade's views and reports are written into
 ``build/1ghz/handoff`` (``make handoff``). This section gives what differs.
 
-.. list-table:: What differs at 1 GHz (release run of release 1.2)
+.. list-table:: What differs at 1 GHz (release run of release 1.3)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -491,16 +491,16 @@ and the hand-off. The grade's views and reports are written into
      - 400 ps
    * - clock insertion delay in the top's views, ``core_clk``, SS / TT / FF
      - see section Clocks
-     - 326 to 363 ps / 241 to 272 ps / 192 to 221 ps
+     - 347 to 386 ps / 261 to 288 ps / 210 to 233 ps
    * - clock insertion delay in the top's views, ``bus_clk``, SS / TT / FF
      - see section Clocks
-     - 108 to 120 ps / 81 to 89 ps / 65 to 72 ps
+     - 110 to 121 ps / 82 to 90 ps / 66 to 72 ps
    * - link memory's round trip
      - 48 core cycles (56.5 ns)
      - 48 core cycles (48 ns)
    * - power at the power-virus activity (estimate)
      - 391.8 mW
-     - 459.1 mW, of which the slices take 8 × 56.43 mW
+     - 459.1 mW, of which the slices take 8 × 56.37 mW
    * - current on each rail (estimate)
      - 560 mA, 700 mA at 1.25 times
      - 656 mA, 820 mA at 1.25 times

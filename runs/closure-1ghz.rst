@@ -28,7 +28,10 @@ on repair.
        one rail at a row end
      - Each SRAM clock buffer gets a rail segment of its own between two
        M5 straps (runs, slice IR drop at 1 GHz): 0.311%. The grade's 19
-       slice supply pins a rail then took it to 0.273%.
+       slice supply pins a rail then took it to 0.273%. Release 1.3 puts
+       each buffer back at its SRAM's clock pins, over a short strap pair
+       that gives its rails a return path at both ends (runs, SRAM clock
+       buffers of the 1 GHz slice).
      - VDD 0.244%, VSS 0.273%
    * - top IR
      - projected 2.13% against 2.05% from release 1.1's 1.814%
@@ -36,6 +39,15 @@ on repair.
        rails, and 19 slice supply pins a rail. On release 1.1's database at
        850 MHz power the drop fell from 12.70 to 10.61 mV.
      - see the release run
+   * - clock skew at the slice edges
+     - 30.3 ps at SS against 30 ps, once the slice's views moved with its
+       SRAM clock buffers and the top's tree was built again
+     - The tree placed each slice's leaf buffer at the slice pin, and the
+       routed wires to the outer slices' leaves made those slices 13 to
+       22 ps late, which the tree's estimate did not show. A leaf more than
+       70 um from its branch is moved midway and sized up (runs, slice
+       clock leaves of the 1 GHz top).
+     - 24.0 ps at SS, 19.7 ps at FF
    * - setup at the fetch inputs
      - -9.2 ps at SS from ``fetch_rsp_data[11]`` to the fetch steering
        register once the grid changed, 36 endpoints, TNS -0.20 ns
@@ -81,3 +93,11 @@ Timing at each step, sign-off's figures at SS (setup) and FF (hold):
      - +10.4 ps
      - +10.4 ps
      - +9.8 ps
+   * - SRAM clock buffers at their pins (release 1.3)
+     - +58.5 ps
+     - +3.7 ps
+     - +47.5 ps
+   * - slice clock leaves midway (release 1.3)
+     - +73.6 ps
+     - +3.7 ps
+     - +47.5 ps

@@ -485,6 +485,16 @@ whose sources the run read.
      -
      - 0 (router 0)
      - 5,037 cells + 8 slices
+   * - 1 GHz slice clock leaves midway, record run
+     - top
+     - e292b35
+     - GDS, sign-off
+     - +73.6
+     - 0
+     - +3.7
+     -
+     - 0 (router 0)
+     - 5,037 cells + 8 slices
 
 Records
 -------
@@ -520,3 +530,4 @@ Records
    closure-1ghz
    release-1.2
    sram-clock-1ghz
+   top-skew-1ghz

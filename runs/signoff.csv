@@ -59,16 +59,16 @@ tms_top-eco,timed_endpoints,40057
 tms_top-eco,wire_length_um,348649
 tms_top_1ghz,bench_deq_mpps,1000
 tms_top_1ghz,bench_slot_to_deq_cycles,10
-tms_top_1ghz,cell_area_um2,5037.24
+tms_top_1ghz,cell_area_um2,5036.56
 tms_top_1ghz,core_area_um2,13874.3
 tms_top_1ghz,die_area_um2,68107.7
 tms_top_1ghz,excepted_endpoints,408
 tms_top_1ghz,exceptions,17
-tms_top_1ghz,hold_slack_ns,0.003678
+tms_top_1ghz,hold_slack_ns,0.003738
 tms_top_1ghz,max_delays_ns,1
 tms_top_1ghz,period_ns,1
-tms_top_1ghz,power_mw,459.131
-tms_top_1ghz,setup_slack_ns,0.058516
+tms_top_1ghz,power_mw,459.141
+tms_top_1ghz,setup_slack_ns,0.073597
 tms_top_1ghz,synth_cells,20920
 tms_top_1ghz,timed_endpoints,40057
-tms_top_1ghz,wire_length_um,350324
+tms_top_1ghz,wire_length_um,349886
