@@ -96,7 +96,7 @@ Sign-off of the top, record runs of both databases:
      - 1.764% / 1.776%
      - 1.764% / 1.776%
 
-Both trees of release 1.3 clock the top's registers about 30 ps later than
+Both trees of release 1.3 clock the top's registers 20 to 35 ps later than
 release 1.2's did (the top's views, section 1 GHz grade of the integration
 notes). That gives the fetch inputs more setup margin, and takes it from
 the inputs' hold: the worst hold is now in shift mode at FF, from
