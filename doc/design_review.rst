@@ -430,7 +430,9 @@ two reviews by reviewers who had no part in it. G1 to G6 come from the
 review of the grade's draft plan and limits, before the work began. G7 to
 G11 come from a second review of the plan as written, given only the
 statement of work and the plan. The plan was fixed as the table states
-before the grade's layout was judged.
+before the grade's layout was judged. G12 was found by the grade's release
+run, in which the bench's ``swap`` run failed at the new clock ratio (runs,
+release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -555,6 +557,31 @@ before the grade's layout was judged.
        1 GHz.
      - the bench's workload at both grades
      - 850.3 Mpps (4,000) at 1.176 ns, 1,000.0 Mpps at 1.0 ns
+   * - G12
+     - The bench's ``swap`` run starts its 15 frame-end writes at position
+       977 and asks each to end by position 1017, a window sized for 2.125
+       core cycles a bus cycle and resting on a write latency that the
+       interface specification did not give. At 2.5 the last write ends at
+       position 1019, and the run stops with the coverage, mutant and
+       gate-level runs that need it. A window moved early enough for 2.5
+       no longer meets the frame reader's read-ahead of the next table, so
+       a waiting entry that drops its write goes unseen. The 40-cycle core
+       reset of the ``core_reset`` run's handshake check ends at 1.0 ns
+       before its last read during the reset is checked.
+     - high
+     - The interface specification gives a frame-table write's latency and
+       the last position at which it lands in the table that becomes active
+       (section Frame swap). The bench derives the start of the writes and
+       the reset's length from the bus period in core cycles (position 974
+       and 47 cycles at 1.176 ns, 967 and 55 at 1.0 ns), times one more write to
+       meet the read-ahead, and fails a read check made after the reset
+       has ended.
+     - ``swap`` and ``core_reset`` at 1.176 ns and 1.0 ns; sign-off's bench,
+       coverage, mutant and gate-level runs of both grades
+     - ``swap`` and ``core_reset`` pass at both periods; mutants 28 of 30 and
+       17 of 20 (slice), 26 and 17 (top) at 850 MHz, 27 and 17, 26 and 17
+       at 1 GHz, coverage 100% and 99.3% lines at both (runs, frame-end
+       window of the swap run at both clock ratios)
 
 The result of each row is given by the runs of the grade (runs, 1 GHz
 grade), which name the run that decided it.

@@ -433,6 +433,22 @@ have already been read ahead for the new frame takes effect from that word's
 next read, one frame later. A frame-table write that meets the read-ahead on
 the table's single port waits one cycle and is not lost.
 
+A FRAME_WORD or FRAME_LENGTH write reaches slice s from 6 + (s mod 4) to
+8 + (s mod 4) core edges after the bus edge that ends its data phase. The
+first stage of the crossing's synchronizer takes the write at one of the
+first three core edges after that bus edge, because the crossing's paths are
+bounded at one core period and the stage can settle a cycle late. Without
+delays it is the first. The second stage, the crossing's output
+register, one register of the fan-out for each column from 0 to the slice's
+column s mod 4, the slice's input register and the frame table or length
+register then take one edge each. The slices exchange their tables at the
+second edge after the tick edge of position 0, the edge at which the timer's
+tick register takes that position (section Slot frame). A write whose data
+phase ends before the tick edge of position 1,016 therefore lands in the
+table that becomes active, in every slice, and one that ends at or after the
+tick edge of position 1,021 lands in the new shadow table. In between it can
+land in either.
+
 Outcomes where requests meet
 ----------------------------
 
@@ -459,9 +475,11 @@ Outcomes where requests meet
        write, or later, uses the new limit for both its cap and its commit.
        A slot that read it earlier uses the old limit, and no slot undoes
        the write
-   * - shadow write in the swap cycle
-     - a write accepted before the swap-pending bit clears lands in the
-       table that becomes active; a later one lands in the new shadow table
+   * - shadow write near the swap
+     - a write whose data phase ends before the tick edge of position 1,016
+       lands in the table that becomes active, and one that ends at or after
+       the tick edge of position 1,021 in the new shadow table; in between
+       it can land in either (section Frame swap)
    * - credit strobe and pick for one port in one cycle
      - both are applied: the counter moves by strobes less picks
    * - eight picks for one port in one cycle

@@ -529,5 +529,6 @@ Records
    throughput-1ghz
    closure-1ghz
    release-1.2
+   bench-window
    sram-clock-1ghz
    top-skew-1ghz

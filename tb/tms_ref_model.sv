@@ -13,6 +13,7 @@ package tms_ref_model;
   localparam int RESERVE = 40;
   localparam int WALK_END_EDGE = 129;
   localparam int SWAP_POSITION = 1008;
+  localparam int TABLE_WRITE_DEADLINE = 1016;
   localparam int MAX_LENGTH = 16383;
   localparam int RESET_CREDIT_LIMIT = 64;
   localparam int DEQ_LATENCY = 9;

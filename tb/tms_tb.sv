@@ -14,6 +14,7 @@ module tms_tb;
   logic bus_rst_n;
   int core_reset_left = 0;
   real core_period;
+  localparam real BUS_PERIOD_NS = 2.5;
   longint core_edge = 0;
   longint tick_edge = 0;
   real deadline_ns;
@@ -166,7 +167,7 @@ module tms_tb;
     board = new(test_name);
     fork
       forever #(core_period / 2.0) core_clk = !core_clk;
-      forever #1.25 bus_clk = !bus_clk;
+      forever #(BUS_PERIOD_NS / 2.0) bus_clk = !bus_clk;
     join_none
   end
 
@@ -184,12 +185,17 @@ module tms_tb;
 
   realtime edge0_time = 0;
   realtime edge3_time = 0;
+  realtime core_edge_time = 0;
+  realtime bus_edge_time = 0;
 
   always @(posedge core_clk) begin
     core_edge = core_rst_n ? core_edge + 1 : -1;
+    core_edge_time = $realtime;
     if (core_edge == 0) edge0_time = $realtime;
     if (core_edge == 3) edge3_time = $realtime;
   end
+
+  always @(posedge bus_clk) bus_edge_time = $realtime;
 
   // slot ticks at their nominal edges
   always @(posedge core_clk) begin
@@ -219,6 +225,11 @@ module tms_tb;
   task automatic bus_cycles(int n);
     repeat (n) @(posedge bus_clk);
   endtask
+
+  // whole core cycles in n bus cycles
+  function automatic int core_cycles_in(int n);
+    return int'($floor(n * BUS_PERIOD_NS / core_period));
+  endfunction
 
   function automatic int position_now();
     if (core_edge < WALK_END_EDGE) return -1;
@@ -1181,13 +1192,14 @@ module tms_tb;
   endtask
 
   bit filler_on = 0;
+  bit filler_hold = 0;
 
   // the filler takes only the bus cycles that no other access waits for
   task automatic filler_writes(int filler_local[SLICES]);
     while (filler_on) begin
       int s;
       s = random.below(SLICES);
-      while (ahb.waiting.size() > 0) @(posedge bus_clk);
+      while (ahb.waiting.size() > 0 || filler_hold) @(posedge bus_clk);
       write_reg(BURST_LIMIT_BASE + 4 * flow_id(s, filler_local[s]), int'(random.next() & 'hffff));
     end
   endtask
@@ -1220,12 +1232,23 @@ module tms_tb;
     return 0;
   endfunction
 
-  // while a swap is pending, the credited words of the table about to become active get new flows across the
-  // end of the frame, one write a bus cycle, where the read-ahead takes the port of the same table. Word 0 is
-  // read ahead before the writes and is left alone. Each write is entered in the model when its data phase
-  // has ended, and it must end early enough to reach the slice by the exchange.
-  localparam int ROTATE_START = 977;
-  localparam int ROTATE_LAST = 1017;
+  // while a swap is pending, the credited words of the table about to become active get new flows up to the
+  // end of the frame, one write a bus cycle. Word 0 is read ahead before the writes and is left alone. Each
+  // write is entered in the model when its data phase has ended, and it must end early enough to reach the
+  // slice by the exchange.
+  //
+  // A write that ends before the tick edge of TABLE_WRITE_DEADLINE lands in the table that becomes active at
+  // the next position 0 (interface specification, section Frame swap). The bench sees an end at the bus edge
+  // of the end or one later, so a write seen by ROTATE_LAST has ended in time. With r core cycles a bus cycle,
+  // the n writes are queued at most a core edge after the start, behind at most one write of the filler, and
+  // the k-th write of that queue ends at the (k + 2)-th bus edge after queueing. The last is therefore seen
+  // within 1 + (n + 4)·r core cycles of the start, which is before the tick edge of ROTATE_LAST + 1 when the
+  // start is ROTATE_LAST - 1 - floor((n + 4)·r): 974 at 1.176 ns and 967 at 1.0 ns for 15 writes.
+  localparam int ROTATE_LAST = TABLE_WRITE_DEADLINE - 1;
+
+  function automatic int rotate_start(int writes);
+    return ROTATE_LAST - 1 - core_cycles_in(writes + 4);
+  endfunction
 
   task automatic rotate_across_frame_end(int s, int length);
     int positions[$];
@@ -1233,6 +1256,7 @@ module tms_tb;
     int ids[$];
     int words[$];
     int data[$];
+    int start;
     for (int p = 4; p < SLOTS; p++) if (bit_reverse(p) < length) positions.push_back(p);
     foreach (positions[i]) flows.push_back(table_buffer[s][positions[i]]);
     foreach (positions[i]) table_buffer[s][positions[i]] = flows[(i + 1) % flows.size()];
@@ -1245,7 +1269,8 @@ module tms_tb;
       words.push_back(w);
       data.push_back(value);
     end
-    while (position_now() != ROTATE_START) @(posedge core_clk);
+    start = rotate_start(positions.size());
+    while (position_now() != start) @(posedge core_clk);
     if ((core_edge - WALK_END_EDGE) / SLOTS + 1 != board.swap_frame) board.fail("testbench: frame-end writes outside the frame of the swap");
     foreach (words[i]) ids.push_back(ahb.push(1, frame_word_address(s, words[i]), data[i], 2));
     foreach (ids[i]) begin
@@ -1254,11 +1279,80 @@ module tms_tb;
       int unused;
       ahb.wait_done(ids[i], error, aborted, unused);
       if (error || aborted) board.fail($sformatf("frame-end write to word %0d of slice %0d failed", words[i], s));
-      if (position_now() > ROTATE_LAST || position_now() < ROTATE_START) begin
+      if (position_now() > ROTATE_LAST || position_now() < start) begin
         board.fail($sformatf("testbench: frame-end write to word %0d ended at position %0d", words[i], position_now()));
       end
       board.frame_word(s, words[i], data[i]);
     end
+  endtask
+
+  localparam int READ_AHEAD_START = 1000;
+
+  // One frame-word write timed to reach its slice in the cycle in which the frame reader reads word 0 of the
+  // next table, at the tick of position 1,019, so that it must wait for the table's port. Without delays a write
+  // reaches slice s 6 + (s mod 4) core edges after the bus edge that ends its data phase (interface
+  // specification, section Frame swap), so it meets that read when it ends in the core cycle before the tick
+  // edge of position TABLE_WRITE_DEADLINE - (s mod 4). With the filler held and the queue empty, a write pushed
+  // between two bus edges ends at the third bus edge after the first. The windows of columns 1 to 3 span three
+  // core cycles, so the first bus edge past the start of column 3's window meets one of them for r up to 3.
+  task automatic meet_read_ahead(int half);
+    int column;
+    int s;
+    int w;
+    int data;
+    int id;
+    int named[$];
+    realtime end_time;
+    bit error;
+    bit aborted;
+    while (position_now() != READ_AHEAD_START - 10) @(posedge core_clk);
+    filler_hold = 1;
+    while (position_now() != READ_AHEAD_START) @(posedge core_clk);
+    if ((core_edge - WALK_END_EDGE) / SLOTS + 1 != board.swap_frame) board.fail("testbench: read-ahead write outside the frame of the swap");
+    column = 0;
+    while (column == 0 && position_now() < ROTATE_LAST) begin
+      realtime since;
+      @(posedge core_clk);
+      since = $realtime - bus_edge_time;
+      if (ahb.waiting.size() == 0 && since > 0.001 && since < BUS_PERIOD_NS - 0.001) begin
+        end_time = bus_edge_time + 3 * BUS_PERIOD_NS;
+        for (int k = 1; k <= 3; k++) begin
+          realtime window_end;
+          window_end = core_edge_time + (TABLE_WRITE_DEADLINE - k - position_now()) * core_period;
+          if (end_time >= window_end - core_period && end_time < window_end) column = k;
+        end
+      end
+    end
+    if (column == 0) begin
+      board.fail("testbench: no bus edge met the read-ahead of the next table");
+      filler_hold = 0;
+      return;
+    end
+
+    // a credited word of a slice in that column names a flow of the half that its table does not name
+    s = column == 1 ? 5 : column;
+    for (int p = 0; p < SLOTS; p++) if (bit_reverse(p) < 16) named.push_back(table_buffer[s][p]);
+    for (int i = 0; i < 20; i++) begin
+      if (!listed(named, pool[s][20 * half + i])) begin
+        table_buffer[s][512] = pool[s][20 * half + i];
+        break;
+      end
+    end
+    w = 512 / 4;
+    data = 0;
+    for (int k = 0; k < 4; k++) data |= (table_buffer[s][4 * w + k] & 255) << (8 * k);
+    id = ahb.push(1, frame_word_address(s, w), data, 2);
+    while (ahb.completed_count <= id) @(posedge core_clk);
+    error = ahb.result_error[id];
+    aborted = ahb.result_aborted[id];
+    if (error || aborted) board.fail($sformatf("read-ahead write to word %0d of slice %0d failed", w, s));
+    if ($realtime < end_time || $realtime > end_time + core_period) begin
+      board.fail($sformatf("testbench: the read-ahead write ended %0.3f ns from its bus edge", $realtime - end_time));
+    end
+    if (position_now() > ROTATE_LAST) board.fail($sformatf("testbench: read-ahead write ended at position %0d", position_now()));
+    board.frame_word(s, w, data);
+    $display("SUMMARY %s read-ahead write to slice %0d (column %0d) seen at position %0d", test_name, s, column, position_now());
+    filler_hold = 0;
   endtask
 
   task automatic test_swap();
@@ -1322,6 +1416,7 @@ module tms_tb;
         write_single_word(1, 240);
       end else begin
         if (k != 4) rotate_across_frame_end(k, 16);
+        else meet_read_ahead(k % 2);
         wait_swap_done();
       end
       expect_reg(ACTIVE_LENGTH_BASE, 16, "ACTIVE_LENGTH[0]");
@@ -1345,7 +1440,6 @@ module tms_tb;
     wait_swap_done();
   endtask
 
-  localparam real BUS_PERIOD_NS = 2.5;
   bit handshake_checked = 0;
 
   // reads in turn from the last cycles of a core reset: ERROR up to two bus cycles after edge 3, and OKAY
@@ -1614,7 +1708,14 @@ module tms_tb;
       end
     join_none
     ahb.wait_accepted(ahb.issued_count - 1);
-    core_reset(40);
+    // The checks below count only while core_rst_n is still low. The bus side sees the reset by the third bus
+    // edge after edge A + 1 (interface specification, section Resets). Counting a bus edge for each wait that
+    // can resume one edge late, the waiting read has ended by the 3rd bus edge after that, the write is pushed
+    // by the 7th and checked by the 12th, and the read is pushed by the 13th and checked by the 18th, so
+    // within 21·r core cycles of edge A + 1 for r core cycles a bus cycle. A reset of C cycles holds the pin
+    // low until C - 2 cycles after edge A + 1, so C = 3 + floor(21·r): 47 at 1.176 ns and 55 at 1.0 ns. The
+    // handshake check queues its reads about 5 cycles before the pin rises, behind the read for any r above 1.
+    core_reset(3 + core_cycles_in(21));
     handshake_checked = 0;
     fork
       handshake_end_check();
@@ -1640,6 +1741,7 @@ module tms_tb;
       bus_cycles(1);
       ahb.read(SWAP_ADDRESS, data, error);
       if (!error && !core_rst_n) board.fail("a read during the core reset got OKAY");
+      if (core_rst_n) board.fail("testbench: the core reset ended before the read during it was checked");
     end else begin
       board.fail("testbench: the core reset ended before the bus accesses");
     end
