@@ -63,13 +63,18 @@ on repair.
        writes, position 1019 against 1017
      - Not a fault of the design (runs, 1 GHz grade, first
        implementation). Listed in the pending list with the gate-level,
-       coverage and mutant runs that need it.
-     - open
+       coverage and mutant runs that need it until release 1.3, whose
+       bench derives the window from the bus period in core cycles (runs,
+       frame-end window of the swap run at both clock ratios).
+     - passes at both periods
 
-No violation was left for a scripted ECO stage on the routed database: the
-last class that touched the layout, the fetch inputs' setup, was fixed at
-its cause in the constraints and the top was routed again from its
-floorplan in seven minutes.
+No violation was left for a scripted ECO stage on the routed database. In
+release 1.2 the last class that touched the layout, the fetch inputs'
+setup, was fixed at its cause in the constraints and the top was routed
+again from its floorplan in seven minutes. In release 1.3 the slice clock
+skew was fixed in the top's clock stage, since a leaf buffer's position
+changes the wires that the router draws, and the top was routed again from
+that stage in about two minutes.
 
 Timing at each step, sign-off's figures at SS (setup) and FF (hold):
 
