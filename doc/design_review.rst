@@ -578,10 +578,10 @@ release 1.2).
        has ended.
      - ``swap`` and ``core_reset`` at 1.176 ns and 1.0 ns; sign-off's bench,
        coverage, mutant and gate-level runs of both grades
-     - ``swap`` and ``core_reset`` pass at both periods; mutants 28 of 30 and
-       17 of 20 (slice), 26 and 17 (top) at 850 MHz, 27 and 17, 26 and 17
-       at 1 GHz, coverage 100% and 99.3% lines at both (runs, frame-end
-       window of the swap run at both clock ratios)
+     - ``swap`` and ``core_reset`` pass at both periods; in release 1.3's
+       release run mutants 27 of 30 and 17 of 20 (slice), 26 and 17 (top)
+       at both grades, coverage 100% and 99.3% of lines (runs, frame-end
+       window of the swap run at both clock ratios; runs, release 1.3)
 
 The result of each row is given by the runs of the grade (runs, 1 GHz
 grade), which name the run that decided it.

@@ -51,6 +51,11 @@ Results
      - 4, 6, 2 and 3
      - 17 of 17
      - 15.0 minutes (897 s)
+   * - four lanes, fresh clone of 4b43bc1 (release 1.3), no ``HOME``
+       (``.ci/run``), beside both grades' release run
+     - 4, 6, 2 and 3
+     - 17 of 17
+     - 17.7 minutes (1,064 s)
 
 The slowest lanes are the two function checks, 687 s for the slice and
 711 s for the top, most of it their mutant runs. CI no longer places the
@@ -69,3 +74,10 @@ checks end OPEN, since its bench run ``test=swap`` is on the pending list,
 and an OPEN verdict passes the step. The run shared the machine with the
 release run, so its lanes had fewer than their 15 threads. It was not timed
 alone.
+
+In release 1.3 the 1 GHz lane's function checks pass outright, the bench
+run ``test=swap`` of both levels included (``BENCH PASS``), since the
+grade's pending list is empty. The run shared the machine with both grades'
+layout and sign-off runs of the release. Its slowest steps were the function
+checks of the 850 MHz grade, 951 s for the slice and 1,041 s for the top,
+and the 1 GHz lane took 755 s.
