@@ -426,12 +426,53 @@ the next position 0, in every slice at once. The swap-pending bit clears then.
 A request that reaches the timer after position 1,008 waits for the next
 frame. A second SWAP write while one is pending has no further effect.
 
+Each slice reads its active table one word ahead of the slots. At the tick
+of each position p with p mod 4 = 3, the frame reader reads word
+(p + 5)/4 mod 256, which holds the slots of positions p + 5 to p + 8, and
+the table's single port is taken at the second edge after the tick edge of
+position p. Once the timer has taken a swap, the reads at the ticks of
+positions 1,019 and 1,023 come from the table that becomes active. They fetch
+its words 0 and 1, the slots of positions 0 to 3 and 4 to 7 of the new frame.
+These are the only reads of that table before the exchange. The tables and
+their lengths exchange roles at the second edge after the tick edge of
+position 0, the exchange edge. After a core reset the frame reader reads
+words 0 and 1 of the active table in the first two cycles.
+
 While the swap-pending bit is set, FRAME_WORD and FRAME_LENGTH writes still
 change the table that is about to become active. Software must wait for the
-bit to clear before it writes the next frame. A write to a word whose slots
-have already been read ahead for the new frame takes effect from that word's
-next read, one frame later. A frame-table write that meets the read-ahead on
-the table's single port waits one cycle and is not lost.
+bit to clear before it writes the next frame. The outcome of a write depends
+on the edge at which the slice's table or length register takes it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - write
+     - taken at or before
+     - taken later
+   * - FRAME_WORD, word 0
+     - the edge after the tick edge of position 1,019: slots 0 to 3 of the
+       new frame come from it
+     - the new frame's slots 0 to 3 keep the word's old value. The write
+       takes effect at the word's next read, at position 1,019 of the
+       first later frame that ends without a swap while this table is
+       active
+   * - FRAME_WORD, word 1
+     - the edge after the tick edge of position 1,023: slots 4 to 7 of the
+       new frame come from it
+     - as for word 0, with slots 4 to 7 and position 1,023
+   * - FRAME_WORD, words 2 to 255
+     - the exchange edge: the new frame uses it
+     - it goes to the new shadow table
+   * - FRAME_LENGTH
+     - the exchange edge: the new frame has this length from position 0
+     - it goes to the new shadow table
+
+A frame-table write that the slice would take at the edge of a read of the
+same table (the reads at positions 1,019 and 1,023 above) waits one cycle and
+is taken at the next edge. It is not lost, and its outcome follows from that
+later edge, so a write to word 0 or 1 that meets the read of that word takes
+effect one read later.
 
 A FRAME_WORD or FRAME_LENGTH write reaches slice s from 6 + (s mod 4) to
 8 + (s mod 4) core edges after the bus edge that ends its data phase. The
@@ -441,13 +482,33 @@ bounded at one core period and the stage can settle a cycle late. Without
 delays it is the first. The second stage, the crossing's output
 register, one register of the fan-out for each column from 0 to the slice's
 column s mod 4, the slice's input register and the frame table or length
-register then take one edge each. The slices exchange their tables at the
-second edge after the tick edge of position 0, the edge at which the timer's
-tick register takes that position (section Slot frame). A write whose data
-phase ends before the tick edge of position 1,016 therefore lands in the
-table that becomes active, in every slice, and one that ends at or after the
-tick edge of position 1,021 lands in the new shadow table. In between it can
-land in either.
+register then take one edge each. While the slot interval is 1 and the timer
+does not stop, tick edges follow on consecutive core edges, and the outcome
+for slice s follows from the tick edge before which the data phase ends:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - outcome for slice s, with c = s mod 4
+     - when the data phase ends before the tick edge of position
+     - never when it ends at or after the tick edge of position
+   * - word 0 reaches slots 0 to 3 of the new frame
+     - 1,013 - c
+     - 1,015 - c
+   * - word 1 reaches slots 4 to 7 of the new frame
+     - 1,017 - c
+     - 1,019 - c
+   * - other words and the frame length reach the new frame
+     - 1,019 - c
+     - 1,021 - c
+
+In between, either outcome can occur. A write whose data phase ends before
+the tick edge of position 1,016 therefore lands in the table that becomes
+active in every slice, and one that ends at or after the tick edge of
+position 1,021 lands in the new shadow table in every slice. A longer slot
+interval or a stop of the timer moves the tick edges apart, while the edges
+above stay counted from the bus edge and from each tick edge.
 
 Outcomes where requests meet
 ----------------------------
@@ -480,6 +541,12 @@ Outcomes where requests meet
        lands in the table that becomes active, and one that ends at or after
        the tick edge of position 1,021 in the new shadow table; in between
        it can land in either (section Frame swap)
+   * - FRAME_WORD write against the read-ahead of the next table
+     - the write waits one cycle for the table's port and is not lost. A
+       write to word 0 or 1 that the slice takes after that word's read at
+       position 1,019 or 1,023 leaves slots 0 to 7 of the new frame at
+       their old value and takes effect at the word's next read
+       (section Frame swap)
    * - credit strobe and pick for one port in one cycle
      - both are applied: the counter moves by strobes less picks
    * - eight picks for one port in one cycle
