@@ -420,11 +420,21 @@ Frame swap
 ~~~~~~~~~~
 
 A write to SWAP sets the swap-pending bit once the write's turn comes, behind
-every write before it. The timer takes a pending swap at frame position 1,008,
-and the active and shadow tables, with their frame lengths, exchange roles at
-the next position 0, in every slice at once. The swap-pending bit clears then.
-A request that reaches the timer after position 1,008 waits for the next
-frame. A second SWAP write while one is pending has no further effect.
+every write before it. The timer's register takes the bit 8 to 10 core edges
+after the bus edge that ends the write's data phase: the synchronizer's first
+stage at one of the first three core edges (see below), then its second
+stage, the crossing's output register, the four registers of the fan-out and
+the timer's register. The timer takes the swap at frame position 1,008 if the
+bit is set at or before the tick edge of position 1,007, and otherwise at
+position 1,008 of the next frame. The active and shadow tables, with their
+frame lengths, then exchange roles at the next position 0, in every slice at
+once, and the bit clears at the tick edge of that position. A SWAP write that
+reaches the timer while the bit is set has no effect, up to and including the
+cycle before the bit clears, so two SWAP writes before the exchange give one
+swap. A read of SWAP, like every read, is answered after every earlier write
+has taken effect, so a read behind a SWAP write returns 1 until the bit
+clears. A core reset clears the bit, and a swap that has not been exchanged
+is abandoned.
 
 Each slice reads its active table one word ahead of the slots. At the tick
 of each position p with p mod 4 = 3, the frame reader reads word
@@ -432,49 +442,52 @@ of each position p with p mod 4 = 3, the frame reader reads word
 the table's single port is taken at the second edge after the tick edge of
 position p. Once the timer has taken a swap, the reads at the ticks of
 positions 1,019 and 1,023 come from the table that becomes active. They fetch
-its words 0 and 1, the slots of positions 0 to 3 and 4 to 7 of the new frame.
-These are the only reads of that table before the exchange. The tables and
-their lengths exchange roles at the second edge after the tick edge of
-position 0, the exchange edge. After a core reset the frame reader reads
-words 0 and 1 of the active table in the first two cycles.
+its words 0 and 1, the slots of positions 0 to 3 and 4 to 7 of the new frame,
+at the read edges R0 and R1, the second edges after the tick edges of those
+positions. These are the only reads of that table before the exchange. The
+tables and their lengths exchange roles at the exchange edge X, the second
+edge after the tick edge of position 0. After a core reset the frame reader
+reads words 0 and 1 of the active table in the first two cycles.
 
-While the swap-pending bit is set, FRAME_WORD and FRAME_LENGTH writes still
-change the table that is about to become active. Software must wait for the
-bit to clear before it writes the next frame. The outcome of a write depends
-on the edge at which the slice's table or length register takes it:
+Software writes every FRAME_WORD and FRAME_LENGTH of the next frame before it
+writes SWAP, and waits for the bit to clear before it writes the frame after.
+A FRAME_WORD or FRAME_LENGTH write issued while the bit is set lands in the
+table that becomes active or in the new shadow table, and a write to word 0 or
+1 can miss the new frame, as given below. No register shows the frame
+position, so software cannot tell which.
+
+A frame-table or frame-length write arrives at the slice's frame reader at
+the edge at which the table or length register would take it. Its table is
+the one that is the shadow at that edge, which is the table that becomes
+active if the write arrives at or before X, and the new shadow table if it
+arrives later. A frame-table write that arrives at the edge of a read of its
+table (R0 or R1), or while an earlier write waits for the port, waits one
+cycle and is written at the next edge into the table chosen at its arrival.
+It is never lost. The outcome of a write that arrives at or before X is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 24 38 38
 
    * - write
-     - taken at or before
-     - taken later
+     - arrives before the read of its word
+     - arrives at or after the read of its word
    * - FRAME_WORD, word 0
-     - the edge after the tick edge of position 1,019: slots 0 to 3 of the
-       new frame come from it
-     - the new frame's slots 0 to 3 keep the word's old value. The write
-       takes effect at the word's next read, at position 1,019 of the
-       first later frame that ends without a swap while this table is
-       active
+     - before R0: slots 0 to 3 of the new frame come from it
+     - at or after R0: the new frame's slots 0 to 3 keep the word's old
+       value. The write stays in the table and is used at the next read of
+       word 0 from that table
    * - FRAME_WORD, word 1
-     - the edge after the tick edge of position 1,023: slots 4 to 7 of the
-       new frame come from it
-     - as for word 0, with slots 4 to 7 and position 1,023
+     - before R1: slots 4 to 7 of the new frame come from it
+     - at or after R1: as for word 0, with slots 4 to 7
    * - FRAME_WORD, words 2 to 255
-     - the exchange edge: the new frame uses it
-     - it goes to the new shadow table
+     - the new frame uses it
+     -
    * - FRAME_LENGTH
-     - the exchange edge: the new frame has this length from position 0
-     - it goes to the new shadow table
+     - the new frame has this length from position 0
+     -
 
-A frame-table write that the slice would take at the edge of a read of the
-same table (the reads at positions 1,019 and 1,023 above) waits one cycle and
-is taken at the next edge. It is not lost, and its outcome follows from that
-later edge, so a write to word 0 or 1 that meets the read of that word takes
-effect one read later.
-
-A FRAME_WORD or FRAME_LENGTH write reaches slice s from 6 + (s mod 4) to
+A FRAME_WORD or FRAME_LENGTH write arrives at slice s from 6 + (s mod 4) to
 8 + (s mod 4) core edges after the bus edge that ends its data phase. The
 first stage of the crossing's synchronizer takes the write at one of the
 first three core edges after that bus edge, because the crossing's paths are
@@ -482,15 +495,38 @@ bounded at one core period and the stage can settle a cycle late. Without
 delays it is the first. The second stage, the crossing's output
 register, one register of the fan-out for each column from 0 to the slice's
 column s mod 4, the slice's input register and the frame table or length
-register then take one edge each. While the slot interval is 1 and the timer
-does not stop, tick edges follow on consecutive core edges, and the outcome
-for slice s follows from the tick edge before which the data phase ends:
+register then take one edge each. Counted in core edges back from R0, R1 and
+X, the outcome for slice s follows from the core edge before which the data
+phase ends, whatever the slot interval and any stop of the timer:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - outcome for slice s, with c = s mod 4
+     - when the data phase ends before edge
+     - never when it ends at or after edge
+   * - word 0 reaches slots 0 to 3 of the new frame
+     - R0 - 8 - c
+     - R0 - 6 - c
+   * - word 1 reaches slots 4 to 7 of the new frame
+     - R1 - 8 - c
+     - R1 - 6 - c
+   * - the write lands in the table that becomes active, and other words
+       and the frame length reach the new frame
+     - X - 7 - c
+     - X - 5 - c
+
+In between, either outcome can occur. While the slot interval is 1 and the
+timer does not stop, tick edges follow on consecutive core edges, R0, R1 and
+X are the tick edges of positions 1,021, 1,025 and 1,026 (counting on past
+1,023), and the table reads in positions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - outcome for slice s, with c = s mod 4, at a slot interval of 1
      - when the data phase ends before the tick edge of position
      - never when it ends at or after the tick edge of position
    * - word 0 reaches slots 0 to 3 of the new frame
@@ -499,16 +535,19 @@ for slice s follows from the tick edge before which the data phase ends:
    * - word 1 reaches slots 4 to 7 of the new frame
      - 1,017 - c
      - 1,019 - c
-   * - other words and the frame length reach the new frame
+   * - the write lands in the table that becomes active, and other words
+       and the frame length reach the new frame
      - 1,019 - c
      - 1,021 - c
 
-In between, either outcome can occur. A write whose data phase ends before
-the tick edge of position 1,016 therefore lands in the table that becomes
-active in every slice, and one that ends at or after the tick edge of
-position 1,021 lands in the new shadow table in every slice. A longer slot
-interval or a stop of the timer moves the tick edges apart, while the edges
-above stay counted from the bus edge and from each tick edge.
+At a slot interval of 1, a write whose data phase ends before the tick edge
+of position 1,016 therefore lands in the table that becomes active in every
+slice, and the new frame uses it, except that words 0 and 1 need the data
+phase to end before the tick edges of positions 1,010 and 1,014. One that
+ends at or after the tick edge of position 1,021 lands in the new shadow
+table in every slice. A SWAP whose data phase ends before the tick edge of
+position 998 is taken in the same frame, and one that ends at or after the
+tick edge of position 1,000 waits for the next frame.
 
 Outcomes where requests meet
 ----------------------------
@@ -537,16 +576,21 @@ Outcomes where requests meet
        A slot that read it earlier uses the old limit, and no slot undoes
        the write
    * - shadow write near the swap
-     - a write whose data phase ends before the tick edge of position 1,016
-       lands in the table that becomes active, and one that ends at or after
-       the tick edge of position 1,021 in the new shadow table; in between
-       it can land in either (section Frame swap)
+     - at a slot interval of 1 with the timer running, a write whose data
+       phase ends before the tick edge of position 1,016 lands in the table
+       that becomes active, and one that ends at or after the tick edge of
+       position 1,021 in the new shadow table; in between it can land in
+       either. Words 0 and 1 reach the new frame only by the earlier edges
+       of section Frame swap, which also gives the rule for any interval
    * - FRAME_WORD write against the read-ahead of the next table
      - the write waits one cycle for the table's port and is not lost. A
-       write to word 0 or 1 that the slice takes after that word's read at
-       position 1,019 or 1,023 leaves slots 0 to 7 of the new frame at
-       their old value and takes effect at the word's next read
-       (section Frame swap)
+       write to word 0 or 1 that arrives at or after that word's read at
+       position 1,019 or 1,023 leaves slots 0 to 3 (word 0) or 4 to 7
+       (word 1) of the new frame at their old value, and is used at the
+       word's next read from its table (section Frame swap)
+   * - frame-table write right behind one that waits
+     - it waits one cycle too and is written into the table that was the
+       shadow when it arrived, even when it is written after the exchange
    * - credit strobe and pick for one port in one cycle
      - both are applied: the counter moves by strobes less picks
    * - eight picks for one port in one cycle
@@ -554,7 +598,7 @@ Outcomes where requests meet
    * - CREDIT_LIMIT write against strobes and picks
      - the counter moves by the change in limit and by the strobes and picks
        of that cycle
-   * - two SWAP writes before the swap
+   * - two SWAP writes before the exchange
      - one swap
    * - burst-limit write to a flow with no traffic
      - applied at once
@@ -585,9 +629,9 @@ and the ready outputs are set at that edge.
    * - core reset
      - queues, deficits, burst limits, bitmaps, fetch tracker, frame lengths
        (so no slot credits), credit counters (loaded from the credit limits,
-       which return to 64) and the slot interval (1) are cleared. Outstanding
-       requests are abandoned. The slices then walk their tables for 128
-       cycles
+       which return to 64), the slot interval (1) and the swap-pending bit
+       are cleared. Outstanding requests and a swap not yet exchanged are
+       abandoned. The slices then walk their tables for 128 cycles
    * - core reset, seen at the AHB slave
      - the bus side sees the core domain's reset through the handshake's
        synchronizers, two or three bus cycles after edge A+1. From then
@@ -599,12 +643,16 @@ and the ready outputs are set at that edge.
        slice at edge A+1 can be lost
    * - bus reset alone
      - the AHB slave and the crossing are cleared. Writes in the crossing
-       that the core side has not taken are dropped. Scheduling goes on with
-       the configuration already applied
+       that the core side has not taken are dropped: a write whose data
+       phase ends at least two bus cycles before the first bus edge at
+       which ``bus_rst_n`` is sampled low is applied, one that ends a bus
+       cycle before it can be applied or dropped, and one that ends at that
+       edge is dropped. This holds for a SWAP write too. Scheduling goes on
+       with the configuration already applied
    * - first bus cycle after a bus reset
      - ``ahb_hreadyout`` is high and an access in that cycle is taken;
-       an access to a core register gets ERROR until the handshake with
-       the core side has finished (at most 8 bus cycles)
+       an access to a core register or table gets ERROR until the
+       handshake with the core side has finished (at most 8 bus cycles)
 
 Every core-domain port is a register of the block behind the reset
 register, so each port changes at edge A+1, one edge after the pin. The
