@@ -41,9 +41,16 @@ $(tb_build)/verilator/Vtms_tb: $(tb_rtl) $(tb_models) $(tb_bench) $(tb_bound)
 	$(tb_verilator) --Mdir $(tb_build)/verilator -o Vtms_tb $(tb_models) $(tb_rtl) $(tb_bench) $(tb_bound) \
 	  > $(tb_build)/verilator/build.log 2>&1 || { grep -A3 '%Error' $(tb_build)/verilator/build.log | head -40; exit 1; }
 
-.PHONY: sim sim-one throughput sim-four-state
+.PHONY: sim sim-bench sim-one throughput sim-four-state
 
-sim: $(tb_build)/verilator/Vtms_tb
+# the twelve runs, then the latency runs at the same core period, each set whatever the other gave
+sim: $(tb_build)/verilator/Vtms_tb $(tb_build)/late/Vtms_tb
+	@status=0; \
+	$(MAKE) --no-print-directory sim-bench || status=1; \
+	$(MAKE) --no-print-directory sim-late || status=1; \
+	exit $$status
+
+sim-bench: $(tb_build)/verilator/Vtms_tb
 	$(call tb_run_all,$(tb_build)/verilator/Vtms_tb,$(tb_build)/logs)
 
 sim-one: $(tb_build)/verilator/Vtms_tb
@@ -135,3 +142,95 @@ sim-faults: $(tb_fault_build)/Vtms_tb
 	done < $(tb_fault_build)/list.txt; \
 	echo "$$failed faults not caught"; \
 	test $$failed -eq 0
+
+# latency runs: the bench with the synchronizer view of tb/latency in place of the RTL's, whose first stages
+# take a change one edge late at random, bit by bit and from +sync_seed. The view prints a SYNC line for each
+# instance at the end, after the verdict, so the verdict is read without those lines.
+tb_late_rtl := $(filter-out rtl/tms_sync.sv,$(tb_rtl)) tb/latency/tms_sync.sv
+TB_LATE_SEEDS ?= 1 2 3
+
+# $(call tb_late_binary,FOLDER,DEFINES)
+define tb_late_binary
+	@mkdir -p $1
+	$(tb_verilator) $2 --Mdir $1 -o Vtms_tb $(tb_models) $(tb_late_rtl) $(tb_bench) $(tb_bound) \
+	  > $1/build.log 2>&1 || { grep -A3 '%Error' $1/build.log | head -40; exit 1; }
+endef
+
+$(tb_build)/late/Vtms_tb: $(tb_late_rtl) $(tb_models) $(tb_bench) $(tb_bound)
+	$(call tb_late_binary,$(tb_build)/late)
+
+$(tb_build)/late_damaged/Vtms_tb: $(tb_late_rtl) $(tb_models) $(tb_bench) $(tb_bound)
+	$(call tb_late_binary,$(tb_build)/late_damaged,+define+SYNC_DAMAGED)
+
+# $(call tb_late_verdict,LOG): BENCH PASS as the last line of the bench, no failure, and at least one late take
+tb_late_verdict = verdict=$$(grep -v '^- \|^SYNC ' $1 | tail -1); \
+  late=$$(sed -n 's/^SYNC .*: \([0-9]*\) of .*/\1/p' $1 | awk '{ sum += $$1 } END { print sum + 0 }'); \
+  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $1; then verdict="BENCH FAIL"; \
+  elif [ "$$late" -eq 0 ]; then verdict="NO LATE TAKE"; fi
+
+# every run at each seed with +sync_late, and the two reset runs once more with both resets at the shortest
+# width of the integration notes (16 cycles of the reset's own clock)
+tb_late_runs := $(tb_tests) core_reset/16 bus_reset/16
+tb_late_logs := $(tb_build)/late/logs
+
+.PHONY: sim-late
+sim-late: $(tb_build)/late/Vtms_tb
+	@rm -rf $(tb_late_logs) && mkdir -p $(tb_late_logs)
+	@failed=0; all_start=$$(date +%s.%N); \
+	for seed in $(TB_LATE_SEEDS); do \
+	  for run in $(tb_late_runs); do \
+	    t=$${run%/*}; width=$${run#$$t}; width=$${width#/}; \
+	    log=$(tb_late_logs)/$$t$${width:+_$$width}_seed$$seed.log; \
+	    start=$$(date +%s.%N); \
+	    $(tb_build)/late/Vtms_tb +test=$$t +period_ns=$(tb_period_ns) +sync_seed=$$seed +sync_late \
+	      $${width:++reset_cycles=$$width} > $$log 2>&1; \
+	    end=$$(date +%s.%N); \
+	    $(call tb_late_verdict,$$log); \
+	    [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	    printf '%-12s %-9s seed %-3s %-12s %5d late takes %6.2f s\n' $$t "$${width:+reset $$width}" $$seed \
+	      "$$verdict" $$late $$(echo "$$end - $$start" | bc); \
+	    [ "$$verdict" = "BENCH PASS" ] || grep -m5 '^ERROR' $$log || true; \
+	  done; \
+	done; \
+	all_end=$$(date +%s.%N); \
+	cat $(tb_late_logs)/*.log | awk '/^SYNC / { late[$$2] += $$5 } \
+	  END { n = 0; for (i in late) { n++; printf "  %-56s %6d late takes in all\n", i, late[i]; if (late[i] == 0) bad++ } \
+	        if (n != 7) { print "  " n " synchronizer instances seen, 7 expected"; bad++ } exit bad > 0 }' \
+	  || failed=$$((failed + 1)); \
+	printf 'latency runs at %s ns, seeds %s: %6.2f s, %d failed\n' $(tb_period_ns) "$(TB_LATE_SEEDS)" \
+	  $$(echo "$$all_end - $$all_start" | bc) $$failed; \
+	test $$failed -eq 0
+
+# The damaged view must fail the bench. +sync_damage=wrong flips bit 0 of the write pointer's first stage
+# for one edge while the pointer rests, and the target passes only on a failed run with an ERROR line.
+tb_damaged_logs := $(tb_build)/late_damaged/logs
+
+.PHONY: sim-late-damaged sim-late-two-edges
+sim-late-damaged: $(tb_build)/late_damaged/Vtms_tb
+	@mkdir -p $(tb_damaged_logs)
+	@log=$(tb_damaged_logs)/shaping_wrong.log; \
+	$(tb_build)/late_damaged/Vtms_tb +test=shaping +period_ns=$(tb_period_ns) +sync_seed=1 +sync_late \
+	  +sync_damage=wrong > $$log 2>&1; \
+	$(call tb_late_verdict,$$log); \
+	wrong=$$(sed -n 's/^SYNC .*u_write_gray_sync.* damage wrong: \([0-9]*\) damaged takes/\1/p' $$log); \
+	if [ "$$verdict" = "BENCH FAIL" ] && [ "$${wrong:-0}" -gt 0 ] && grep -q '^ERROR' $$log; then \
+	  echo "the damaged view fails shaping with $$wrong wrong takes, as it should: $$(grep -m1 '^ERROR' $$log)"; \
+	else \
+	  echo "the damaged view was not caught: $$verdict, $${wrong:-no} wrong takes"; exit 1; \
+	fi
+
+# Bit 0 of every synchronizer two edges late, over every run. The interface specification lets the first
+# stage take a write pointer step as late as the third core edge after the bus edge, so this prints the
+# bench's verdicts and fails only on a run that gives none.
+sim-late-two-edges: $(tb_build)/late_damaged/Vtms_tb
+	@mkdir -p $(tb_damaged_logs)
+	@missing=0; \
+	for t in $(tb_tests); do \
+	  log=$(tb_damaged_logs)/$${t}_late2.log; \
+	  $(tb_build)/late_damaged/Vtms_tb +test=$$t +period_ns=$(tb_period_ns) +sync_seed=1 +sync_late \
+	    +sync_damage=late2 > $$log 2>&1; \
+	  grep -q '^BENCH \(PASS\|FAIL\)$$' $$log || missing=$$((missing + 1)); \
+	  $(call tb_late_verdict,$$log); \
+	  printf '%-12s %-12s %s\n' $$t "$$verdict" "$$(grep -m1 '^ERROR' $$log | cut -c1-150)"; \
+	done; \
+	test $$missing -eq 0

@@ -69,6 +69,13 @@ package tms_ref_model;
     return a > b ? a : b;
   endfunction
 
+  // +reset_cycles=N gives the bench's resets N cycles of their own clock in place of their usual width
+  function automatic int reset_width(int usual);
+    int cycles;
+    if ($value$plusargs("reset_cycles=%d", cycles)) return cycles;
+    return usual;
+  endfunction
+
   class tms_random;
     local int unsigned state;
 

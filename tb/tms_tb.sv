@@ -156,7 +156,7 @@ module tms_tb;
     scan_in = 0;
     core_rst_n = 0;
     core_reset_last = 0;
-    core_reset_left = 20;
+    core_reset_left = reset_width(20);
     core_edge = -1;
     tick_edge = -1;
     deadline_ns = 1.0e6;
@@ -1560,7 +1560,7 @@ module tms_tb;
     merge_round("of slice 2 alone", {2}, prior_offset);
     merge_round("with slice 6 preferred", {6, 2}, prior_offset);
 
-    core_reset(16);
+    core_reset(reset_width(16));
     while (!core_rst_n) @(posedge core_clk);
     wait_configurable();
     while (core_edge <= WALK_END_EDGE + 8) @(posedge core_clk);
@@ -1591,7 +1591,7 @@ module tms_tb;
     longint matched_before;
     int lost_before;
 
-    core_reset(16);
+    core_reset(reset_width(16));
     while (!core_rst_n) @(posedge core_clk);
     wait_configurable();
     if (core_edge + 60 >= WALK_END_EDGE) board.fail("testbench: the reset handshake left no time to queue writes in the walk");
@@ -1682,6 +1682,9 @@ module tms_tb;
     int edge0_flow;
     int walk_flow;
     longint span;
+    bit short_resets;
+    // with +reset_cycles the short reset in traffic has its handshake checked as well
+    short_resets = $test$plusargs("reset_cycles");
     start_run(200);
     link_memory.ready_mode = 2;
     link_memory.low_min = 60;
@@ -1774,11 +1777,18 @@ module tms_tb;
     core_cycles(1300);
     link_memory.hold_responses = 1;
     core_cycles(700);
-    core_reset(16);
+    core_reset(reset_width(16));
+    if (short_resets) begin
+      handshake_checked = 0;
+      fork
+        handshake_end_check();
+      join_none
+    end
     link_memory.hold_responses = 0;
     board.push_request(edge0_flow, 100);
     queue_manager.edge0_enqueue = 1;
     while (!core_rst_n) @(posedge core_clk);
+    while (short_resets && !handshake_checked) @(posedge core_clk);
     wait_configurable();
 
     configure_core_traffic(1);
@@ -1788,7 +1798,7 @@ module tms_tb;
     board.drained_checks();
 
     // configuration written as soon as the core registers answer, inside the table walk
-    core_reset(16);
+    core_reset(reset_width(16));
     while (!core_rst_n) @(posedge core_clk);
     wait_configurable();
     if (core_edge >= WALK_END_EDGE) board.fail("testbench: the reset handshake outlasted the table walk");
@@ -1900,7 +1910,7 @@ module tms_tb;
     bus_cycles(12);
     writes_stop = 1;
     ahb.error_allowed = 1;
-    ahb.reset_left = 20;
+    ahb.reset_left = reset_width(20);
     while (bus_rst_n) @(posedge bus_clk);
 
     // the writes whose address phase the slave took, in order
@@ -1944,7 +1954,7 @@ module tms_tb;
     ahb.wait_accepted(ahb.issued_count - 1);
     bus_cycles(2);
     ahb.error_allowed = 1;
-    ahb.reset_left = 20;
+    ahb.reset_left = reset_width(20);
     while (bus_rst_n) @(posedge bus_clk);
     while (!bus_rst_n) @(posedge bus_clk);
     wait_configurable();
@@ -1952,7 +1962,7 @@ module tms_tb;
 
     // a write in the first cycle after a bus reset
     ahb.error_allowed = 1;
-    ahb.reset_left = 16;
+    ahb.reset_left = reset_width(16);
     while (bus_rst_n) @(posedge bus_clk);
     id = ahb.push(1, FRAME_LENGTH_BASE + 4 * 5, 77, 2);
     while (!bus_rst_n) @(posedge bus_clk);

@@ -76,7 +76,7 @@ module tms_tb_ahb_master (
     ahb_hburst = 0;
     ahb_hprot = 4'b0011;
     ahb_hwdata = 0;
-    reset_left = 20;
+    reset_left = reset_width(20);
     bus_edge = -1;
   end
 

@@ -17,6 +17,14 @@ module tms_tb_slice_rules (
   bit     shadow_before = 0;
   bit     swapped = 0;
   longint back_to_back_before = 0;
+  int     write_run = 0;
+  int     longest_run = 1;
+
+  // With +sync_late the rule after the swap is that of the slice's proof, at most two shadow writes in a row.
+  // The first synchronizer stage can take a write pointer step one core edge late (interface specification,
+  // section Frame swap: at one of the first three core edges after the bus edge), so two steps one bus period
+  // apart can be popped on consecutive cycles. Three steps still span more than three core periods.
+  initial if ($test$plusargs("sync_late")) longest_run = 2;
 
   assign shadow_write = cfg_valid && cfg_kind == 2'd0;
 
@@ -25,11 +33,13 @@ module tms_tb_slice_rules (
       shadow_before = 0;
       swapped = 0;
       back_to_back_before = 0;
+      write_run = 0;
     end else begin
+      write_run = shadow_write ? write_run + 1 : 0;
       if (shadow_write && shadow_before) begin
-        if (swapped) begin
-          board.fail($sformatf("%m: shadow writes on consecutive cycles after the first swap since reset"));
-        end else begin
+        if (swapped && write_run > longest_run) begin
+          board.fail($sformatf("%m: %0d shadow writes on consecutive cycles after the first swap since reset", write_run));
+        end else if (!swapped) begin
           back_to_back_before++;
         end
       end
