@@ -20,10 +20,10 @@ module tms_tb_slice_rules (
   int     write_run = 0;
   int     longest_run = 1;
 
-  // With +sync_late the rule after the swap is that of the slice's proof, at most two shadow writes in a row.
-  // The first synchronizer stage can take a write pointer step one core edge late (interface specification,
-  // section Frame swap: at one of the first three core edges after the bus edge), so two steps one bus period
-  // apart can be popped on consecutive cycles. Three steps still span more than three core periods.
+  // With +sync_late the first synchronizer stage can take a write pointer step one core edge late, so two steps
+  // one bus period apart can be popped on consecutive cycles, and three cannot. The specification allows the
+  // stage to take a step as late as the third core edge after the bus edge, which gives three in a row at
+  // 850 MHz; the slice's proof of its waiting entry holds for runs of three as well.
   initial if ($test$plusargs("sync_late")) longest_run = 2;
 
   assign shadow_write = cfg_valid && cfg_kind == 2'd0;
