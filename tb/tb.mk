@@ -46,10 +46,11 @@ $(tb_build)/verilator/Vtms_tb: $(tb_rtl) $(tb_models) $(tb_bench) $(tb_bound)
 sim: $(tb_build)/verilator/Vtms_tb
 	$(call tb_run_all,$(tb_build)/verilator/Vtms_tb,$(tb_build)/logs)
 
+# TB_ARGS adds plusargs, such as +sync_late
 sim-one: $(tb_build)/verilator/Vtms_tb
 	@test -n "$(TEST)" || { echo "name the run: make sim-one TEST=workload"; exit 1; }
 	@mkdir -p $(tb_build)/logs
-	@$(tb_build)/verilator/Vtms_tb +test=$(TEST) $(if $(SEED),+seed=$(SEED)) +period_ns=$(tb_period_ns) \
+	@$(tb_build)/verilator/Vtms_tb +test=$(TEST) $(if $(SEED),+seed=$(SEED)) +period_ns=$(tb_period_ns) $(TB_ARGS) \
 	  > $(tb_build)/logs/$(TEST).log 2>&1; \
 	grep -v '^- ' $(tb_build)/logs/$(TEST).log; \
 	[ "$$(grep -v '^- ' $(tb_build)/logs/$(TEST).log | tail -1)" = "BENCH PASS" ]

@@ -172,6 +172,18 @@ package tms_ref_model;
     longint tick;
   } tms_credit;
 
+  // a FRAME_WORD (word 0 to 255) or FRAME_LENGTH (word -1) write on its way to a slice
+  typedef struct {
+    int s;
+    int word;
+    int data;
+    longint first_edge;
+    longint last_edge;
+    bit applied;
+    int table_index;
+    int old_data;
+  } tms_table_write;
+
   // reuse_flow names a flow whose last descriptor this request must take again
   typedef struct {
     int flow;
@@ -228,6 +240,19 @@ package tms_ref_model;
     longint swap_frame = 0;
     bit sequence_on[SLICES];
     tms_credit expected[SLICES][$];
+
+    // Slots 0 to 7 of a frame come from the frame reader's reads of words 0 and 1 at positions 1,019 and
+    // 1,023 of the frame before. A write that may have been taken on either side of such a read leaves two
+    // values possible, and read_ahead_other holds the second.
+    int read_ahead[SLICES][8];
+    int read_ahead_other[SLICES][8];
+    tms_table_write table_writes[$];
+    longint reader_edge = -1;
+    int waited[SLICES];
+
+    // edges by which a slice may take a write later than 6 + (s mod 4) edges after its bus edge: 0 in
+    // zero-delay simulation, 1 with late first synchronizer stages
+    int take_spread = 0;
 
     // round-robin order that a slice must follow, as local flows, and the pick it starts from
     int pick_order[SLICES][$];
@@ -324,6 +349,11 @@ package tms_ref_model;
         credit_on[s] = 0;
         table_length[s][0] = 0;
         table_length[s][1] = 0;
+        for (int p = 0; p < 8; p++) begin
+          read_ahead[s][p] = -1;
+          read_ahead_other[s][p] = -1;
+        end
+        waited[s] = 0;
         active_length[s] = 0;
         shadow_length[s] = 0;
         untracked_sent[s] = 0;
@@ -344,6 +374,9 @@ package tms_ref_model;
         port_arrival[p].delete();
       end
       fifo_sum = 0;
+      // writes still in the crossing or the fan-out can be lost
+      table_writes.delete();
+      reader_edge = -1;
       swap_pending = 0;
       slot_interval = 1;
     endfunction
@@ -650,7 +683,10 @@ package tms_ref_model;
       fl.burst_limit_max = max_int(fl.burst_limit_max, value);
     endfunction
 
-    function void frame_word(int s, int word, int data);
+    // A write with end_edge, the first core edge after the bus edge that ends its data phase, is applied at the
+    // edge at which the slice takes it. One without is applied at once, so the bench must keep such writes well
+    // away from the reads of the next table and from the exchange.
+    function void frame_word(int s, int word, int data, longint end_edge = -1);
       for (int k = 0; k < 4; k++) begin
         int p;
         byte unsigned f;
@@ -660,14 +696,123 @@ package tms_ref_model;
         seen = 0;
         for (int i = 0; i < possible[s][p].size(); i++) if (possible[s][p][i] == f) seen = 1;
         if (!seen) possible[s][p].push_back(f);
-        table_flow[s][1 - active][p] = f;
       end
+      if (end_edge < 0) write_table_word(s, 1 - active, word, data);
+      else queue_table_write(s, word, data, end_edge);
     endfunction
 
-    function void frame_length(int s, int length);
+    function void frame_length(int s, int length, longint end_edge = -1);
       length_max[s] = max_int(length_max[s], length);
-      table_length[s][1 - active] = length;
       shadow_length[s] = length;
+      if (end_edge < 0) table_length[s][1 - active] = length;
+      else queue_table_write(s, -1, length, end_edge);
+    endfunction
+
+    function int table_word(int s, int t, int word);
+      int data;
+      data = 0;
+      for (int k = 0; k < 4; k++) data |= (table_flow[s][t][4 * word + k] & 255) << (8 * k);
+      return data;
+    endfunction
+
+    function void write_table_word(int s, int t, int word, int data);
+      for (int k = 0; k < 4; k++) table_flow[s][t][4 * word + k] = (data >> (8 * k)) & 255;
+    endfunction
+
+    // slice s takes a write 6 + (s mod 4) core edges after the bus edge that ends its data phase, of which
+    // end_edge is the first (interface specification, section Frame swap)
+    function void queue_table_write(int s, int word, int data, longint end_edge);
+      tms_table_write w;
+      w.s = s;
+      w.word = word;
+      w.data = data;
+      w.first_edge = end_edge + 5 + s % 4;
+      w.last_edge = w.first_edge + take_spread;
+      w.applied = 0;
+      w.table_index = -1;
+      w.old_data = 0;
+      if (w.first_edge <= reader_edge) begin
+        fail($sformatf("testbench: write to word %0d of slice %0d reported after edge %0d, at which the slice took it",
+                       word, s, w.first_edge));
+      end
+      table_writes.push_back(w);
+    endfunction
+
+    // The frame reader at the second edge after the tick edge of a position: the read of word 0 or 1 for the
+    // next frame, the writes that the slice takes, and the exchange (interface specification, section Frame
+    // swap). Once a swap is taken, the reads at positions 1,019 and 1,023 come from the table that becomes
+    // active, and a table write that the slice would take at the edge of such a read is taken one edge later.
+    // The tables and lengths exchange roles at the edge of position 0, after the writes of that edge.
+    function void frame_reader_edge(longint frame, int position, longint slice_edge);
+      bit next_read;
+      next_read = swap_pending && frame + 1 == swap_frame;
+
+      // words 0 and 1 for the next frame
+      if (position == SLOTS - 5 || position == SLOTS - 1) begin
+        int word;
+        int t;
+        word = position == SLOTS - 5 ? 0 : 1;
+        t = next_read ? 1 - active : active;
+        for (int s = 0; s < SLICES; s++) begin
+          for (int k = 0; k < 4; k++) begin
+            read_ahead[s][4 * word + k] = table_flow[s][t][4 * word + k];
+            read_ahead_other[s][4 * word + k] = table_flow[s][t][4 * word + k];
+          end
+        end
+        foreach (table_writes[i]) begin
+          tms_table_write w;
+          w = table_writes[i];
+          if (w.word != word || !w.applied || w.table_index != t) continue;
+          // taken before the read or, with late synchronizers, perhaps at or after it
+          if (w.last_edge >= slice_edge) begin
+            for (int k = 0; k < 4; k++) read_ahead_other[w.s][4 * word + k] = (w.old_data >> (8 * k)) & 255;
+          end
+        end
+      end
+
+      // writes that meet the read of the next table wait a cycle
+      if (next_read && (position == SLOTS - 5 || position == SLOTS - 1)) begin
+        foreach (table_writes[i]) begin
+          if (table_writes[i].word < 0) continue;
+          if (!table_writes[i].applied && table_writes[i].first_edge == slice_edge) begin
+            table_writes[i].first_edge++;
+            waited[table_writes[i].s]++;
+          end
+          if (table_writes[i].last_edge == slice_edge) table_writes[i].last_edge++;
+        end
+      end
+
+      // writes taken at this edge go to the shadow table or length
+      foreach (table_writes[i]) begin
+        if (table_writes[i].applied || table_writes[i].first_edge > slice_edge) continue;
+        table_writes[i].applied = 1;
+        table_writes[i].table_index = 1 - active;
+        if (table_writes[i].word < 0) begin
+          table_writes[i].old_data = table_length[table_writes[i].s][1 - active];
+          table_length[table_writes[i].s][1 - active] = table_writes[i].data;
+        end else begin
+          table_writes[i].old_data = table_word(table_writes[i].s, 1 - active, table_writes[i].word);
+          write_table_word(table_writes[i].s, 1 - active, table_writes[i].word, table_writes[i].data);
+        end
+      end
+
+      // the exchange
+      if (swap_pending && position == 0 && frame == swap_frame) begin
+        foreach (table_writes[i]) begin
+          if (table_writes[i].applied && table_writes[i].last_edge > slice_edge) begin
+            fail($sformatf("testbench: write to word %0d of slice %0d may be taken on either side of the exchange",
+                           table_writes[i].word, table_writes[i].s));
+          end
+        end
+        active = 1 - active;
+        swap_pending = 0;
+        swaps_seen++;
+      end
+
+      for (int i = table_writes.size() - 1; i >= 0; i--) begin
+        if (table_writes[i].applied && table_writes[i].last_edge <= slice_edge) table_writes.delete(i);
+      end
+      reader_edge = slice_edge;
     endfunction
 
     // the swap-pending bit was seen to clear
@@ -728,11 +873,7 @@ package tms_ref_model;
       int reversed;
       frame = n / SLOTS;
       position = int'(n % SLOTS);
-      if (swap_pending && position == 0 && frame == swap_frame) begin
-        active = 1 - active;
-        swap_pending = 0;
-        swaps_seen++;
-      end
+      frame_reader_edge(frame, position, at_edge + 2);
       reversed = bit_reverse(position);
       for (int s = 0; s < SLICES; s++) begin
         if (credit_on[s] && reversed < length_max[s]) begin
@@ -740,9 +881,15 @@ package tms_ref_model;
         end
         if (sequence_on[s] && reversed < table_length[s][active]) begin
           int local_flow;
-          local_flow = table_flow[s][active][position];
+          int other;
+          local_flow = position < 8 ? read_ahead[s][position] : table_flow[s][active][position];
+          other = position < 8 ? read_ahead_other[s][position] : local_flow;
           if (local_flow < 0) begin
             fail($sformatf("testbench: slice %0d position %0d credits a slot that was never written", s, position));
+          end else if (other != local_flow) begin
+            // either flow can hold the slot, so neither is held to the sequence
+            lose_sequence(s * LOCAL_FLOWS + local_flow);
+            if (other >= 0) lose_sequence(s * LOCAL_FLOWS + other);
           end else begin
             sequence_credit(s * LOCAL_FLOWS + local_flow, n, at_edge);
           end

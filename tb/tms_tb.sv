@@ -165,6 +165,8 @@ module tms_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random = new(seed);
     board = new(test_name);
+    // late first synchronizer stages let a slice take a write one edge later
+    if ($test$plusargs("sync_late")) board.take_spread = 1;
     fork
       forever #(core_period / 2.0) core_clk = !core_clk;
       forever #(BUS_PERIOD_NS / 2.0) bus_clk = !bus_clk;
@@ -1220,11 +1222,8 @@ module tms_tb;
   endtask
 
   task automatic write_single_word(int s, int w);
-    int data;
-    data = 0;
-    for (int k = 0; k < 4; k++) data |= (table_buffer[s][4 * w + k] & 255) << (8 * k);
-    write_reg(frame_word_address(s, w), data);
-    board.frame_word(s, w, data);
+    write_reg(frame_word_address(s, w), table_word_data(s, w));
+    board.frame_word(s, w, table_word_data(s, w));
   endtask
 
   function automatic bit in_pool(int s, int local_flow);
@@ -1232,126 +1231,258 @@ module tms_tb;
     return 0;
   endfunction
 
-  // while a swap is pending, the credited words of the table about to become active get new flows up to the
-  // end of the frame, one write a bus cycle. Word 0 is read ahead before the writes and is left alone. Each
-  // write is entered in the model when its data phase has ended, and it must end early enough to reach the
-  // slice by the exchange.
+  // Frame-end writes of the swap run. Each write is given its bus edge in advance and pushed in the bus cycle
+  // that begins three edges before it, with the filler held and the queue empty, so that its data phase ends
+  // at that edge. Without delays slice s takes it at the (6 + s mod 4)-th core edge after the bus edge, and
+  // the next table's words 0 and 1 are read at the second edge after the tick edges of positions 1,019 and
+  // 1,023 (interface specification, section Frame swap). A write that ends in the core cycle before the tick
+  // edge of position q is therefore taken at the read of position r when q = r - 3 - (s mod 4), and one edge
+  // before it when q = r - 4 - (s mod 4).
   //
-  // A write that ends before the tick edge of TABLE_WRITE_DEADLINE lands in the table that becomes active at
-  // the next position 0 (interface specification, section Frame swap). The bench sees an end at the bus edge
-  // of the end or one later, so a write seen by ROTATE_LAST has ended in time. With r core cycles a bus cycle,
-  // the n writes are queued at most a core edge after the start, behind at most one write of the filler, and
-  // the k-th write of that queue ends at the (k + 2)-th bus edge after queueing. The last is therefore seen
-  // within 1 + (n + 4)·r core cycles of the start, which is before the tick edge of ROTATE_LAST + 1 when the
-  // start is ROTATE_LAST - 1 - floor((n + 4)·r): 974 at 1.176 ns and 967 at 1.0 ns for 15 writes.
-  localparam int ROTATE_LAST = TABLE_WRITE_DEADLINE - 1;
+  // The bus edges up to position 1,020 go first to a write to word 0 taken one edge before its read, for a
+  // slice whose waiting entry has been used in an earlier frame, then to one taken at that read, then to a
+  // write to word 128 that meets either read. A frame's rotation takes the last free bus edges that end
+  // before the tick edge of TABLE_WRITE_DEADLINE. The run adds frames until every slice has had all three.
+  localparam int FRAME_END_START = 930;
+  localparam int READ_WORD0 = SLOTS - 5;
+  localparam int READ_WORD1 = SLOTS - 1;
+  localparam int MEET_WORD = 128;
+  localparam int EXTRA_FRAMES = 5;
 
-  function automatic int rotate_start(int writes);
-    return ROTATE_LAST - 1 - core_cycles_in(writes + 4);
+  typedef enum int {ROTATE, MEET_READ, BEFORE_READ, AT_READ} frame_end_kind_t;
+
+  typedef struct {
+    frame_end_kind_t kind;
+    int s;
+    int word;
+    int data;
+    longint end_ps;
+    int position;
+    int id;
+    bit reported;
+  } frame_end_write_t;
+
+  bit read_met[SLICES];
+  bit before_met[SLICES];
+  bit at_met[SLICES];
+  int frame_end_length[SLICES];
+
+  function automatic longint to_ps(realtime t);
+    return longint'(t * 1000.0);
   endfunction
 
-  task automatic rotate_across_frame_end(int s, int length);
+  // number of the first core edge after a time in picoseconds
+  function automatic longint edge_after(longint t);
+    longint period;
+    longint since;
+    period = to_ps(core_period);
+    since = t - to_ps(core_edge_time);
+    if (since >= 0) return core_edge + since / period + 1;
+    return core_edge + 1 - (period - 1 - since) / period;
+  endfunction
+
+  function automatic bit read_ahead_met();
+    for (int s = 0; s < SLICES; s++) if (!(read_met[s] && before_met[s] && at_met[s])) return 0;
+    return 1;
+  endfunction
+
+  function automatic int table_word_data(int s, int w);
+    int data;
+    data = 0;
+    for (int k = 0; k < 4; k++) data |= (table_buffer[s][4 * w + k] & 255) << (8 * k);
+    return data;
+  endfunction
+
+  // a flow of the frame's half of the pool that no credited slot of the frame names
+  int frame_end_avoid[SLICES][$];
+
+  function automatic bit fresh_left(int s, int half);
+    for (int i = 0; i < 20; i++) if (!listed(frame_end_avoid[s], pool[s][20 * half + i])) return 1;
+    return 0;
+  endfunction
+
+  function automatic int fresh_flow(int s, int half);
+    for (int i = 0; i < 20; i++) begin
+      if (!listed(frame_end_avoid[s], pool[s][20 * half + i])) begin
+        frame_end_avoid[s].push_back(pool[s][20 * half + i]);
+        return pool[s][20 * half + i];
+      end
+    end
+    board.fail($sformatf("testbench: no free flow in half %0d of slice %0d", half, s));
+    return pool[s][20 * half];
+  endfunction
+
+  task automatic frame_end_writes(int k, int rotate_slice);
+    frame_end_write_t plan[$];
+    bit planned[SLICES];
+    int free_edges[$];
     int positions[$];
     int flows[$];
-    int ids[$];
-    int words[$];
-    int data[$];
-    int start;
-    for (int p = 4; p < SLOTS; p++) if (bit_reverse(p) < length) positions.push_back(p);
-    foreach (positions[i]) flows.push_back(table_buffer[s][positions[i]]);
-    foreach (positions[i]) table_buffer[s][positions[i]] = flows[(i + 1) % flows.size()];
-    foreach (positions[i]) begin
-      int w;
-      int value;
-      w = positions[i] / 4;
-      value = 0;
-      for (int k = 0; k < 4; k++) value |= (table_buffer[s][4 * w + k] & 255) << (8 * k);
-      words.push_back(w);
-      data.push_back(value);
-    end
-    start = rotate_start(positions.size());
-    while (position_now() != start) @(posedge core_clk);
+    longint frame_base;
+    longint bus_ps;
+    longint end_ps;
+    int last_position;
+    int reported;
+    int half;
+
+    half = k % 2;
+    while (position_now() != FRAME_END_START) @(posedge core_clk);
     if ((core_edge - WALK_END_EDGE) / SLOTS + 1 != board.swap_frame) board.fail("testbench: frame-end writes outside the frame of the swap");
-    foreach (words[i]) ids.push_back(ahb.push(1, frame_word_address(s, words[i]), data[i], 2));
-    foreach (ids[i]) begin
-      bit error;
-      bit aborted;
-      int unused;
-      ahb.wait_done(ids[i], error, aborted, unused);
-      if (error || aborted) board.fail($sformatf("frame-end write to word %0d of slice %0d failed", words[i], s));
-      if (position_now() > ROTATE_LAST || position_now() < start) begin
-        board.fail($sformatf("testbench: frame-end write to word %0d ended at position %0d", words[i], position_now()));
-      end
-      board.frame_word(s, words[i], data[i]);
-    end
-  endtask
-
-  localparam int READ_AHEAD_START = 1000;
-
-  // One frame-word write timed to reach its slice in the cycle in which the frame reader reads word 0 of the
-  // next table, at the tick of position 1,019, so that it must wait for the table's port. Without delays a write
-  // reaches slice s 6 + (s mod 4) core edges after the bus edge that ends its data phase (interface
-  // specification, section Frame swap), so it meets that read when it ends in the core cycle before the tick
-  // edge of position TABLE_WRITE_DEADLINE - (s mod 4). With the filler held and the queue empty, a write pushed
-  // between two bus edges ends at the third bus edge after the first. The windows of columns 1 to 3 span three
-  // core cycles, so the first bus edge past the start of column 3's window meets one of them for r up to 3.
-  task automatic meet_read_ahead(int half);
-    int column;
-    int s;
-    int w;
-    int data;
-    int id;
-    int named[$];
-    realtime end_time;
-    bit error;
-    bit aborted;
-    while (position_now() != READ_AHEAD_START - 10) @(posedge core_clk);
     filler_hold = 1;
-    while (position_now() != READ_AHEAD_START) @(posedge core_clk);
-    if ((core_edge - WALK_END_EDGE) / SLOTS + 1 != board.swap_frame) board.fail("testbench: read-ahead write outside the frame of the swap");
-    column = 0;
-    while (column == 0 && position_now() < ROTATE_LAST) begin
-      realtime since;
-      @(posedge core_clk);
-      since = $realtime - bus_edge_time;
-      if (ahb.waiting.size() == 0 && since > 0.001 && since < BUS_PERIOD_NS - 0.001) begin
-        end_time = bus_edge_time + 3 * BUS_PERIOD_NS;
-        for (int k = 1; k <= 3; k++) begin
-          realtime window_end;
-          window_end = core_edge_time + (TABLE_WRITE_DEADLINE - k - position_now()) * core_period;
-          if (end_time >= window_end - core_period && end_time < window_end) column = k;
+    while (ahb.waiting.size() > 0 || ahb.completed_count < ahb.issued_count) @(posedge core_clk);
+    @(posedge core_clk);
+    frame_base = core_edge - position_now();
+    for (int s = 0; s < SLICES; s++) begin
+      planned[s] = 0;
+      frame_end_avoid[s].delete();
+      for (int p = 0; p < SLOTS; p++) if (bit_reverse(p) < frame_end_length[s]) frame_end_avoid[s].push_back(table_buffer[s][p]);
+    end
+
+    // bus edges up to the last window, with the first that a push in the next bus cycle reaches
+    bus_ps = to_ps(BUS_PERIOD_NS);
+    end_ps = to_ps(bus_edge_time) + 4 * bus_ps;
+    while (edge_after(end_ps) - frame_base <= READ_WORD1 - 3) begin
+      frame_end_write_t w;
+      int position;
+      int c;
+      position = int'(edge_after(end_ps) - frame_base);
+      w.end_ps = end_ps;
+      w.position = position;
+      w.id = -1;
+      w.reported = 0;
+      w.s = -1;
+      c = READ_WORD0 - 4 - position;
+      if (c >= 0 && c < 4) begin
+        for (int s = c; s < SLICES && w.s < 0; s += 4) begin
+          if (s != rotate_slice && !planned[s] && fresh_left(s, half) && !before_met[s] && board.waited[s] > 0) begin
+            w.s = s;
+            w.kind = BEFORE_READ;
+          end
+        end
+      end
+      c = READ_WORD0 - 3 - position;
+      if (c >= 0 && c < 4) begin
+        for (int s = c; s < SLICES && w.s < 0; s += 4) begin
+          if (s != rotate_slice && !planned[s] && fresh_left(s, half) && !at_met[s]) begin
+            w.s = s;
+            w.kind = AT_READ;
+          end
+        end
+        for (int s = c; s < SLICES && w.s < 0; s += 4) begin
+          if (s != rotate_slice && !planned[s] && fresh_left(s, half) && !read_met[s]) begin
+            w.s = s;
+            w.kind = MEET_READ;
+          end
+        end
+      end
+      c = READ_WORD1 - 3 - position;
+      if (c >= 0 && c < 4) begin
+        for (int s = c; s < SLICES && w.s < 0; s += 4) begin
+          if (s != rotate_slice && !planned[s] && fresh_left(s, half) && !read_met[s]) begin
+            w.s = s;
+            w.kind = MEET_READ;
+          end
+        end
+      end
+      if (w.s >= 0) begin
+        planned[w.s] = 1;
+        if (w.kind == MEET_READ) begin
+          w.word = MEET_WORD;
+          table_buffer[w.s][4 * MEET_WORD] = fresh_flow(w.s, half);
+        end else begin
+          w.word = 0;
+          table_buffer[w.s][0] = fresh_flow(w.s, half);
+        end
+        w.data = table_word_data(w.s, w.word);
+        plan.push_back(w);
+      end else if (position <= TABLE_WRITE_DEADLINE) begin
+        free_edges.push_back(plan.size());
+        plan.push_back(w);
+      end
+      end_ps += bus_ps;
+    end
+
+    // the rotation: every credited slot from position 4 on takes the flow of the next one
+    if (rotate_slice >= 0) begin
+      int s;
+      s = rotate_slice;
+      for (int p = 4; p < SLOTS; p++) if (bit_reverse(p) < frame_end_length[s]) positions.push_back(p);
+      foreach (positions[i]) flows.push_back(table_buffer[s][positions[i]]);
+      foreach (positions[i]) table_buffer[s][positions[i]] = flows[(i + 1) % flows.size()];
+      if (free_edges.size() < positions.size()) begin
+        board.fail($sformatf("testbench: %0d bus edges for %0d frame-end writes", free_edges.size(), positions.size()));
+      end else begin
+        int first;
+        first = free_edges.size() - positions.size();
+        foreach (positions[i]) begin
+          int j;
+          j = free_edges[first + i];
+          plan[j].s = s;
+          plan[j].kind = ROTATE;
+          plan[j].word = positions[i] / 4;
+          plan[j].data = table_word_data(s, positions[i] / 4);
         end
       end
     end
-    if (column == 0) begin
-      board.fail("testbench: no bus edge met the read-ahead of the next table");
-      filler_hold = 0;
-      return;
-    end
+    for (int i = plan.size() - 1; i >= 0; i--) if (plan[i].s < 0) plan.delete(i);
 
-    // a credited word of a slice in that column names a flow of the half that its table does not name
-    s = column == 1 ? 5 : column;
-    for (int p = 0; p < SLOTS; p++) if (bit_reverse(p) < 16) named.push_back(table_buffer[s][p]);
-    for (int i = 0; i < 20; i++) begin
-      if (!listed(named, pool[s][20 * half + i])) begin
-        table_buffer[s][512] = pool[s][20 * half + i];
+    // push each write in the bus cycle three edges before its own, and enter it in the model once it ends
+    reported = 0;
+    last_position = plan.size() > 0 ? plan[plan.size() - 1].position : 0;
+    while (reported < plan.size()) begin
+      longint next_ps;
+      @(posedge core_clk);
+      foreach (plan[i]) begin
+        if (plan[i].id >= 0 && !plan[i].reported && ahb.completed_count > plan[i].id) begin
+          int id;
+          longint ended;
+          id = plan[i].id;
+          ended = to_ps(ahb.result_end_time[id]);
+          plan[i].reported = 1;
+          reported++;
+          if (ahb.result_error[id] || ahb.result_aborted[id]) begin
+            board.fail($sformatf("frame-end write to word %0d of slice %0d failed", plan[i].word, plan[i].s));
+          end else if (ended != plan[i].end_ps) begin
+            board.fail($sformatf("testbench: frame-end write to word %0d of slice %0d ended %0d ps from its bus edge",
+                                 plan[i].word, plan[i].s, ended - plan[i].end_ps));
+          end else begin
+            board.frame_word(plan[i].s, plan[i].word, plan[i].data, edge_after(ended));
+            case (plan[i].kind)
+              MEET_READ: read_met[plan[i].s] = 1;
+              BEFORE_READ: before_met[plan[i].s] = 1;
+              AT_READ: at_met[plan[i].s] = 1;
+              default: ;
+            endcase
+            if (plan[i].kind != ROTATE) begin
+              string outcome;
+              if (plan[i].kind == BEFORE_READ) outcome = "taken one edge before the read of position 1019";
+              else if (plan[i].kind == AT_READ) outcome = "taken at the read of position 1019";
+              else if (plan[i].position <= READ_WORD0 - 3) outcome = "meets the read of position 1019";
+              else outcome = "meets the read of position 1023";
+              $display("SUMMARY %s frame %0d slice %0d: word %0d ends before the tick edge of position %0d, %s", test_name, k,
+                       plan[i].s, plan[i].word, plan[i].position, outcome);
+            end
+          end
+        end
+      end
+      next_ps = to_ps(bus_edge_time) + 3 * bus_ps;
+      foreach (plan[i]) begin
+        if (plan[i].id == -1 && plan[i].end_ps <= next_ps) begin
+          if (plan[i].end_ps < next_ps || ahb.waiting.size() > 0) begin
+            board.fail($sformatf("testbench: frame-end write to word %0d of slice %0d missed its bus edge", plan[i].word, plan[i].s));
+            plan[i].id = -2;
+            plan[i].reported = 1;
+            reported++;
+          end else begin
+            plan[i].id = ahb.push(1, frame_word_address(plan[i].s, plan[i].word), plan[i].data, 2);
+          end
+        end
+      end
+      if (core_edge - frame_base > last_position + 40) begin
+        board.fail("testbench: frame-end writes did not end");
         break;
       end
     end
-    w = 512 / 4;
-    data = 0;
-    for (int k = 0; k < 4; k++) data |= (table_buffer[s][4 * w + k] & 255) << (8 * k);
-    id = ahb.push(1, frame_word_address(s, w), data, 2);
-    while (ahb.completed_count <= id) @(posedge core_clk);
-    error = ahb.result_error[id];
-    aborted = ahb.result_aborted[id];
-    if (error || aborted) board.fail($sformatf("read-ahead write to word %0d of slice %0d failed", w, s));
-    if ($realtime < end_time || $realtime > end_time + core_period) begin
-      board.fail($sformatf("testbench: the read-ahead write ended %0.3f ns from its bus edge", $realtime - end_time));
-    end
-    if (position_now() > ROTATE_LAST) board.fail($sformatf("testbench: read-ahead write ended at position %0d", position_now()));
-    board.frame_word(s, w, data);
-    $display("SUMMARY %s read-ahead write to slice %0d (column %0d) seen at position %0d", test_name, s, column, position_now());
     filler_hold = 0;
   endtask
 
@@ -1359,6 +1490,7 @@ module tms_tb;
     int filler_local[SLICES];
     int data;
     int later_flow;
+    int frames;
     start_run(150);
     make_pools(40);
     for (int s = 0; s < SLICES; s++) begin
@@ -1377,9 +1509,12 @@ module tms_tb;
       filler_writes(filler_local);
     join_none
 
-    for (int k = 1; k <= 7; k++) begin
+    // seven swaps, and more while a slice has not met every case of the read-ahead
+    frames = 0;
+    for (int k = 1; k <= 7 || (k <= 7 + EXTRA_FRAMES && !read_ahead_met()); k++) begin
       for (int s = 0; s < SLICES; s++) begin
         half_pool_table(s, 16, k % 2);
+        frame_end_length[s] = 16;
         if (k == 4 && s == 1) begin
           // keep the word written after the previous clear, and name its flow nowhere else
           for (int p = 0; p < SLOTS; p++) begin
@@ -1404,9 +1539,11 @@ module tms_tb;
         write_single_word(0, 0);
         half_pool_table(2, 32, k % 2);
         write_table(2, 32, 0);
+        frame_end_length[2] = 32;
 
         // a second request while one is pending has no further effect
         request_swap();
+        frame_end_writes(k, -1);
         wait_swap_done();
         expect_reg(ACTIVE_LENGTH_BASE + 4 * 2, 32, "ACTIVE_LENGTH[2]");
 
@@ -1415,18 +1552,27 @@ module tms_tb;
         table_buffer[1][960] = later_flow;
         write_single_word(1, 240);
       end else begin
-        if (k != 4) rotate_across_frame_end(k, 16);
-        else meet_read_ahead(k % 2);
+        frame_end_writes(k, k <= 7 && k != 4 ? k : -1);
         wait_swap_done();
       end
       expect_reg(ACTIVE_LENGTH_BASE, 16, "ACTIVE_LENGTH[0]");
+      frames++;
     end
+    for (int s = 0; s < SLICES; s++) begin
+      if (!(read_met[s] && before_met[s] && at_met[s])) begin
+        board.fail($sformatf("testbench: slice %0d did not meet every case of the read-ahead (meets a read %0d, one edge before %0d, at the read %0d)",
+                             s, read_met[s], before_met[s], at_met[s]));
+      end
+    end
+    $display("SUMMARY %s writes that waited for the read-ahead, per slice: %0d %0d %0d %0d %0d %0d %0d %0d", test_name,
+             board.waited[0], board.waited[1], board.waited[2], board.waited[3],
+             board.waited[4], board.waited[5], board.waited[6], board.waited[7]);
     core_cycles(600);
     filler_on = 0;
     exempt_all();
     stop_refills();
     settle_sequence(400);
-    if (board.swaps_seen != 8) board.fail($sformatf("%0d swaps seen by the model, 8 requested", board.swaps_seen));
+    if (board.swaps_seen != frames + 1) board.fail($sformatf("%0d swaps seen by the model, %0d requested", board.swaps_seen, frames + 1));
     finish_run(7 * 16 * SLICES);
   endtask
   // 64 flows a slice, each once a frame

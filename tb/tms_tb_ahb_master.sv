@@ -37,6 +37,7 @@ module tms_tb_ahb_master (
   longint result_accept_cycle[int];
   longint result_accept_edge[int];
   realtime result_accept_time[int];
+  realtime result_end_time[int];
 
   int next_drive_id = 0;
   int address_id = 0;
@@ -95,6 +96,7 @@ module tms_tb_ahb_master (
     result_error[id] = error;
     result_aborted[id] = aborted;
     result_data[id] = data;
+    result_end_time[id] = $realtime;
     completed_count = id + 1;
     if (aborted) abort_count++;
     else if (error) error_count++;
