@@ -73,7 +73,7 @@ ci_lane_checks := reset-x-rtl reset-x-damaged check-floorplan-tms_slice check-fl
 # The 1 GHz grade's lane places its slice and runs the early checks and the lock, design and bench checks of
 # both levels. Mutants and coverage are left to make signoff, since the RTL and the bench are the 850 MHz grade's.
 ci_lane_grade := 1ghz-place-tms_slice 1ghz-early-tms_slice 1ghz-function-tms_slice 1ghz-function-tms_top \
-                 1ghz-early-tms_top
+                 1ghz-early-tms_top 1ghz-sim-late-short
 ci_steps := $(ci_lane_slice) $(ci_lane_top) $(ci_lane_checks) $(ci_lane_grade)
 ci_out := $(BUILD)/ci
 
@@ -82,7 +82,7 @@ $(foreach step,$(ci_lane_slice),$(eval ci_options_$(step) = $$(call ci_threads,$
 $(foreach step,$(ci_lane_top),$(eval ci_options_$(step) = $$(call ci_threads,$$(CI_TOP_THREADS))))
 $(foreach step,$(ci_lane_checks),$(eval ci_options_$(step) = $$(call ci_threads,$$(CI_CHECK_THREADS))))
 $(foreach step,$(ci_lane_grade),$(eval ci_options_$(step) = $$(call ci_threads,$$(CI_GRADE_THREADS)) \
-  function_checks=lock$$(comma)design$$(comma)bench))
+  tb_threads=$$(CI_GRADE_THREADS) function_checks=lock$$(comma)design$$(comma)bench))
 
 # Steps after placement take the placed slice as it stands (-o), so that no two of them remake its stamps at once.
 ci_placed := function-tms_top check-floorplan-tms_slice check-floorplan-damaged-tms_slice scan-shift-tms_slice \
@@ -195,6 +195,8 @@ signoff_config_tms_top-eco := tms_top_eco
 signoff_level_tms_top$(grade) := tms_top
 signoff_level_tms_top-eco := tms_top-eco
 signoff_checks := $(filter-out signoff-%,$(signoff_steps))
+# the bench's latency runs need no layout, so they run beside the tops' sign-off
+signoff_bench_checks := sim-late sim-late-damaged
 
 # $(call signoff_step,NAME,COMMAND): runs a step into its log and writes its verdict
 signoff_step = echo "=== $1 started"; \
@@ -206,10 +208,12 @@ signoff_step = echo "=== $1 started"; \
 signoff-grade: $(release_layout) handoff-grade
 	@rm -rf $(signoff_steps_dir) && mkdir -p $(signoff_steps_dir)
 	@$(call signoff_step,signoff-tms_slice,$(call signoff_run,tms_slice$(grade),tms_slice,tms_slice$(grade),$(SIGNOFF_SLICE_CORES)))
-	@$(foreach top,$(signoff_tops),( $(call signoff_step,signoff-$(top),$(call signoff_run,$(signoff_config_$(top)),$(signoff_level_$(top)),$(top),$(SIGNOFF_TOP_CORES))) ) & ) wait
+	@$(foreach top,$(signoff_tops),( $(call signoff_step,signoff-$(top),$(call signoff_run,$(signoff_config_$(top)),$(signoff_level_$(top)),$(top),$(SIGNOFF_TOP_CORES))) ) & ) \
+	  ( $(foreach step,$(signoff_bench_checks),$(call signoff_step,$(step),$(MAKE) --no-print-directory -j1 $(step));) ) & \
+	  wait
 	@$(foreach step,$(signoff_checks),$(call signoff_step,$(step),$(MAKE) --no-print-directory -j1 $(step) $(routed_checks));)
 	@passed=0; failed=0; \
-	for step in signoff-tms_slice $(addprefix signoff-,$(signoff_tops)) $(signoff_checks); do \
+	for step in signoff-tms_slice $(addprefix signoff-,$(signoff_tops)) $(signoff_bench_checks) $(signoff_checks); do \
 	  if [ "$$(cat $(signoff_steps_dir)/$$step.result 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \

@@ -220,6 +220,22 @@ sim-late-damaged: $(tb_build)/late_damaged/Vtms_tb
 	  echo "the damaged view was not caught: $$verdict, $${wrong:-no} wrong takes"; exit 1; \
 	fi
 
+# the short latency runs of CI: both reset runs at 16 cycles with one seed
+.PHONY: sim-late-short
+sim-late-short: $(tb_build)/late/Vtms_tb
+	@mkdir -p $(tb_late_logs)
+	@failed=0; \
+	for t in core_reset bus_reset; do \
+	  log=$(tb_late_logs)/$${t}_16_short.log; \
+	  $(tb_build)/late/Vtms_tb +test=$$t +period_ns=$(tb_period_ns) +sync_seed=1 +sync_late +reset_cycles=16 \
+	    > $$log 2>&1; \
+	  $(call tb_late_verdict,$$log); \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	  printf '%-12s reset 16 seed 1   %-12s %5d late takes\n' $$t "$$verdict" $$late; \
+	  [ "$$verdict" = "BENCH PASS" ] || grep -m5 '^ERROR' $$log || true; \
+	done; \
+	test $$failed -eq 0
+
 # Bit 0 of every synchronizer two edges late, over every run. The interface specification lets the first
 # stage take a write pointer step as late as the third core edge after the bus edge, so this prints the
 # bench's verdicts and fails only on a run that gives none.
