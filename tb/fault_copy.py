@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Copies rtl/ and tb/ into a build folder with every fault of tests/cases/bench_faults.tsv
 behind tms_fault::id, which the run selects with +fault=N (1 is the first
-line). Prints one line per fault: number, run and the text its log must hold."""
+line). A \\n in a field stands for a line break. Prints one line per fault: number, run and the text its
+log must hold."""
 import os
 import sys
 
 out = sys.argv[1]
-faults = [line.rstrip("\n").split("\t") for line in open("tests/cases/bench_faults.tsv") if line.strip()]
+faults = [[field.replace("\\n", "\n") for field in line.rstrip("\n").split("\t")]
+          for line in open("tests/cases/bench_faults.tsv") if line.strip()]
 texts = {}
 for folder in ("rtl", "tb"):
     os.makedirs(os.path.join(out, folder), exist_ok=True)

@@ -350,6 +350,210 @@ module tms_tb;
     board.fail("the swap-pending bit never cleared");
   endtask
 
+  function automatic realtime edge_time(longint k);
+    return core_edge_time + (k - core_edge) * core_period;
+  endfunction
+
+  // first core edge after a time that falls on no core edge
+  function automatic longint edge_after(realtime t);
+    return core_edge + longint'($floor((t - core_edge_time) / core_period)) + 1;
+  endfunction
+
+  // tick edge of a position, with the ticks at their nominal edges at an interval of 1
+  function automatic longint tick_edge_of(longint frame, int position);
+    return WALK_END_EDGE + frame * SLOTS + position;
+  endfunction
+
+  localparam int SECOND_SWAP_END = 1005;
+
+  // A second SWAP write, pushed on an idle bus so that its data phase ends at the first bus edge at or after the
+  // tick edge of SECOND_SWAP_END. The bit reaches the timer 8 to 10 core edges after that bus edge, so the write
+  // must reach it after the swap was taken at position 1,008 and before the clear when the first core edge
+  // after the end is the tick edge of a position from 1,002 to 1,014.
+  task automatic second_swap_write(longint frame);
+    realtime end_time;
+    longint first_edge;
+    int id;
+    bit error;
+    bit aborted;
+    int data;
+    id = -1;
+    while (id < 0 && core_edge < tick_edge_of(frame, SECOND_SWAP_END)) begin
+      realtime since;
+      @(posedge core_clk);
+      since = $realtime - bus_edge_time;
+      if (ahb.completed_count == ahb.issued_count && since > 0.001 && since < BUS_PERIOD_NS - 0.001) begin
+        end_time = bus_edge_time + 3 * BUS_PERIOD_NS;
+        if (end_time >= edge_time(tick_edge_of(frame, SECOND_SWAP_END))) id = ahb.push(1, SWAP_ADDRESS, 1, 2);
+      end
+    end
+    if (id < 0) begin
+      board.fail("testbench: no bus edge for the second SWAP write");
+      return;
+    end
+    ahb.wait_done(id, error, aborted, data);
+    if (error || aborted) board.fail("the second SWAP write failed");
+    if (ahb.result_done_time[id] > end_time + 0.001 || ahb.result_done_time[id] < end_time - 0.001) begin
+      board.fail($sformatf("testbench: the second SWAP write ended %0.3f ns from its bus edge", ahb.result_done_time[id] - end_time));
+    end
+    first_edge = edge_after(ahb.result_done_time[id]);
+    if (first_edge < tick_edge_of(frame, SWAP_POSITION - 6) || first_edge > tick_edge_of(frame, SWAP_POSITION + 6)) begin
+      board.fail($sformatf("testbench: the second SWAP write ended before the tick edge of position %0d",
+                           first_edge - tick_edge_of(frame, 0)));
+    end
+    $display("SUMMARY %s second SWAP write ended before the tick edge of position %0d", test_name,
+             first_edge - tick_edge_of(frame, 0));
+  endtask
+
+  // A SWAP write and reads of SWAP behind it, the first with its address phase in the write's data phase
+  // (gap 0) or in the next bus cycle (gap 1). Each read that ends by the tick edge that clears the bit must read
+  // 1, and each taken after that edge must read 0.
+  task automatic swap_with_reads(int gap, bit second);
+    int write_id;
+    int read_id;
+    int reads;
+    int ones;
+    int zeros;
+    longint frame;
+    longint clear_edge;
+    bit second_done;
+    if (!ticks_nominal) board.fail("testbench: reads timed against the clear need nominal ticks");
+    ahb.drain();
+    while (core_edge >= WALK_END_EDGE && position_now() + CROSSING_MARGIN + 40 >= SWAP_POSITION &&
+           position_now() <= SWAP_POSITION + 2) begin
+      @(posedge core_clk);
+    end
+    write_id = ahb.push(1, SWAP_ADDRESS, 1, 2);
+    if (!board.swap_issued(core_edge)) board.fail("testbench: swap request in the uncertain window");
+    if (gap > 0) while (ahb.accepted_count <= write_id) @(negedge bus_clk);
+    read_id = ahb.push(0, SWAP_ADDRESS, 0, 2);
+    frame = board.swap_frame - 1;
+    clear_edge = tick_edge_of(board.swap_frame, 0);
+    second_done = !second;
+    reads = 0;
+    ones = 0;
+    zeros = 0;
+    forever begin
+      bit error;
+      bit aborted;
+      int data;
+      ahb.wait_done(read_id, error, aborted, data);
+      reads++;
+      if (reads == 1) begin
+        if (ahb.result_accept_cycle[read_id] - ahb.result_accept_cycle[write_id] != gap + 1) begin
+          board.fail($sformatf("testbench: the first SWAP read was taken %0d bus cycles after the write, not %0d",
+                               ahb.result_accept_cycle[read_id] - ahb.result_accept_cycle[write_id], gap + 1));
+        end
+        if (data != 1) board.fail($sformatf("a SWAP read %0d bus cycles behind a SWAP write reads %0d", gap + 1, data));
+      end
+      if (error || aborted) begin
+        board.fail("a read of SWAP failed");
+      end else if (ahb.result_done_time[read_id] <= edge_time(clear_edge)) begin
+        if (data != 1) begin
+          board.fail($sformatf("SWAP reads %0d %0.2f ns before the tick edge that clears it", data,
+                               edge_time(clear_edge) - ahb.result_done_time[read_id]));
+        end
+        ones++;
+      end else if (ahb.result_accept_time[read_id] >= edge_time(clear_edge)) begin
+        if (data != 0) board.fail($sformatf("SWAP reads %0d after the tick edge that clears it", data));
+        zeros++;
+      end
+      if (zeros > 0 || reads > 600) break;
+      if (!second_done && core_edge >= tick_edge_of(frame, SWAP_POSITION - 80)) begin
+        second_swap_write(frame);
+        second_done = 1;
+      end
+      read_id = ahb.push(0, SWAP_ADDRESS, 0, 2);
+    end
+    if (ones == 0 || zeros == 0) board.fail($sformatf("SWAP read 1 %0d times before the clear and 0 %0d times after it", ones, zeros));
+    $display("SUMMARY %s SWAP read %0d bus cycles behind its write: 1 in %0d reads before the clear, 0 after it",
+             test_name, gap + 1, ones);
+    board.swap_done();
+  endtask
+
+  // SWAP reads 0 up to a given edge, and ACTIVE_LENGTH keeps its value, so no second exchange came
+  task automatic swap_stays_clear(longint last_edge);
+    int data;
+    while (core_edge < last_edge) begin
+      read_reg(SWAP_ADDRESS, data);
+      if (data != 0) begin
+        board.fail($sformatf("SWAP reads %0d at position %0d of the frame after the exchange", data, position_now()));
+        break;
+      end
+      bus_cycles(4);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      expect_reg(ACTIVE_LENGTH_BASE + 4 * s, board.active_length[s], $sformatf("ACTIVE_LENGTH[%0d] a frame after the swap", s));
+    end
+  endtask
+
+  // A SWAP write whose data phase ends at the last bus edge before (or the first at or after) the tick edge of
+  // a position, at an interval of 1, and the frame in which the bit clears. One that ends before the tick edge
+  // of position 998 is taken in its frame and one that ends at or after that of 1,000 in the next. Without
+  // delays the bit is set at the 8th core edge after the end and taken if set by the tick edge of 1,007, so the
+  // swap is taken in its frame exactly when the data phase ends before the tick edge of 1,000.
+  task automatic timed_swap(int position, bit ahead);
+    longint frame;
+    realtime mark;
+    realtime end_time;
+    int id;
+    int data;
+    int expected;
+    bit taken;
+    bit error;
+    bit aborted;
+    ahb.drain();
+    expect_reg(SWAP_ADDRESS, 0, "SWAP before a timed swap");
+    while (position_now() != position - 40) @(posedge core_clk);
+    frame = (core_edge - WALK_END_EDGE) / SLOTS;
+    mark = edge_time(tick_edge_of(frame, position));
+    id = -1;
+    while (id < 0 && core_edge < tick_edge_of(frame, position)) begin
+      realtime since;
+      @(posedge core_clk);
+      since = $realtime - bus_edge_time;
+      if (ahb.completed_count == ahb.issued_count && since > 0.001 && since < BUS_PERIOD_NS - 0.001) begin
+        end_time = bus_edge_time + 3 * BUS_PERIOD_NS;
+        if (ahead ? end_time < mark && end_time + BUS_PERIOD_NS >= mark : end_time >= mark && end_time - BUS_PERIOD_NS < mark) begin
+          id = ahb.push(1, SWAP_ADDRESS, 1, 2);
+        end
+      end
+    end
+    if (id < 0) begin
+      board.fail($sformatf("testbench: no bus edge for the SWAP write at position %0d", position));
+      return;
+    end
+    ahb.wait_done(id, error, aborted, data);
+    if (error || aborted) board.fail("a timed SWAP write failed");
+    if (ahb.result_done_time[id] > end_time + 0.001 || ahb.result_done_time[id] < end_time - 0.001) begin
+      board.fail($sformatf("testbench: the timed SWAP write ended %0.3f ns from its bus edge", ahb.result_done_time[id] - end_time));
+    end
+    end_time = ahb.result_done_time[id];
+    if (end_time < edge_time(tick_edge_of(frame, 998))) expected = 1;
+    else if (end_time >= edge_time(tick_edge_of(frame, 1000))) expected = 0;
+    else expected = $test$plusargs("sync_late") ? -1 : 1;
+
+    // the model is given a request edge from which it derives the frame of the exchange
+    if (expected == 1) void'(board.swap_issued(tick_edge_of(frame, 0)));
+    if (expected == 0) void'(board.swap_issued(tick_edge_of(frame, SWAP_POSITION + 1)));
+
+    // the bit clears at position 0 of the next frame if the swap was taken, and one frame later otherwise
+    while (core_edge < tick_edge_of(frame + 1, 200)) @(posedge core_clk);
+    read_reg(SWAP_ADDRESS, data);
+    taken = data == 0;
+    if (expected >= 0 && taken != expected) begin
+      board.fail($sformatf("a SWAP write ending %0.3f ns from the tick edge of position %0d was taken in the %0s frame",
+                           end_time - mark, position, taken ? "same" : "next"));
+    end
+    if (!taken) begin
+      while (core_edge < tick_edge_of(frame + 2, 200)) @(posedge core_clk);
+      expect_reg(SWAP_ADDRESS, 0, "SWAP a frame after a late request");
+    end
+    board.swap_done();
+    $display("SUMMARY %s SWAP write ending %0.3f ns from the tick edge of position %0d: taken in the %0s frame",
+             test_name, end_time - mark, position, taken ? "same" : "next");
+  endtask
+
   task automatic prime_flow(int flow, int packets, bit refill);
     board.flows[flow].refill = refill;
     for (int i = 0; i < packets; i++) board.push_request(flow, board.flows[flow].next_length());
@@ -1430,12 +1634,16 @@ module tms_tb;
     finish_run(7 * 16 * SLICES);
   endtask
   // 64 flows a slice, each once a frame
-  task automatic configure_core_traffic(int packets);
+  task automatic core_traffic_tables(int packets);
     for (int s = 0; s < SLICES; s++) begin
       for (int p = 0; p < SLOTS; p++) table_buffer[s][p] = ((p / 16) * 3 + s) & 255;
       write_table(s, 64, 0);
       for (int i = 0; i < 64; i++) prime_flow(flow_id(s, 3 * i + s), packets, 1);
     end
+  endtask
+
+  task automatic configure_core_traffic(int packets);
+    core_traffic_tables(packets);
     request_swap();
     wait_swap_done();
   endtask
@@ -1682,6 +1890,8 @@ module tms_tb;
     int edge0_flow;
     int walk_flow;
     longint span;
+    longint dequeues_mark;
+    longint quiet_end;
     bit short_resets;
     // with +reset_cycles the short reset in traffic has its handshake checked as well
     short_resets = $test$plusargs("reset_cycles");
@@ -1777,6 +1987,12 @@ module tms_tb;
     core_cycles(1300);
     link_memory.hold_responses = 1;
     core_cycles(700);
+
+    // the reset comes after the swap was taken at position 1,008 and before the exchange
+    for (int s = 0; s < SLICES; s++) write_frame_length(s, 64);
+    request_swap();
+    expect_reg(SWAP_ADDRESS, 1, "SWAP behind a SWAP write");
+    while (core_edge < tick_edge_of(board.swap_frame - 1, SWAP_POSITION + 2)) @(posedge core_clk);
     core_reset(reset_width(16));
     if (short_resets) begin
       handshake_checked = 0;
@@ -1791,7 +2007,22 @@ module tms_tb;
     while (short_resets && !handshake_checked) @(posedge core_clk);
     wait_configurable();
 
-    configure_core_traffic(1);
+    // the swap was abandoned: a shadow table configured without a SWAP credits nothing for a whole frame
+    expect_reg(SWAP_ADDRESS, 0, "SWAP after a core reset with a swap pending");
+    for (int s = 0; s < SLICES; s++) expect_reg(ACTIVE_LENGTH_BASE + 4 * s, 0, $sformatf("ACTIVE_LENGTH[%0d] after a core reset with a swap pending", s));
+    dequeues_mark = board.dequeues;
+    for (int s = 0; s < SLICES; s++) write_frame_length(s, 64);
+    core_traffic_tables(1);
+    ahb.drain();
+    quiet_end = core_edge + SLOTS + 8;
+    while (core_edge < quiet_end) @(posedge core_clk);
+    expect_reg(SWAP_ADDRESS, 0, "SWAP a frame after a core reset with a swap pending");
+    for (int s = 0; s < SLICES; s++) expect_reg(ACTIVE_LENGTH_BASE + 4 * s, 0, $sformatf("ACTIVE_LENGTH[%0d] a frame after the core reset", s));
+    if (board.dequeues != dequeues_mark) begin
+      board.fail($sformatf("%0d dequeues after a core reset abandoned a swap, with no SWAP written since", board.dequeues - dequeues_mark));
+    end
+    request_swap();
+    wait_swap_done();
     core_cycles(1500);
     stop_refills();
     wait_drained(6000);
@@ -1830,9 +2061,9 @@ module tms_tb;
     finish_run(1000);
   endtask
 
-  // the shadow frame lengths after a bus reset must equal some prefix of the writes
-  function automatic bit prefix_matches(int initial_values[SLICES], int values[SLICES], int registers[$],
-                                        int written[$]);
+  // the shadow frame lengths after a bus reset must equal some prefix of the writes; the length of that prefix
+  function automatic int matching_prefix(int initial_values[SLICES], int values[SLICES], int registers[$],
+                                         int written[$]);
     int state[SLICES];
     for (int k = 0; k <= registers.size(); k++) begin
       bit same;
@@ -1840,9 +2071,9 @@ module tms_tb;
       for (int i = 0; i < k; i++) state[registers[i]] = written[i];
       same = 1;
       for (int s = 0; s < SLICES; s++) if (state[s] != values[s]) same = 0;
-      if (same) return 1;
+      if (same) return k;
     end
-    return 0;
+    return -1;
   endfunction
 
   task automatic bus_accesses_after_reset(int ids[$]);
@@ -1858,13 +2089,25 @@ module tms_tb;
     end
   endtask
 
+  localparam int BUS_RESET_LENGTH = 128;
+  localparam int STREAM_SWAP = 4;
+  localparam int PROBE_LOCAL = 'hc8;
+
   bit writes_stop = 0;
   int write_ids[$];
+  int stream_swap_id = -1;
 
-  task automatic back_to_back_lengths();
-    for (int i = 0; i < 40 && !writes_stop; i++) begin
+  // shadow frame lengths back to back, with a SWAP as write swap_at
+  task automatic back_to_back_lengths(int swap_at);
+    for (int i = 0; 100 + i <= BUS_RESET_LENGTH && !writes_stop; i++) begin
       int id;
-      id = ahb.push(1, FRAME_LENGTH_BASE + 4 * (i % SLICES), 100 + i, 2);
+      if (i == swap_at) begin
+        id = ahb.push(1, SWAP_ADDRESS, 1, 2);
+        if (!board.swap_issued(core_edge)) board.fail("testbench: swap request in the uncertain window");
+        stream_swap_id = id;
+      end else begin
+        id = ahb.push(1, FRAME_LENGTH_BASE + 4 * (i % SLICES), 100 + i, 2);
+      end
       write_ids.push_back(id);
       while (ahb.waiting.size() > 1 && !writes_stop) @(posedge bus_clk);
     end
@@ -1878,6 +2121,11 @@ module tms_tb;
     int ids[$];
     int id;
     int data;
+    int applied;
+    int sure;
+    int either;
+    int probe_flow;
+    int probe_data;
     bit error;
     bit aborted;
     longint dequeues_mark;
@@ -1890,58 +2138,55 @@ module tms_tb;
       half_pool_table(s, 16, 0);
       write_table(s, 16, 0);
     end
-    request_swap();
-    wait_swap_done();
+    swap_with_reads(1, 0);
 
-    // shadow frame lengths are readable and not used again in this run
+    // The next tables name the other half of each pool. Slice 3 names a flow of 1,024-byte packets in the
+    // slots of the first eight positions in bit-reversed order, so at a burst limit of 0 it commits at its first
+    // slot, and a limit of 65,535 would hold that commit back.
+    probe_flow = flow_id(3, PROBE_LOCAL);
+    if (in_pool(3, PROBE_LOCAL) || in_pool(2, PROBE_LOCAL)) board.fail("testbench: the probe flow is in a pool");
+    board.flows[probe_flow].length_pattern = {1024};
+    prime_flow(probe_flow, 2, 1);
     for (int s = 0; s < SLICES; s++) begin
-      initial_values[s] = 5 + s;
-      write_reg_okay(FRAME_LENGTH_BASE + 4 * s, initial_values[s]);
-    end
-    core_cycles(300);
-    dequeues_mark = board.dequeues;
-
-    // a bus reset in the middle of back-to-back writes
-    writes_stop = 0;
-    write_ids.delete();
-    fork
-      back_to_back_lengths();
-    join_none
-    bus_cycles(12);
-    writes_stop = 1;
-    ahb.error_allowed = 1;
-    ahb.reset_left = reset_width(20);
-    while (bus_rst_n) @(posedge bus_clk);
-
-    // the writes whose address phase the slave took, in order
-    foreach (write_ids[i]) begin
-      if (ahb.result_accept_cycle.exists(write_ids[i])) begin
-        registers.push_back(i % SLICES);
-        written.push_back(100 + i);
-      end
+      half_pool_table(s, BUS_RESET_LENGTH, 1);
+      if (s == 3) for (int p = 0; p < SLOTS; p++) if (bit_reverse(p) < 8) table_buffer[s][p] = PROBE_LOCAL;
+      write_table(s, BUS_RESET_LENGTH, 0);
     end
 
-    // an access to an unlisted address and one to a core register, from the first cycle after
-    ids.delete();
-    ids.push_back(ahb.push(0, 'h6000, 0, 2));
-    ids.push_back(ahb.push(0, FRAME_LENGTH_BASE, 0, 2));
-    for (int i = 0; i < 10; i++) ids.push_back(ahb.push(0, FRAME_LENGTH_BASE + 4 * (i % SLICES), 0, 2));
-    while (!bus_rst_n) @(posedge bus_clk);
-    bus_accesses_after_reset(ids);
-    ahb.wait_done(ids[0], error, aborted, data);
-    if (error || data != 0) board.fail($sformatf("the unlisted address read in the first cycle gave %0d, error %0d", data, error));
-    ahb.drain();
-    for (int s = 0; s < SLICES; s++) read_reg(FRAME_LENGTH_BASE + 4 * s, values[s]);
-    board.shadow_length = values;
-    $display("SUMMARY %s %0d writes taken before the bus reset", test_name, registers.size());
-    if (registers.size() == 0) board.fail("testbench: no write was taken before the bus reset");
-    if (!prefix_matches(initial_values, values, registers, written)) begin
-      string seen;
-      seen = "";
-      for (int i = 0; i < SLICES; i++) seen = {seen, $sformatf(" %0d", values[i])};
-      board.fail($sformatf("shadow frame lengths after the bus reset read%s, no prefix of the %0d writes taken before it",
-                           seen, registers.size()));
+    // Writes in the first cycle after a bus reset get ERROR, since the handshake with the core side has not
+    // finished, and are not applied. The frame-word write would name an idle flow at position 512 of slice 2.
+    probe_data = 0;
+    for (int k = 0; k < 4; k++) probe_data |= (table_buffer[2][512 + k] & 255) << (8 * k);
+    probe_data = (probe_data & ~255) | PROBE_LOCAL;
+    for (int k = 0; k < 3; k++) begin
+      int addr;
+      int value;
+      case (k)
+        0: begin
+          addr = FRAME_LENGTH_BASE + 4 * 5;
+          value = 77;
+        end
+        1: begin
+          addr = frame_word_address(2, 512 / 4);
+          value = probe_data;
+        end
+        default: begin
+          addr = BURST_LIMIT_BASE + 4 * probe_flow;
+          value = 65535;
+        end
+      endcase
+      ahb.error_allowed = 1;
+      ahb.reset_left = reset_width(16);
+      while (bus_rst_n) @(posedge bus_clk);
+      id = ahb.push(1, addr, value, 2);
+      while (!bus_rst_n) @(posedge bus_clk);
+      ahb.wait_done(id, error, aborted, data);
+      if (aborted || ahb.result_accept_edge[id] != 0) board.fail($sformatf("testbench: the write of %04h was not taken in the first cycle after a bus reset", addr));
+      else if (!error) board.fail($sformatf("the write of %04h in the first cycle after a bus reset got OKAY", addr));
+      wait_configurable();
     end
+    read_reg(FRAME_LENGTH_BASE + 4 * 5, data);
+    if (data != board.shadow_length[5]) board.fail($sformatf("a write answered ERROR changed FRAME_LENGTH[5] to %0d", data));
 
     // a bus reset while a read waits for the core side
     fork
@@ -1960,23 +2205,84 @@ module tms_tb;
     wait_configurable();
     read_reg(CREDIT_COUNT_BASE + 4 * 3, data);
 
-    // a write in the first cycle after a bus reset
-    ahb.error_allowed = 1;
-    ahb.reset_left = reset_width(16);
-    while (bus_rst_n) @(posedge bus_clk);
-    id = ahb.push(1, FRAME_LENGTH_BASE + 4 * 5, 77, 2);
-    while (!bus_rst_n) @(posedge bus_clk);
-    ahb.wait_done(id, error, aborted, data);
-    if (aborted) board.fail("the write in the first cycle after a bus reset was not taken");
-    bus_cycles(BUS_HANDSHAKE_CYCLES);
-    wait_configurable();
-    read_reg(FRAME_LENGTH_BASE + 4 * 5, data);
-    if (!error && data != 77) board.fail($sformatf("the write taken with OKAY in the first cycle was lost, FRAME_LENGTH[5] reads %0d", data));
-    if (error && data != values[5]) board.fail($sformatf("the write answered ERROR changed FRAME_LENGTH[5] to %0d", data));
-    board.shadow_length[5] = error ? values[5] : 77;
+    for (int s = 0; s < SLICES; s++) begin
+      initial_values[s] = 5 + s;
+      write_reg_okay(FRAME_LENGTH_BASE + 4 * s, initial_values[s]);
+      board.frame_length(s, initial_values[s]);
+    end
+    core_cycles(300);
+    dequeues_mark = board.dequeues;
 
-    // scheduling went on through every bus reset
-    core_cycles(500);
+    // A bus reset in the middle of back-to-back writes, whose first edge comes two bus cycles after the end of
+    // a SWAP write among them. The bench sees the accept one bus edge late at most, so it waits one more.
+    wait_position(40);
+    writes_stop = 0;
+    write_ids.delete();
+    stream_swap_id = -1;
+    fork
+      back_to_back_lengths(STREAM_SWAP);
+    join_none
+    while (stream_swap_id < 0 || ahb.accepted_count <= stream_swap_id) @(negedge bus_clk);
+    @(negedge bus_clk);
+    ahb.error_allowed = 1;
+    ahb.reset_left = reset_width(20);
+    while (bus_rst_n) @(posedge bus_clk);
+    @(negedge bus_clk);
+    writes_stop = 1;
+
+    // The writes taken before the reset, in order. One whose data phase ended two bus cycles or more before
+    // the reset's first edge is applied, one that ended a cycle before may be, and one cut by the reset is not.
+    sure = 0;
+    either = 0;
+    foreach (write_ids[i]) begin
+      int wid;
+      wid = write_ids[i];
+      if (!ahb.result_accept_cycle.exists(wid) || ahb.result_accept_cycle[wid] >= ahb.reset_cycle) continue;
+      if (i == STREAM_SWAP) begin
+        if (ahb.result_aborted[wid] || ahb.result_done_cycle[wid] > ahb.reset_cycle - 2) board.fail("testbench: the SWAP write ended too close to the bus reset");
+        $display("SUMMARY %s SWAP write ended %0d bus cycles before the bus reset", test_name, ahb.reset_cycle - ahb.result_done_cycle[wid]);
+        continue;
+      end
+      registers.push_back(i % SLICES);
+      written.push_back(100 + i);
+      if (ahb.result_aborted[wid]) continue;
+      if (ahb.result_done_cycle[wid] <= ahb.reset_cycle - 2) sure++;
+      else either++;
+    end
+
+    // an access to an unlisted address and one to a core register, from the first cycle after
+    ids.delete();
+    ids.push_back(ahb.push(0, 'h6000, 0, 2));
+    ids.push_back(ahb.push(0, FRAME_LENGTH_BASE, 0, 2));
+    for (int i = 0; i < 10; i++) ids.push_back(ahb.push(0, FRAME_LENGTH_BASE + 4 * (i % SLICES), 0, 2));
+    while (!bus_rst_n) @(posedge bus_clk);
+    bus_accesses_after_reset(ids);
+    ahb.wait_done(ids[0], error, aborted, data);
+    if (error || data != 0) board.fail($sformatf("the unlisted address read in the first cycle gave %0d, error %0d", data, error));
+    ahb.drain();
+    for (int s = 0; s < SLICES; s++) read_reg(FRAME_LENGTH_BASE + 4 * s, values[s]);
+    if (core_edge + 8 >= tick_edge_of(board.swap_frame, 0)) board.fail("testbench: the lengths were read back too close to the exchange");
+    for (int s = 0; s < SLICES; s++) board.frame_length(s, values[s]);
+    applied = matching_prefix(initial_values, values, registers, written);
+    $display("SUMMARY %s %0d length writes taken before the bus reset: %0d ended two cycles ahead, %0d one cycle, %0d applied",
+             test_name, registers.size(), sure, either, applied);
+    if (registers.size() == 0) board.fail("testbench: no write was taken before the bus reset");
+    if (applied < sure || applied > sure + either) begin
+      string seen;
+      seen = "";
+      for (int i = 0; i < SLICES; i++) seen = {seen, $sformatf(" %0d", values[i])};
+      board.fail($sformatf("shadow frame lengths after the bus reset read%s, not the first %0d to %0d of the %0d writes taken before it",
+                           seen, sure, sure + either, registers.size()));
+    end
+
+    // the SWAP write ahead of the reset swaps the tables
+    wait_swap_done();
+    for (int s = 0; s < SLICES; s++) begin
+      expect_reg(ACTIVE_LENGTH_BASE + 4 * s, values[s], $sformatf("ACTIVE_LENGTH[%0d] after the SWAP ahead of the bus reset", s));
+    end
+
+    // scheduling went on through every bus reset, and the new tables credit as written
+    core_cycles(SLOTS);
     $display("SUMMARY %s %0d dequeues during the bus resets", test_name, board.dequeues - dequeues_mark);
     if (board.dequeues == dequeues_mark) board.fail("no dequeue during the bus resets");
     exempt_all();
@@ -2184,10 +2490,12 @@ module tms_tb;
     // flow's first packet is timed to spread the commits evenly: a quarter of
     // the flows commit in each half frame
     for (int l = 0; l < LOCAL_FLOWS; l += 4) prime_flow(flow_id(0, l), 3, 1);
-    request_swap();
-    wait_swap_done();
+    swap_with_reads(0, 1);
     for (int s = 0; s < SLICES; s++) expect_reg(ACTIVE_LENGTH_BASE + 4 * s, lengths[s], $sformatf("ACTIVE_LENGTH[%0d]", s));
     start_tick = board.swap_frame * SLOTS;
+    fork
+      swap_stays_clear(tick_edge_of(board.swap_frame + 1, 16));
+    join_none
     for (longint t = start_tick; t < start_tick + 2 * SLOTS; t++) begin
       while (core_edge - WALK_END_EDGE < t) @(posedge core_clk);
       for (int l = 1; l < LOCAL_FLOWS; l++) begin
@@ -2220,6 +2528,14 @@ module tms_tb;
     exempt_all();
     stop_refills();
     settle_sequence(400);
+
+    // Swaps timed against the last position at which the timer takes them in the same frame. The first brings
+    // in the table of length 0, which then takes length 0 too, so that the frame of the later ones, which can
+    // be either under delays, changes no slot.
+    timed_swap(998, 1);
+    for (int s = 0; s < SLICES; s++) write_frame_length(s, 0);
+    timed_swap(1000, 1);
+    timed_swap(1000, 0);
     finish_run(1500);
   endtask
 

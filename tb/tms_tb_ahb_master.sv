@@ -37,6 +37,8 @@ module tms_tb_ahb_master (
   longint result_accept_cycle[int];
   longint result_accept_edge[int];
   realtime result_accept_time[int];
+  longint result_done_cycle[int];
+  realtime result_done_time[int];
 
   int next_drive_id = 0;
   int address_id = 0;
@@ -54,6 +56,8 @@ module tms_tb_ahb_master (
   bit error_allowed = 1;
 
   int reset_left = 0;
+  // bus_total at the first edge of the latest bus reset at which bus_rst_n is sampled low
+  longint reset_cycle = -1;
   longint bus_edge = 0;
   longint bus_total = 0;
   longint okay_count = 0;
@@ -95,6 +99,8 @@ module tms_tb_ahb_master (
     result_error[id] = error;
     result_aborted[id] = aborted;
     result_data[id] = data;
+    result_done_cycle[id] = bus_total;
+    result_done_time[id] = $realtime;
     completed_count = id + 1;
     if (aborted) abort_count++;
     else if (error) error_count++;
@@ -132,6 +138,7 @@ module tms_tb_ahb_master (
     longint e;
     bus_total <= bus_total + 1;
     if (!bus_rst_n) begin
+      if (bus_edge >= 0) reset_cycle = bus_total;
       bus_edge <= -1;
       if (data_valid) finish_transfer(data_id, 1, 1, 0);
       data_valid = 0;
