@@ -585,3 +585,184 @@ release 1.2).
 
 The result of each row is given by the runs of the grade (runs, 1 GHz
 grade), which name the run that decided it.
+
+Frame swap of release 1.4
+-------------------------
+
+The interface specification's section Frame swap was given the frame
+reader's read-ahead of the next table and the outcome of each write by the
+edge at which the slice takes it. That section, with the statement of work
+and the design plan, was then given to one reviewer who had no part in the
+rule, who worked writes ending at each position from 1,000 to 1,023 in each
+column at both clock ratios, writes meeting the read-ahead, a second SWAP
+while one is pending and resets inside the window. W1 to W13 come from that
+review, and the reviewer found the section's window table right for every
+column at both ratios. W14 was found by the bench's latency runs. The
+specification was fixed as the table states, with no change to the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 31 12 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - W1
+     - The section said that FRAME_WORD and FRAME_LENGTH writes made while
+       the swap-pending bit is set still change the table that becomes
+       active. At a slot interval of 1 a write to word 0 of slice 3 whose
+       data phase ends at position 1,012 misses the new frame, and a write
+       to slice 0 that ends at 1,021 lands in the new shadow table, both
+       with the bit still set. Software cannot see the position, so a
+       driver that follows the sentence gets stale slots.
+     - high
+     - Software writes the whole frame before SWAP. Writes issued while the
+       bit is set can land in either table, and words 0 and 1 can miss the
+       new frame, as the section's tables give.
+     - ``swap``, with a word-0 write taken at the read of position 1,019
+       and one taken an edge before it in every slice
+     - passes at both periods
+   * - W2
+     - Nothing ordered a read of SWAP behind an earlier SWAP write. A read
+       that sampled the bit first would return 0, and software would then
+       write the next frame into the table about to become active.
+     - medium
+     - The specification states that every read is answered after every
+       earlier write has taken effect, so a read behind a SWAP write
+       returns 1 until the bit clears. The design already held reads six
+       cycles behind the fan-out.
+     - ``idle_slots`` (read in the write's data phase) and ``bus_reset``
+       (read in the next bus cycle)
+     - passes at both periods
+   * - W3
+     - A SWAP that reaches the timer after position 1,008 while a taken
+       swap is pending was said both to wait for the next frame and to
+       have no effect, which gives two swaps or one.
+     - medium
+     - A SWAP that reaches the timer while the bit is set has no effect, up
+       to the cycle before the bit clears, and two SWAP writes before the
+       exchange give one swap.
+     - ``idle_slots``, a second SWAP at position 1,006 or 1,007
+     - passes at both periods
+   * - W4
+     - The section gave no latency from a SWAP write to the timer and no
+       edge at which a request is still taken in the same frame, so a
+       verifier could not place the frame of a swap.
+     - medium
+     - The timer takes the bit 8 to 10 core edges after the bus edge, and
+       takes the swap at position 1,008 if the bit is set by the tick edge
+       of position 1,007. At a slot interval of 1 a SWAP that ends before
+       the tick edge of position 998 is taken in that frame, and one at or
+       after that of 1,000 waits.
+     - ``idle_slots``, three SWAPs timed against positions 998 and 1,000
+     - passes at both periods
+   * - W5
+     - The rule that a write ending at or after the tick edge of position
+       1,021 lands in the new shadow table was stated without its
+       condition. At a slot interval of 2, a write to slice 0 ending
+       half a cycle after that edge is taken before the exchange and used
+       by the new frame.
+     - medium
+     - The windows are given in core edges counted back from the read
+       edges R0 and R1 and the exchange edge X, which hold for any slot
+       interval and timer stop, and in positions only for an interval of 1.
+     - none: the bench's frame-end writes run at an interval of 1; the
+       edge form follows from the stated latencies
+     - not run
+   * - W6
+     - The outcome given for a word-0 or word-1 write taken after its read
+       mixed a write that stays in the table that becomes active with one
+       that goes to the new shadow table, and named the wrong frame when
+       the table is swapped out and back.
+     - medium
+     - A write that arrives at or after the read and at or before X stays
+       in the table and is used at the next read of that word from it.
+       One that arrives after X goes to the new shadow table.
+     - ``swap``, a word-0 write taken at the read of position 1,019 in
+       every slice, position 0 keeping its old flow
+     - passes at both periods; the write's effect at the word's next read
+       is not seen, because the run rewrites the table first
+   * - W7
+     - A write that reaches the frame reader while an earlier write waits
+       for the port is taken one edge later, which the section did not
+       give. At an interval of 1, a write behind one that met the read of
+       position 1,023 would be taken after X, and its table was unstated.
+     - medium
+     - The specification states that such a write waits one cycle and is
+       written into the table that was the shadow when it arrived. The
+       design does this, and the waiting entry drains and refills at the
+       same edge.
+     - ``make proof-slice-waiting`` (no write lost with runs of three)
+     - no bench run times two writes on consecutive edges against a read
+   * - W8
+     - The core reset's outcome did not name the swap-pending bit. If it
+       survived, a swap would be taken at position 1,008 of the first frame
+       after the reset, while software is still writing the shadow table.
+     - medium
+     - A core reset clears the bit, and a swap not yet exchanged is
+       abandoned.
+     - ``core_reset``, a reset at position 1,010 with a swap taken; planted
+       fault ``swap_reset_kept``
+     - passes at both periods; the fault fails the run
+   * - W9
+     - A bus reset was said to drop writes that the core side has not
+       taken, without an edge, so whether a SWAP in the crossing is applied
+       was unstated.
+     - medium
+     - A write whose data phase ends at least two bus cycles before the
+       first bus edge at which ``bus_rst_n`` is sampled low is applied, one
+       a bus cycle before can be applied or dropped, and one at that edge
+       is dropped.
+     - ``bus_reset``, a SWAP two bus cycles ahead of the reset
+     - passes at both periods; the write one cycle ahead was applied in
+       every run, so the dropped case was not seen
+   * - W10
+     - After a bus reset only core registers were said to get ERROR, so a
+       FRAME_WORD write in the first bus cycle could get OKAY and be lost.
+     - medium
+     - Core registers and tables get ERROR until the handshake has
+       finished, as the design does.
+     - ``bus_reset``, a FRAME_WORD and a BURST_LIMIT write in the first
+       bus cycle; planted fault ``table_write_unmapped``
+     - passes at both periods; the fault fails the run
+   * - W11
+     - The sentence that a write ending before the tick edge of position
+       1,016 lands in the table that becomes active was true of the table
+       but not of the frame for words 0 and 1.
+     - low
+     - Words 0 and 1 need the data phase to end before the tick edges of
+       positions 1,010 and 1,014.
+     - text
+     - none
+   * - W12
+     - The outcomes row said slots 0 to 7 where a write to word 0 or word 1
+       leaves only slots 0 to 3 or 4 to 7.
+     - low
+     - Corrected.
+     - text
+     - none
+   * - W13
+     - The edge at which a write "reaches" the slice was that of its table
+       register, one edge after the slice's input register.
+     - low
+     - The section speaks of the edge at which the write arrives at the
+       frame reader, which is the edge at which the table would take it.
+     - text
+     - none
+   * - W14
+     - C16 counts the pointer bits' skew but not a first stage that settles
+       an edge late. At 850 MHz, with a pointer step taken at the third core
+       edge after its bus edge, which the specification allows, three
+       shadow writes reach a slice on consecutive cycles after the first
+       swap.
+     - medium
+     - No change to the design: the slice's proof of its waiting entry
+       holds for runs of three, and four cannot come (four steps span
+       6.324 ns). The bench's check at the slices' ports allows two in a
+       row with its latency view, which is at most one edge late.
+     - ``make proof-slice-waiting``; ``make sim-late-two-edges``
+     - runs of three proved; three in a row seen in 5 of 12 runs at
+       1.176 ns, none lost
