@@ -1476,7 +1476,7 @@ module tms_tb;
   endfunction
 
   // number of the first core edge after a time in picoseconds
-  function automatic longint edge_after(longint t);
+  function automatic longint edge_after_ps(longint t);
     longint period;
     longint since;
     period = to_ps(core_period);
@@ -1545,11 +1545,11 @@ module tms_tb;
     // bus edges up to the last window, with the first that a push in the next bus cycle reaches
     bus_ps = to_ps(BUS_PERIOD_NS);
     end_ps = to_ps(bus_edge_time) + 4 * bus_ps;
-    while (edge_after(end_ps) - frame_base <= READ_WORD1 - 3) begin
+    while (edge_after_ps(end_ps) - frame_base <= READ_WORD1 - 3) begin
       frame_end_write_t w;
       int position;
       int c;
-      position = int'(edge_after(end_ps) - frame_base);
+      position = int'(edge_after_ps(end_ps) - frame_base);
       w.end_ps = end_ps;
       w.position = position;
       w.id = -1;
@@ -1650,7 +1650,7 @@ module tms_tb;
             board.fail($sformatf("testbench: frame-end write to word %0d of slice %0d ended %0d ps from its bus edge",
                                  plan[i].word, plan[i].s, ended - plan[i].end_ps));
           end else begin
-            board.frame_word(plan[i].s, plan[i].word, plan[i].data, edge_after(ended));
+            board.frame_word(plan[i].s, plan[i].word, plan[i].data, edge_after_ps(ended));
             case (plan[i].kind)
               MEET_READ: read_met[plan[i].s] = 1;
               BEFORE_READ: before_met[plan[i].s] = 1;
