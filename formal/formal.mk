@@ -122,9 +122,9 @@ PROOF_TIMEOUT ?= 900
 
 proof_inputs := $(sort $(filter %.sv,$(shell cat $(FORMAL_DIR)/slice.f $(FORMAL_DIR)/top.f)))
 
-.PHONY: proof proof-slice-waiting proof-top-rules proof-tools
+.PHONY: proof proof-slice-waiting proof-top-rules proof-late proof-tools
 
-proof: proof-slice-waiting proof-top-rules
+proof: proof-slice-waiting proof-top-rules proof-late
 
 proof-tools:
 	@for tool in $(SBY) yosys yosys-abc timeout; do \
@@ -167,9 +167,9 @@ $(PROOF_BUILD)/%/stamp: $(FORMAL_DIR)/formal.mk $(FORMAL_DIR)/slice.f $(FORMAL_D
 # tick. The slice has the core clock only, and the bound of two holds at both clock ratios, so its runs
 # serve both grades.
 proof_run = cd $(PROOF_BUILD)/$3 && start=$$(date +%s); \
-  timeout $(PROOF_TIMEOUT) $(SBY) -f -d run_$2 $1.sby $2 > run_$2.log 2>&1; status=$$?; \
+  timeout $(or $5,$(PROOF_TIMEOUT)) $(SBY) -f -d run_$2 $1.sby $2 > run_$2.log 2>&1; status=$$?; \
   seconds=$$(( $$(date +%s) - start )); \
-  if [ $$status -eq 124 ]; then echo "$1 $2: FAIL, time-out after $(PROOF_TIMEOUT) s" >&2; exit 1; fi; \
+  if [ $$status -eq 124 ]; then echo "$1 $2: FAIL, time-out after $(or $5,$(PROOF_TIMEOUT)) s" >&2; exit 1; fi; \
   if [ $$status -ne 0 ] || ! grep -q 'DONE ($4, rc=0)' run_$2.log; then \
     echo "$1 $2: FAIL, see $(PROOF_BUILD)/$3/run_$2.log" >&2; grep 'summary' run_$2.log >&2; exit 1; \
   fi; \
@@ -215,6 +215,64 @@ $(foreach ratio,$(top_rules_ratios),$(eval proof-top-rules-ratio$(ratio): proof-
 $(top_rules_parts:%=proof-top-rules-%): proof-top-rules-%: $(PROOF_BUILD)/top_prove/stamp \
   $(PROOF_BUILD)/early_swap/stamp $(PROOF_BUILD)/run_early/stamp
 	@$(call proof_run,top_rules,$(call top_rules_task,$*),$(call top_rules_dir,$*),$(call top_rules_expect,$*))
+
+# The crossing alone, with each synchronizer's first stage free to miss a change launched within one core
+# period, at both clock ratios and with resets of at least 16 cycles. The reply part must prove. Each part
+# must fail on its damaged copy: a core side that runs while the bus side still acknowledges, a core side
+# that pops while it is stopped, and a bus side that stops acknowledging before the cleared reply toggle
+# has arrived. Resets of one or two cycles must end on the handshake's and the FIFO's counterexamples. The
+# handshake and FIFO proofs gave no answer within the time-out, so they stay out of make proof. The power-up
+# run lets the bus clock start after the core reset has ended, which the specification's power-up rule
+# forbids, and must end on the stray pop that shows why the rule is needed.
+LATE_BUILD ?= $(PROOF_BUILD)/late
+LATE_TIMEOUT ?= 1800
+late_ratios := 2.125 2.5
+late_runs := reply handshake_run_early fifo_early_pop reply_early_ack handshake_reset1 fifo_reset1 \
+  handshake_reset2 fifo_reset2 power_up
+late_open := handshake fifo
+late_targets := $(foreach ratio,$(late_ratios),$(addsuffix -ratio$(ratio),$(late_runs) $(late_open)))
+late_dir_handshake_run_early := run_early
+late_dir_fifo_early_pop := early_pop
+late_dir_reply_early_ack := early_ack
+late_fail := handshake_run_early fifo_early_pop reply_early_ack handshake_reset1 fifo_reset1 \
+  handshake_reset2 fifo_reset2 power_up
+
+late_run = $(firstword $(subst -, ,$1))
+late_dir = late/$(or $(late_dir_$(call late_run,$1)),rtl)
+late_expect = $(if $(filter $(call late_run,$1),$(late_fail)),FAIL,PASS)
+
+.PHONY: $(late_targets:%=proof-late-%) $(late_ratios:%=proof-late-ratio%)
+
+proof-late: $(foreach ratio,$(late_ratios),$(addprefix proof-late-,$(addsuffix -ratio$(ratio),$(late_runs))))
+
+$(foreach ratio,$(late_ratios),$(eval proof-late-ratio$(ratio): \
+  $(addprefix proof-late-,$(addsuffix -ratio$(ratio),$(late_runs)))))
+
+late_inputs := tb/models/ICGx1_ASAP7_75t_L.sv rtl/tms_clock_gate.sv rtl/tms_sync.sv rtl/tms_top_cfg_crossing.sv
+
+# each damaged copy differs from the RTL in one line
+late_damage_run_early := s/bus_request_seen || bus_ack_seen);/bus_request_seen);/
+late_damaged_run_early := core_run = !(core_request || core_ack || bus_request_seen);
+late_damage_early_pop := s/assign pop = core_run \&\& read_gray/assign pop = read_gray/
+late_damaged_early_pop := assign pop = read_gray != write_gray_seen
+late_damage_early_ack := s/read_gray_seen == 4'd0 \&\& !reply_toggle_seen/read_gray_seen == 4'd0/
+late_damaged_early_ack := end else if (read_gray_seen == 4'd0) begin
+
+$(LATE_BUILD)/%/stamp: $(FORMAL_DIR)/formal.mk $(FORMAL_DIR)/late_crossing.sby $(FORMAL_DIR)/late_crossing.sv \
+  $(FORMAL_DIR)/clock_ratio.sv $(late_inputs) | proof-tools
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl $(@D)/tb/models
+	@for file in $(late_inputs); do cp $$file $(@D)/$$file; done
+	@cp $(FORMAL_DIR)/late_crossing.sby $(FORMAL_DIR)/late_crossing.sv $(FORMAL_DIR)/clock_ratio.sv $(@D)
+	@if [ $* != rtl ]; then \
+	  sed -i "$(late_damage_$*)" $(@D)/rtl/tms_top_cfg_crossing.sv; \
+	  grep -qF "$(late_damaged_$*)" $(@D)/rtl/tms_top_cfg_crossing.sv || \
+	    { echo "proof: no line to change for $*" >&2; exit 1; }; \
+	fi
+	@touch $@
+
+$(late_targets:%=proof-late-%): proof-late-%: $(LATE_BUILD)/rtl/stamp $(LATE_BUILD)/run_early/stamp \
+  $(LATE_BUILD)/early_pop/stamp $(LATE_BUILD)/early_ack/stamp
+	@$(call proof_run,late_crossing,$(subst .,_,$(subst -,_,$*)),$(call late_dir,$*),$(call late_expect,$*),$(LATE_TIMEOUT))
 
 # leave the including makefile's default goal as it was
 .DEFAULT_GOAL := $(formal_default_goal)
