@@ -276,6 +276,14 @@ clock, and hold it low for at least 16 cycles of that clock. Either reset may
 be applied alone, with the outcomes that the interface specification gives in
 section Resets.
 
+At power-up both clocks must run, and ``core_rst_n`` must be released only
+after ``bus_rst_n`` has been low for 16 cycles of a running bus clock. The
+bus side's registers take their reset only at bus edges. If the core side
+left reset first, the reset handshake could read the power-up value of the
+bus side's acknowledgement as the answer to the core's request, and the
+core side would apply a configuration word that no write had set (runs,
+proof of the reset handshake with late synchronizer inputs).
+
 Like the other inputs, ``core_rst_n`` passes one register beside its pin at
 the west end, and it takes the input budget of the west end's core ports
 (section Port budgets). Edge A is the first edge at which the block samples
