@@ -276,9 +276,10 @@ clock, and hold it low for at least 16 cycles of that clock. Either reset may
 be applied alone, with the outcomes that the interface specification gives in
 section Resets.
 
-At power-up both clocks must run, and ``core_rst_n`` must be released only
-after ``bus_rst_n`` has been low for 16 cycles of a running bus clock. The
-bus side's registers take their reset only at bus edges. If the core side
+At power-up the bus clock must run, with ``bus_rst_n`` low, before
+``core_rst_n`` is released: the block must still sample ``core_rst_n`` low
+at the second core edge after the first bus edge. The bus side's registers
+take their reset only at bus edges. If the core side
 left reset first, the reset handshake could read the power-up value of the
 bus side's acknowledgement as the answer to the core's request, and the
 core side would apply a configuration word that no write had set (runs,

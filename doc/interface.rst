@@ -607,10 +607,11 @@ Resets
 ------
 
 ``core_rst_n`` and ``bus_rst_n`` are synchronous and active low. Each must
-stay low for at least 16 cycles of its own clock. At power-up both clocks
-must run, and ``core_rst_n`` is released only after ``bus_rst_n`` has been
-low for 16 cycles of the running bus clock, since the bus side's registers
-take their reset only at bus edges. ``bus_rst_n`` is used
+stay low for at least 16 cycles of its own clock. At power-up the bus clock
+must run, with ``bus_rst_n`` low, before ``core_rst_n`` is released, since
+the bus side's registers take their reset only at bus edges: the block must
+still sample ``core_rst_n`` low at the second core edge after the first bus
+edge. ``bus_rst_n`` is used
 directly. ``core_rst_n`` passes one register inside the block, so the core
 domain enters and leaves reset exactly one edge after the pin. A core reset
 must also reset the queue manager, the link memory's request path, the

@@ -287,9 +287,10 @@ edge (``POWER_UP_LEAD`` = 2), which a reset controller that holds the
 core reset until the bus clock runs gives. With a lead of one edge the
 handshake and FIFO runs found no counterexample to step 70 (BMC,
 2,500/1,000). The design was not changed. The interface specification,
-section Resets, and the integration notes now require both clocks to run
-at power-up and ``bus_rst_n`` to have been low for 16 bus cycles before
-``core_rst_n`` is released, which gives a lead far longer than two edges.
+section Resets, and the integration notes now require the bus clock to run
+at power-up, with ``bus_rst_n`` low, before ``core_rst_n`` is released, so
+that the block still samples the core reset low at the second core edge
+after the first bus edge, the lead that the proofs assume.
 The power-up run is part of ``make proof-late`` and must end on this
 counterexample, which shows why the rule is needed. A crossing that
 tolerated a bus clock that starts late would need a change to the
