@@ -766,3 +766,21 @@ specification was fixed as the table states, with no change to the design.
      - ``make proof-slice-waiting``; ``make sim-late-two-edges``
      - runs of three proved; three in a row seen in 5 of 12 runs at
        1.176 ns, none lost
+   * - W15
+     - The late-input proof of the crossing lets the bus clock start after
+       the core reset has ended. The bus side's registers then hold their
+       power-up values (``bus_ack`` high, a write pointer not zero) while
+       the core side takes ``bus_ack`` as its answer. At the first bus edge
+       the bus reset raises ``bus_request`` and drops ``bus_ack``, and a
+       first stage that misses the rise while the other takes the fall lets
+       the core side run for one edge and pop a slot that no write set.
+     - high
+     - No change to the design. The interface specification and the
+       integration notes require the bus clock to run, with ``bus_rst_n``
+       low, before ``core_rst_n`` is released, so that the core reset is
+       still sampled low at the second core edge after the first bus edge.
+       A handshake that tolerates a late bus clock would need an RTL
+       change.
+     - ``make proof-late``, the power-up run at both ratios
+     - the run without the rule ends on the stray pop at step 39, as it
+       must; the proofs with the rule assume it
