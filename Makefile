@@ -22,10 +22,10 @@ function_checks ?= lock,design,bench,mutants,coverage
 define signoff_rules
 .PHONY: function-$1 early-$1
 function-$1: $4
-	signoff run signoff/$1$(grade).toml -j $(SIGNOFF_CORES) $3 --only $(function_checks) --out $(BUILD)/signoff/$1.function
+	signoff run signoff/$1$(grade).toml -j $$(SIGNOFF_CORES) $3 --only $(function_checks) --out $(BUILD)/signoff/$1.function
 
 early-$1: $2 $4
-	signoff run signoff/$1$(grade).toml -j $(SIGNOFF_CORES) $3 --early $2 --out $(BUILD)/signoff/$1.early
+	signoff run signoff/$1$(grade).toml -j $$(SIGNOFF_CORES) $3 --early $2 --out $(BUILD)/signoff/$1.early
 endef
 
 # The top's checks here take the placed slice's netlist and views in place of the routed ones, which its
@@ -186,8 +186,12 @@ route-check-tms_top: $(BUILD)/tms_top/stamps/final.done
 # One grade. The slice's sign-off comes first, since the top's check of its levels reads the slice's report.
 # The grade's top configurations then run side by side, each with its share of the cores, and the own checks
 # follow one by one. Every step runs whatever the one before gave, and its log stays in signoff/steps.
-SIGNOFF_SLICE_CORES ?= 7
+# The slice runs with 4 jobs, also in make function. Sign-off's proof of slice mutant 23 needs 14 to 16 s of
+# its 20 s CPU limit, and with 6 or 7 jobs (and both grades side by side) it ran out and the mutant counted
+# as a survivor, while with 4 (in CI) it was proved. Fewer jobs lengthen the run and change no bar.
+SIGNOFF_SLICE_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 5
+function-tms_slice: SIGNOFF_CORES = $(SIGNOFF_SLICE_CORES)
 signoff_steps_dir := $(BUILD)/signoff/steps
 signoff_tops := tms_top$(grade) $(if $(GRADE),,tms_top-eco)
 signoff_config_tms_top$(grade) := tms_top$(grade)

@@ -216,5 +216,151 @@ $(top_rules_parts:%=proof-top-rules-%): proof-top-rules-%: $(PROOF_BUILD)/top_pr
   $(PROOF_BUILD)/early_swap/stamp $(PROOF_BUILD)/run_early/stamp
 	@$(call proof_run,top_rules,$(call top_rules_task,$*),$(call top_rules_dir,$*),$(call top_rules_expect,$*))
 
+# proofs that a surviving mutant changes nothing the block's users can see
+# Each mutant is a copy of one RTL file with one edit and its module renamed with _mutant. The edit must
+# change exactly one line. Each proof also runs on a mutant of the same logic that is visible, or without
+# the port rule that it rests on, and must then end on a counterexample.
+MUTANT_PROOF_BUILD := $(PROOF_BUILD)/mutants
+MUTANT_PROOF_TIMEOUT ?= 1800
+
+mutant_file_fill_step := rtl/tms_slice_frame_reader.sv
+mutant_edit_fill_step := s/fill_step <= fill_step + 2'd1;/fill_step <= (fill_step + 2'd1) ^ 2'b10;/
+mutant_file_fill_step_visible := rtl/tms_slice_frame_reader.sv
+mutant_edit_fill_step_visible := s/fill_step <= fill_step + 2'd1;/fill_step <= (fill_step + 2'd1) ^ 2'b01;/
+mutant_file_load_current := rtl/tms_slice_frame_reader.sv
+mutant_edit_load_current := s/load_current <= read_into_current;/load_current <= 1'b0;/
+mutant_file_load_current_visible := rtl/tms_slice_frame_reader.sv
+mutant_edit_load_current_visible := s/load_current <= read_into_current;/load_current <= 1'b1;/
+
+mutant_file_station_data := rtl/tms_top_cfg_fanout.sv
+mutant_edit_station_data := s/station_data <= '0;/station_data <= {station_data[2:0], command_word[31:0]};/
+mutant_file_station_write := rtl/tms_top_cfg_fanout.sv
+mutant_edit_station_write := s/station_slice_write <= '0;/station_slice_write <= {station_slice_write[2:0], write};/
+
+mutant_file_read_held := rtl/tms_slice_queue_state.sv
+mutant_edit_read_held := s/assign read_enable = pick_here\[b\] || early_read;/assign read_enable = pick_here[b] || early_read || b == 0;/
+mutant_file_pick_unread := rtl/tms_slice_queue_state.sv
+mutant_edit_pick_unread := s/assign read_enable = pick_here\[b\] || early_read;/assign read_enable = early_read;/
+
+# $(call mutant_copy,MUTANT,MODULE,FOLDER)
+mutant_copy = sed -e 's/^module $2\b/module $2_mutant/' -e "$(mutant_edit_$1)" $(mutant_file_$1) > $3/mutants/$1.sv; \
+  test "$$(diff $(mutant_file_$1) $3/mutants/$1.sv | grep -c '^>')" = 2 \
+    || { echo "proof: the edit of mutant $1 does not change one line of $(mutant_file_$1)" >&2; exit 1; }
+
+frame_reader_mutants := fill_step fill_step_visible load_current load_current_visible
+frame_reader_inputs := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_256x32.sv rtl/tms_clock_gate.sv \
+  rtl/tms_frame_ram.sv rtl/tms_slice_frame_reader.sv
+
+$(MUTANT_PROOF_BUILD)/frame_reader/stamp: $(FORMAL_DIR)/formal.mk $(FORMAL_DIR)/slice_rules.sv \
+  $(wildcard $(FORMAL_DIR)/mutants/frame_reader*) $(frame_reader_inputs) | proof-tools
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl $(@D)/tb/models $(@D)/mutants
+	@for file in $(frame_reader_inputs); do cp $$file $(@D)/$$file; done
+	@cp $(FORMAL_DIR)/slice_rules.sv $(FORMAL_DIR)/mutants/frame_reader.f $(FORMAL_DIR)/mutants/frame_reader.sby \
+	  $(FORMAL_DIR)/mutants/frame_reader_pair.sv $(@D)
+	@$(foreach mutant,$(frame_reader_mutants),$(call mutant_copy,$(mutant),tms_slice_frame_reader,$(@D));)
+	@touch $@
+
+fanout_mutants := station_data station_write
+fanout_inputs := rtl/tms_top_pkg.sv rtl/tms_top_cfg_fanout.sv
+
+$(MUTANT_PROOF_BUILD)/fanout/stamp: $(FORMAL_DIR)/formal.mk $(wildcard $(FORMAL_DIR)/mutants/fanout*) \
+  $(fanout_inputs) | proof-tools
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl $(@D)/mutants
+	@for file in $(fanout_inputs); do cp $$file $(@D)/$$file; done
+	@cp $(FORMAL_DIR)/mutants/fanout.sby $(FORMAL_DIR)/mutants/fanout_pair.sv $(@D)
+	@$(foreach mutant,$(fanout_mutants),$(call mutant_copy,$(mutant),tms_top_cfg_fanout,$(@D));)
+	@touch $@
+
+queue_state_mutants := read_held pick_unread
+queue_state_inputs := tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeregfile_128x64.sv rtl/tms_clock_gate.sv \
+  rtl/tms_state_rf.sv rtl/tms_slice_queue_state.sv
+
+$(MUTANT_PROOF_BUILD)/queue_state/stamp: $(FORMAL_DIR)/formal.mk $(wildcard $(FORMAL_DIR)/mutants/queue_state*) \
+  $(queue_state_inputs) | proof-tools
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl $(@D)/tb/models $(@D)/mutants
+	@for file in $(queue_state_inputs); do cp $$file $(@D)/$$file; done
+	@cp $(FORMAL_DIR)/mutants/queue_state.sby $(FORMAL_DIR)/mutants/queue_state.f $(FORMAL_DIR)/mutants/queue_state_pair.sv $(@D)
+	@$(foreach mutant,$(queue_state_mutants),$(call mutant_copy,$(mutant),tms_slice_queue_state,$(@D));)
+	@touch $@
+
+# The pops' bounded proof runs on a slice whose walk ends after one cycle, with its tables at zero as the walk
+# leaves them, so that its depth is spent after the walk. Its damaged input commits a flow with an empty queue.
+slice_pops_inputs := $(filter rtl/% tb/%,$(shell cat $(FORMAL_DIR)/mutants/slice_pops.f))
+
+$(MUTANT_PROOF_BUILD)/slice_pops/stamp $(MUTANT_PROOF_BUILD)/slice_pops_unchecked/stamp: $(FORMAL_DIR)/formal.mk \
+  $(wildcard $(FORMAL_DIR)/mutants/slice_pops*) $(slice_pops_inputs) | proof-tools
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl $(@D)/tb/models
+	@for file in $(slice_pops_inputs); do cp $$file $(@D)/$$file; done
+	@cp $(FORMAL_DIR)/mutants/slice_pops.sby $(FORMAL_DIR)/mutants/slice_pops.f $(FORMAL_DIR)/mutants/slice_pops.sv $(@D)
+	@sed -i "s/walk_active <= walk_addr != 7'd127;/walk_active <= 1'b0;/" $(@D)/rtl/tms_slice.sv
+	@grep -q "walk_active <= 1'b0;" $(@D)/rtl/tms_slice.sv || { echo "proof: no walk end to change" >&2; exit 1; }
+	@if [ $(@D) = $(MUTANT_PROOF_BUILD)/slice_pops_unchecked ]; then \
+	  sed -i 's/assign commit = queue_nonempty && hold_in != queue_tag && enough;/assign commit = hold_in != queue_tag \&\& enough;/' \
+	    $(@D)/rtl/tms_slice_flow_pipe.sv; \
+	  grep -q 'assign commit = hold_in != queue_tag && enough;' $(@D)/rtl/tms_slice_flow_pipe.sv \
+	    || { echo "proof: no commit to change" >&2; exit 1; }; \
+	fi
+	@touch $@
+
+# The walk's proof runs on the top with every block that the walk's cone leaves out cut free. Its damaged
+# input is a top that ends its own walk count two edges early.
+top_walk_inputs := $(filter rtl/% tb/%,$(shell cat $(FORMAL_DIR)/mutants/top_walk.f))
+
+$(MUTANT_PROOF_BUILD)/top_walk/stamp $(MUTANT_PROOF_BUILD)/top_walk_short/stamp: $(FORMAL_DIR)/formal.mk \
+  $(wildcard $(FORMAL_DIR)/mutants/top_walk*) $(top_walk_inputs) | proof-tools
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl $(@D)/tb/models
+	@for file in $(top_walk_inputs); do cp $$file $(@D)/$$file; done
+	@cp $(FORMAL_DIR)/mutants/top_walk.sby $(FORMAL_DIR)/mutants/top_walk.f $(FORMAL_DIR)/mutants/top_walk.sv $(@D)
+	@sed -i '/walk_counted: assert property/,/;/d' $(@D)/rtl/tms_top.sv
+	@sed -i '/steered_response_taken: assert property/,/;/d' $(@D)/rtl/tms_top_fetch_steer.sv
+	@! grep -n 'assert property' $(@D)/rtl/*.sv || { echo "proof: another concurrent assertion in the RTL" >&2; exit 1; }
+	@if [ $(@D) = $(MUTANT_PROOF_BUILD)/top_walk_short ]; then \
+	  sed -i "s/walk_done <= walk_count == 7'd127;/walk_done <= walk_count == 7'd125;/" $(@D)/rtl/tms_top.sv; \
+	  grep -q "walk_count == 7'd125;" $(@D)/rtl/tms_top.sv || { echo "proof: no walk count to change" >&2; exit 1; }; \
+	fi
+	@touch $@
+
+.PHONY: proof-mutants proof-mutant-fill-step proof-mutant-load-current proof-mutant-station-data \
+  proof-mutant-walk-end proof-mutant-read-held proof-mutant-pops
+
+proof-mutants: proof-mutant-fill-step proof-mutant-load-current proof-mutant-station-data proof-mutant-walk-end \
+  proof-mutant-read-held proof-mutant-pops
+
+# slice mutant 23: the fill steps count 0, 3, 2
+proof-mutant-fill-step: PROOF_TIMEOUT = $(MUTANT_PROOF_TIMEOUT)
+proof-mutant-fill-step: $(MUTANT_PROOF_BUILD)/frame_reader/stamp
+	@$(call proof_run,frame_reader,fill_step,mutants/frame_reader,PASS)
+	@$(call proof_run,frame_reader,fill_step_visible,mutants/frame_reader,FAIL)
+
+# top mutant 6: the first word after a reset is read into the next word, under the slot timer's order of ticks
+proof-mutant-load-current: PROOF_TIMEOUT = $(MUTANT_PROOF_TIMEOUT)
+proof-mutant-load-current: $(MUTANT_PROOF_BUILD)/frame_reader/stamp
+	@$(call proof_run,frame_reader,load_current,mutants/frame_reader,PASS)
+	@$(call proof_run,frame_reader,load_current_visible,mutants/frame_reader,FAIL)
+	@$(call proof_run,frame_reader,load_current_free_ticks,mutants/frame_reader,FAIL)
+
+# top mutant 95: the fan-out's data stations without reset
+proof-mutant-station-data: $(MUTANT_PROOF_BUILD)/fanout/stamp
+	@$(call proof_run,fanout,station_data,mutants/fanout,PASS)
+	@$(call proof_run,fanout,station_write,mutants/fanout,FAIL)
+
+# slice mutants 95 and 102: the end of the table walk at enq_ready and fetch_rsp_ready
+proof-mutant-walk-end: PROOF_TIMEOUT = $(MUTANT_PROOF_TIMEOUT)
+proof-mutant-walk-end: $(MUTANT_PROOF_BUILD)/top_walk/stamp $(MUTANT_PROOF_BUILD)/top_walk_short/stamp
+	@$(call proof_run,top_walk,walk,mutants/top_walk,PASS)
+	@$(call proof_run,top_walk,short_walk,mutants/top_walk_short,FAIL)
+
+# top mutants 1 and 100: a queue-table bank read in every cycle
+proof-mutant-read-held: PROOF_TIMEOUT = $(MUTANT_PROOF_TIMEOUT)
+proof-mutant-read-held: $(MUTANT_PROOF_BUILD)/queue_state/stamp
+	@$(call proof_run,queue_state,read_held,mutants/queue_state,PASS)
+	@$(call proof_run,queue_state,pick_unread,mutants/queue_state,FAIL)
+
+# slice mutant 26: a pop that reads a count of 0, bounded at 40 cycles after the walk
+proof-mutant-pops: PROOF_TIMEOUT = $(MUTANT_PROOF_TIMEOUT)
+proof-mutant-pops: $(MUTANT_PROOF_BUILD)/slice_pops/stamp $(MUTANT_PROOF_BUILD)/slice_pops_unchecked/stamp
+	@$(call proof_run,slice_pops,pops,mutants/slice_pops,PASS)
+	@$(call proof_run,slice_pops,pops_unchecked,mutants/slice_pops_unchecked,FAIL)
+
 # leave the including makefile's default goal as it was
 .DEFAULT_GOAL := $(formal_default_goal)

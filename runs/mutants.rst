@@ -245,3 +245,247 @@ count of 1 and none at 0. That copy is not committed.
 
 The survivors left are 22, 23 and 26 (all modules) and 95, 102 and 104
 (control logic), each with its reason above.
+
+Fifth round
+-----------
+
+This round answers the survivors of release 1.3's draws: 22, 23, 26, 95,
+102 and 104 of the slice, and 1, 4, 6, 28, 93, 95 and 100 of the top. The
+top's 28 and 93 (the waiting entry of slices 7 and 0) and the slice's 104
+are answered by an extension of the swap run outside this round. The RTL is
+unchanged. Each proof below compares the design with a copy of one RTL
+file that carries the mutant, on the same inputs, and runs with
+``make proof-mutants`` (one target per mutant). The mutant copies are made
+by the make rules from the RTL, and each proof also runs on a visible
+mutant of the same logic, or without the port rule it rests on, where it
+must end on a counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - answer
+     - result
+   * - slice 22
+     - timed case tried, not kept
+     - survives
+   * - slice 23
+     - equivalent, proof ``proof-mutant-fill-step``
+     - proved, 296 s; sign-off's own proof runs out of time with 6 or 7
+       jobs
+   * - slice 26
+     - bounded proof with the tables, ``proof-mutant-pops``
+     - undecided, no counterexample in 19 steps
+   * - slice 95, 102
+     - hidden by the top's walk count, proof ``proof-mutant-walk-end``
+     - undecided at 1,800 s
+   * - top 1, 100
+     - extra reads nobody takes, proof ``proof-mutant-read-held``
+     - proved, 39 s
+   * - top 4
+     - tenth round-robin sweep in the latency run
+     - caught
+   * - top 6
+     - hidden by the empty first frame, proof ``proof-mutant-load-current``
+     - undecided at 1,800 s
+   * - top 95
+     - data behind reset valids, proof ``proof-mutant-station-data``
+     - proved, 2 s
+
+Top 4 names bit 113 of ``u_slice5.u_pick.u_first_any.g_level[1].place``,
+which reads as the leaf of flows 226 and 227. A copy of the RTL with that
+leaf held in every slice already fails the latency run at sweep 3::
+
+   ERROR latency edge 14563: slice 5 picked local flow 226 after 240, round-robin order gives 227
+
+The first-set tree holds its level-1 places as an unpacked array, which
+the synthesis reader packs with element 0 at the top, so bit 113 is
+element 14, the leaf of flows 28 and 29 (its driver in the mutant run's
+netlist is ``!request[28]``). The mutant therefore picks flow 28 where the
+order wraps to flow 29 while flow 28 holds no packet. Sweep 7 holds port
+29 but gives slice 5 flow 221 alone. The latency run gained a tenth sweep,
+again on port 29, in which slice 5 waits on flow 29 alone after a pick of
+flow 100. A copy of the RTL with that leaf held at 0 in slice 5's
+``u_first_any`` alone fails there::
+
+   ERROR latency edge 21887: slice 5 picked local flow 28 after 100, round-robin order gives 29
+
+The planted fault ``first_any_pair_14`` holds the leaf at 0 in both
+first-set trees of every slice and fails the latency run. The copy is not
+committed.
+
+Top 1 and 100 hold the read enable of queue-table bank 0 on, in slices 5
+and 7 (``pick_here[b] || early_read`` stuck at 1 through either term). The
+register file's model returns an unknown word after a cycle without a
+read, so the extra reads only replace unknown words with stored ones. The
+read also loads ``op_valid``, ``op_kind`` and ``op_addr``, but with the kind
+of a slot read, which writes nothing back. The bank's word is taken only
+by a pop in the cycle after a pick and by the flow pipe in the cycle after
+``slot_issue``, and both of those cycles follow a read that the design
+makes too, at the same address. The proof cuts both banks' register files
+out: a read of the design gives both copies the same word, and a read that
+only the mutant makes gives it a free word. It compares every output, the
+slot's fields after ``slot_issue`` and a pop's fields with ``pop_valid``,
+and requires the mutant to read wherever the design reads and to write
+alike. It passes in 39 s, and a mutant whose picks do not read fails in
+3 s.
+
+Top 95 leaves the fan-out's data stations without reset. Every slice
+takes a column's data only under its own configuration valid (its input
+register is clocked by ``cfg_valid || !rst_n`` and loads zero in reset),
+and the slot timer and the credit counters take the tail data only with
+their write strobes. Those valids and strobes are reset in the mutant
+too. The proof compares the fan-out with its mutant, the column data where
+a slice of that column takes it and the tail data with a strobe, and
+passes in 2 s. A copy whose slice write strobes lose their reset fails in
+2 s.
+
+Top 6 holds ``load_current`` at 0, so the first read after a reset goes to
+the next word, word 1 overwrites it, and ``current_word`` stays at its
+reset value until the first tick of slot 3. Only the first four ticks after
+a reset differ. The slot timer's first tick after a reset is position 0,
+and a swap is taken only at position 1,008, so none of those ticks can meet
+an exchange, the frame length is still 0 and no slot credits. The slot's
+flow then differs with ``slot_valid`` low, and every user of it (the flow
+pipe's read register, both tables' read addresses and the queue state's
+bank choice) takes it only with ``slot_valid`` or with its read enable low.
+The proof compares the frame reader with its mutant under the slice port
+rules' order of ticks (proved at the top), with the slot's flow compared
+only with ``slot_valid`` and outside a reset. Its PDR run gave no answer in
+1,800 s (frame 38), nor in another 1,800 s with step assertions added
+(before the first tick of slot 3 after a reset the frame length is 0, the
+slot queues are empty and no exchange can be taken, and only then can the
+current words differ). The proof is undecided, and the mutant rests on the
+reading above. The visible mutant that holds ``load_current`` at 1 fails in
+14 s, and the mutant itself fails in 7 s once the order of ticks is not
+assumed, since a slice fed ticks in any order can take an exchange among
+its first four ticks.
+
+Slice 95 and 102 change ``open_next`` in the cycles of the table walk and
+in the cycle after it, so the slice's ``enq_ready`` and ``fetch_rsp_ready``
+rise early or one cycle late. The top counts the walk itself and sets its
+own ``enq_ready`` and ``fetch_rsp_ready`` from that count, so the first
+enqueue reaches a slice two edges after the slice's walk has ended, and the
+top reads each slice's ready only with its own valid. The proof holds this
+at the top: no slice is offered an enqueue or a fetch response while it
+walks or in the cycle after. Its PDR run on the top, with every block
+outside the walk's cone cut free, gave no answer in 1,800 s (frame 266).
+Its damaged input, a top that ends its own walk count two edges early,
+reached frame 263 in 480 s without a counterexample and was stopped, so the
+depth reached does not cover the end of the walk and the harness was not
+seen to fail. The proof is undecided, and the mutants rest on the reading
+above.
+
+Slice 23 steps the fill counter 0, 3, 2. The proof cuts both frame tables
+out, gives both copies the words that the design reads, and requires both
+to drive the tables' pins alike. It passes in 296 s, and the mutant that
+inverts bit 0 instead fails in 5 s. Sign-off proves the mutant with ABC's
+``dprove`` on the slice's miter, under a CPU limit of 20 s, and the log
+shows a verdict only at the end. In the release run and in this round's run
+the log stops after the bounded check (``Reached local conflict limit
+(500).``), so the limit ended the proof. The same command on the same
+miter, copied from this round's run, gives::
+
+   Networks are equivalent.  Time =    13.55 sec
+
+in 14.1 to 16.0 s of CPU, alone or four at a time, with the machine's
+load at 8 to 10. The verdict therefore rests on about a quarter of the
+limit. It ran out in the release run (both grades side by side, 7 jobs
+each, with CI beside them) and in this round's run with 6 jobs, and held in
+CI's run of 4b43bc1 with 4 jobs. The configuration key ``patience`` would
+multiply every tool's time-out, not the proofs' alone, and sign-off's help
+gives it for a large design, so it was not used. The slice's sign-off now
+runs with 4 jobs, in the release targets and in ``make function``
+(``SIGNOFF_SLICE_CORES``), which lengthens the run and moves no bar.
+A run of the slice's mutant check with 4 jobs was not made in this round,
+so the change rests on CI's run of 4b43bc1.
+
+Slice 26 changes the head field of bank 1's ``word_next`` at a slot read,
+or at a pop whose word holds a count of 0 (fourth round). A slot read
+writes nothing back, so the mutant shows only at a pop that reads a count
+of 0, and the bounded proof asserts that no pop in either bank does. Its
+slice keeps both queue-table banks and the flow table with their contents,
+and the frame reader is cut free, so that slots name any flow in any cycle.
+To spend its depth after the walk, the proof's copy of the slice walks
+for one cycle and its tables start at zero, the state in which the walk
+leaves them. The bounded check (ABC's ``bmc3``, two steps to a core
+cycle) found no counterexample in 19 steps, about nine core cycles after
+the walk, in 326 s, and had not finished step 20 some 600 s later, when it
+was stopped. A run on the whole walk from reset had reached step 198 in
+1,126 s, still inside the walk. The proof is undecided at a depth that
+allows only a few enqueues and commits, and its damaged input (a commit
+with an empty queue) was not run. The mutant rests on the fourth round's
+argument.
+
+Slice 22 turns off the forwarding of a burst-limit write to a slot of the
+same flow, so a slot that reads the flow's state in the write's cycle uses
+the old limit. The earlier reason, that this looks like a configuration
+path one cycle longer, does not hold in simulation: the interface
+specification gives the edge at which the write reaches the slice without
+delays, and the write holds the slot it meets. A timed case was written:
+slots alternated between a flow with one 16,383-byte packet under a limit
+of 65,535 and, over 48 positions, 24 flows of one 64-byte packet each,
+which commit at their own slots, so that the held slot showed as the first
+short packet to leave late, and a write of limit 0 had to commit the large
+packet at its next slot. It passed on the design, and also on a copy with
+the forwarding off: after the hold, a pick of one short flow takes its
+queue-table bank from the next slot of that bank, so the slots after the
+hold move by a cycle that the specification does not give, and from the
+ports the first slot that reads in the write's cycle could not be told from
+the one after. The case was removed, and the mutant survives. Seeing it
+needs the cycle in which a slot reads its flow's state, relative to its
+tick edge, which the interface specification does not state.
+
+The planted fault ``merge_fixed`` (fault 13, a merge node's preference
+never moves) kept one dequeue a cycle at 1.0 ns, and each slice's share
+of the workload's window stayed within its 5%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - period
+     - dequeues a cycle
+     - window per slice, slices 0 to 3 and 4 to 7
+   * - 1.176 ns
+     - 0.9892
+     - 512 and 476 to 478
+   * - 1.0 ns
+     - 1.0000
+     - 516 and 484
+
+Without the fault each slice sends exactly 500 of the 4,000 dequeues at
+both periods. Since every slice is backlogged, both inputs of every node
+offer at nearly every load, and a node that serves the input it did not
+serve last sends as many from each. The workload run now compares the two
+inputs of each of the seven nodes over the window and allows 1% of the
+node's dequeues for loads at which one input had no request. The fault
+now fails at both periods on the node of slices 0 and 4::
+
+   ERROR workload edge 16938: merge node of slices 0 and 4 sent 516 and 484 of the window's dequeues, turns give equal counts
+
+and its expected message in the fault list follows.
+
+The slice's mutant check ran once more with this round's bench (``signoff
+run signoff/tms_slice.toml --only mutants -j 6``, 411 s) and drew the same
+mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - survivors
+   * - all modules
+     - 27 of 30 (one set aside, one proved equivalent)
+     - 22, 23, 26
+   * - control logic
+     - 17 of 20 (two set aside, one proved equivalent)
+     - 95, 102, 104
+
+The top's draw was not run in this round, so top 4's catch rests on the
+copy of the RTL described above and the planted fault, and the top's count
+is not measured. The twelve runs take 20.4 s together at 1.176 ns and 21.2
+s at 1.0 ns (18.8 s and 17.0 s before this round, on a machine with other
+work at both times), and the workload's figures did not move (850.3 and
+1,000.0 Mpps, 10 cycles from slot to dequeue). All 33 planted faults fail
+their runs at both periods (``make sim-faults``).

@@ -572,6 +572,40 @@ module tms_tb;
         board.fail($sformatf("slice %0d sent %0d of %0d dequeues in the window", s, share, reader.window_count));
       end
     end
+    // Every slice is backlogged, so both inputs of every merge node offer at nearly every load, and a node
+    // that serves in turn the input it did not serve last sends as many from each. A load at which one input
+    // had no request moves the two counts apart by one, and 1% of the node's dequeues allows for those.
+    begin
+      longint node_count[2][7];
+      string node_name[7];
+      for (int k = 0; k < 4; k++) begin
+        node_count[0][k] = board.dequeues_per_slice[k] - slice_mark[k];
+        node_count[1][k] = board.dequeues_per_slice[k + 4] - slice_mark[k + 4];
+        node_name[k] = $sformatf("slices %0d and %0d", k, k + 4);
+      end
+      for (int h = 0; h < 2; h++) begin
+        node_count[0][4 + h] = node_count[0][2 * h] + node_count[1][2 * h];
+        node_count[1][4 + h] = node_count[0][2 * h + 1] + node_count[1][2 * h + 1];
+        node_name[4 + h] = $sformatf("columns %0d and %0d", 2 * h, 2 * h + 1);
+      end
+      node_count[0][6] = node_count[0][4] + node_count[1][4];
+      node_count[1][6] = node_count[0][5] + node_count[1][5];
+      node_name[6] = "the two halves";
+      for (int n = 0; n < 7; n++) begin
+        longint gap;
+        gap = node_count[0][n] - node_count[1][n];
+        if (gap < 0) gap = -gap;
+        if (gap * 100 > node_count[0][n] + node_count[1][n]) begin
+          board.fail($sformatf("merge node of %s sent %0d and %0d of the window's dequeues, turns give equal counts",
+                               node_name[n], node_count[0][n], node_count[1][n]));
+        end
+      end
+    end
+    $display("SUMMARY %s window per slice %0d %0d %0d %0d %0d %0d %0d %0d", test_name,
+             board.dequeues_per_slice[0] - slice_mark[0], board.dequeues_per_slice[1] - slice_mark[1],
+             board.dequeues_per_slice[2] - slice_mark[2], board.dequeues_per_slice[3] - slice_mark[3],
+             board.dequeues_per_slice[4] - slice_mark[4], board.dequeues_per_slice[5] - slice_mark[5],
+             board.dequeues_per_slice[6] - slice_mark[6], board.dequeues_per_slice[7] - slice_mark[7]);
     writer_on = 0;
     ahb.drain();
     wait_swap_done();
@@ -594,7 +628,7 @@ module tms_tb;
   // round-robin sweeps: the flows of one port commit while a limit at the reserve
   // holds the port, each slice then picks one flow of another port, and a limit
   // write releases the waiting flows in one cycle
-  localparam int SWEEPS = 9;
+  localparam int SWEEPS = 10;
   int sweep_port[SWEEPS];
   // one queue per sweep and slice, at sweep * SLICES + slice, and filled by whole
   // assignments: pushes into a two-dimensional array of queues went astray in the simulator
@@ -615,7 +649,7 @@ module tms_tb;
   endfunction
 
   task automatic plan_sweeps();
-    sweep_port = '{18, 60, 54, 35, 61, 33, 5, 29, 19};
+    sweep_port = '{18, 60, 54, 35, 61, 33, 5, 29, 19, 29};
     for (int k = 0; k < SWEEPS; k++) begin
       for (int s = 0; s < SLICES; s++) begin
         int last;
@@ -647,6 +681,11 @@ module tms_tb;
     sweep_last[8][0] = 100;
     sweep_members[8 * SLICES + 5] = {83, 147};
     sweep_last[8][5] = 200;
+
+    // the order wraps to flow 29 while flow 28 holds no packet, at the first
+    // pick in slice 5
+    sweep_members[9 * SLICES + 5] = {29};
+    sweep_last[9][5] = 100;
 
     for (int s = 0; s < SLICES; s++) begin
       limit_flow[s] = 'h99;
