@@ -255,7 +255,9 @@ top's 28 and 93 (the waiting entry of slices 7 and 0) and the slice's 104
 are answered by an extension of the swap run outside this round. The RTL is
 unchanged. Each proof below compares the design with a copy of one RTL
 file that carries the mutant, on the same inputs, and runs with
-``make proof-mutants`` (one target per mutant). The mutant copies are made
+``make proof-mutants`` (part of ``make proof``) or, for the three that
+gave no answer, ``make proof-mutants-open``, which fails on them (one
+target per mutant). The mutant copies are made
 by the make rules from the RTL, and each proof also runs on a visible
 mutant of the same logic, or without the port rule it rests on, where it
 must end on a counterexample.
