@@ -583,3 +583,6 @@ Records
    sram-clock-1ghz
    top-skew-1ghz
    release-1.3
+   sync-latency
+   read-ahead
+   proof-late-sync
