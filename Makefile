@@ -187,8 +187,8 @@ route-check-tms_top: $(BUILD)/tms_top/stamps/final.done
 # The grade's top configurations then run side by side, each with its share of the cores, and the own checks
 # follow one by one. Every step runs whatever the one before gave, and its log stays in signoff/steps.
 # The slice runs with 4 jobs, also in make function. Sign-off's proof of slice mutant 23 needs 14 to 16 s of
-# its 20 s CPU limit, and with 6 or 7 jobs (and both grades side by side) it ran out and the mutant counted
-# as a survivor, while with 4 (in CI) it was proved. Fewer jobs lengthen the run and change no bar.
+# its 20 s CPU limit, so on a loaded machine it runs out and the mutant counts as a survivor; 4 jobs did not
+# prevent that beside the release run (runs, first mutant runs). Fewer jobs lengthen the run and change no bar.
 SIGNOFF_SLICE_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 5
 function-tms_slice: SIGNOFF_CORES = $(SIGNOFF_SLICE_CORES)

@@ -56,6 +56,11 @@ Results
      - 4, 6, 2 and 3
      - 17 of 17
      - 17.7 minutes (1,064 s)
+   * - four lanes, fresh clone of 274b4c6 (release 1.4), no ``HOME``
+       (``.ci/run``), beside both grades' release run
+     - 4, 6, 2 and 3
+     - 18 of 18
+     - 19.0 minutes (1,142 s)
 
 The slowest lanes are the two function checks, 687 s for the slice and
 711 s for the top, most of it their mutant runs. CI no longer places the
@@ -81,3 +86,11 @@ grade's pending list is empty. The run shared the machine with both grades'
 layout and sign-off runs of the release. Its slowest steps were the function
 checks of the 850 MHz grade, 951 s for the slice and 1,041 s for the top,
 and the 1 GHz lane took 755 s.
+
+Release 1.4 adds the bench's two reset runs at 16 cycles with the
+synchronizer latency view to the end of the 1 GHz lane
+(``1ghz-sim-late-short``). Building that bench took 444 s with the lane's 3
+threads and the two runs a few seconds, so the 1 GHz lane (1,142 s) became
+the longest, ahead of the 850 MHz grade's function checks of the slice
+(907 s) and the top (872 s). The run shared the machine with both grades'
+release run.

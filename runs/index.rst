@@ -545,6 +545,56 @@ whose sources the run read.
      -
      - 0 (router 0)
      - 5,037 cells + 8 slices
+   * - release 1.4, clean checkout
+     - slice
+     - e292b35
+     - GDS, sign-off
+     - +136.5
+     - 0
+     - +12.2
+     -
+     - 0
+     - 1,822 cells + 1,826 macros
+   * - release 1.4, clean checkout
+     - top of 1.0
+     - e292b35
+     - GDS, sign-off
+     - +193.3
+     - 0
+     - +12.1
+     -
+     - 0 (223 M8 and M9 supply straps, wide-metal spacing)
+     - 5,135 cells + 8 slices
+   * - release 1.4, clean checkout
+     - top, mesh ECO
+     - e292b35
+     - ECO, sign-off
+     - +193.2
+     - 0
+     - +12.1
+     -
+     - 0 (router 0)
+     - 5,135 cells + 8 slices
+   * - release 1.4, clean checkout, 1 GHz
+     - slice
+     - e292b35
+     - GDS, sign-off
+     - +61.7
+     - 0
+     - +13.5
+     -
+     - 0
+     - 1,805 cells + 1,826 macros
+   * - release 1.4, clean checkout, 1 GHz
+     - top
+     - e292b35
+     - GDS, sign-off
+     - +73.6
+     - 0
+     - +3.7
+     -
+     - 0 (router 0)
+     - 5,037 cells + 8 slices
 
 Records
 -------
@@ -586,3 +636,4 @@ Records
    sync-latency
    read-ahead
    proof-late-sync
+   release-1.4

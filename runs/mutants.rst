@@ -394,13 +394,17 @@ in 14.1 to 16.0 s of CPU, alone or four at a time, with the machine's
 load at 8 to 10. The verdict therefore rests on about a quarter of the
 limit. It ran out in the release run (both grades side by side, 7 jobs
 each, with CI beside them) and in this round's run with 6 jobs, and held in
-CI's run of 4b43bc1 with 4 jobs. The configuration key ``patience`` would
-multiply every tool's time-out, not the proofs' alone, and sign-off's help
-gives it for a large design, so it was not used. The slice's sign-off now
-runs with 4 jobs, in the release targets and in ``make function``
-(``SIGNOFF_SLICE_CORES``), which lengthens the run and moves no bar.
-A run of the slice's mutant check with 4 jobs was not made in this round,
-so the change rests on CI's run of 4b43bc1.
+CI's run of 4b43bc1 with 4 jobs. The slice's sign-off now runs with 4 jobs,
+in the release targets and in ``make function`` (``SIGNOFF_SLICE_CORES``),
+which lengthens the run and moves no bar. That did not make the verdict
+repeat. At 274b4c6, CI's slice run with 4 jobs and the release run's
+1 GHz slice with 4 jobs (runs, release 1.4) left the mutant unproved, both
+beside other runs that kept the machine's load at 9 to 15. A run of the
+slice's mutants with ``patience = 2`` in a copy of its configuration (not
+committed), with 3 jobs beside the release run, left it unproved too, and
+its log shows the same ``prlimit --cpu=20``: the key does not scale this
+limit. No setting of the project reaches the limit, so the verdict follows
+the machine's load, and ``make proof-mutant-fill-step`` stands in for it.
 
 Slice 26 changes the head field of bank 1's ``word_next`` at a slot read,
 or at a pop whose word holds a count of 0 (fourth round). A slot read
