@@ -141,5 +141,14 @@ The excerpts of every configuration and of both grades' own checks are in
 Not run or open
 ---------------
 
-No record run was made, since no recorded figure moved. The items that stay
-open are listed in the README, section Status.
+No record run was made, since no recorded figure moved. ``make proof`` is
+outside the release run. On the merged tree, ``make -j3 proof-mutants`` and
+five runs of the late-input proof (the power-up run at both ratios, and
+``handshake_reset2`` and ``fifo_early_pop`` at 2.5) gave their expected
+results in 4.1 minutes: slice mutant 23 proved in 246 s, top mutants 1 and
+100 in 38 s, top mutant 95 in 2 s, and every damaged input ended on a
+counterexample. The whole ``make proof`` was not run end to end on the
+merged tree; its parts ran in the builds of the changes that added them
+(runs, proof of the reset handshake with late synchronizer inputs; runs,
+first mutant runs, fifth round). The items that stay open are listed in the
+README, section Status.
