@@ -216,7 +216,10 @@ them.
        slot timer stops, so no slice credits any flow.
      - high
      - Enqueues take at most one read of a bank in four while a slot for
-       that bank waits.
+       that bank waits. Each such read holds the slice's slots for a cycle,
+       so at a slot interval of 1, with a frame that credits at nearly every
+       tick, the timer can still stop for up to one cycle in four for each
+       bank.
      - ``enq_flood``
      - enq_flood passes
    * - S2
@@ -643,8 +646,8 @@ specification was fixed as the table states, with no change to the design.
        have no effect, which gives two swaps or one.
      - medium
      - A SWAP that reaches the timer while the bit is set has no effect, up
-       to the cycle before the bit clears, and two SWAP writes before the
-       exchange give one swap.
+       to and including the edge at which the bit clears, and two SWAP
+       writes before the exchange give one swap.
      - ``idle_slots``, a second SWAP at position 1,006 or 1,007
      - passes at both periods
    * - W4
@@ -653,10 +656,11 @@ specification was fixed as the table states, with no change to the design.
        verifier could not place the frame of a swap.
      - medium
      - The timer takes the bit 8 to 10 core edges after the bus edge, and
-       takes the swap at position 1,008 if the bit is set by the tick edge
-       of position 1,007. At a slot interval of 1 a SWAP that ends before
-       the tick edge of position 998 is taken in that frame, and one at or
-       after that of 1,000 waits.
+       takes the swap at position 1,008 if the bit is set before the tick
+       edge of that position (at a slot interval of 1 with the timer
+       running, by the tick edge of position 1,007). At a slot interval of
+       1 a SWAP that ends before the tick edge of position 998 is taken in
+       that frame, and one at or after that of 1,000 waits.
      - ``idle_slots``, three SWAPs timed against positions 998 and 1,000
      - passes at both periods
    * - W5

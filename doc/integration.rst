@@ -233,11 +233,14 @@ Clocks
      - the AHB-Lite slave and the scan chain on bit 39
 
 The two clocks need no phase relation in func mode. They cross inside the
-block only through the configuration FIFO and the reset handshake. The port
-budgets below count from the mean arrival of each clock at the spine's
-registers, so the chip's tree must balance the block's clock pins against
-the insertion delay in the table. The Liberty views carry the insertion
-delay as their minimum and maximum clock tree paths.
+block only through the configuration FIFO and the reset handshake. Once both
+resets have ended, the bus clock may stop while the bus is idle and neither
+reset is asserted. Scheduling goes on with the configuration already applied.
+
+The port budgets below count from the mean arrival of each clock at the
+spine's registers, so the chip's tree must balance the block's clock pins
+against the insertion delay in the table. The Liberty views carry the
+insertion delay as their minimum and maximum clock tree paths.
 
 .. list-table:: Mean clock insertion delay to the spine's registers (release run)
    :header-rows: 1
@@ -453,15 +456,16 @@ the write must be visible to every fetch that the block makes after it
 accepts that descriptor. The block never drops an accepted enqueue.
 
 The link memory must answer every fetch within 48 core cycles, from the edge
-at which the request is transferred on ``fetch_req`` to the edge at which its
-response is presented on ``fetch_rsp``, and it must accept a request and
-return a response in every cycle. The bound is derived in the design plan,
-section Fetch round trip. Responses must return in request order for each
-slice, and the slice number in ``fetch_req_addr[23:21]`` must come back in
-``fetch_rsp_data[39:37]``, because the block steers each response by those
-bits alone. A descriptor sent with ``fetch_follows`` set must not be reused
-until the link memory has answered its fetch (the interface specification,
-section Link fetch).
+at which the request is transferred on ``fetch_req`` to the edge at which the
+block samples its response on ``fetch_rsp``. It must be able to accept a
+request and return a response in every cycle, which the throughput figure
+assumes, but ``fetch_req_ready`` may still fall at any time. The bound is
+derived in the design plan, section Fetch round trip. Responses must return
+in request order for each slice, and the slice number in
+``fetch_req_addr[23:21]`` must come back in ``fetch_rsp_data[39:37]``,
+because the block steers each response by those bits alone. A descriptor sent
+with ``fetch_follows`` set must not be reused until the link memory has
+answered its fetch (the interface specification, section Link fetch).
 
 Each egress port's FIFO must hold at least as many packets as the port's
 credit limit, and a served port's limit must be above the reserve of 40, so

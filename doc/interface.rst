@@ -324,7 +324,10 @@ descriptor is presented without a link write.
 
 Each slice may spend at most one read of a queue-table bank in four on
 enqueues while a slot for that bank waits, so a stream of enqueues to one
-slice slows that slice's enqueue rate and leaves the slot timer running.
+slice slows that slice's enqueue rate. Each enqueue read that meets a waiting
+slot holds that slice's slots for a cycle, so at a slot interval of 1, with a
+frame that credits a slot at nearly every tick, an enqueue stream stops the
+slot timer for up to one cycle in four for each bank.
 
 Link fetch
 ----------
@@ -380,7 +383,7 @@ write-only registers complete with OKAY; such a read returns 0.
      - SLOT_INTERVAL
      - RW
      - cycles between slot ticks, bits [7:0], 1 to 255, reset 1; 0 is
-       taken as 1
+       taken as 1 and reads back as 0
    * - 0x4204
      - SWAP
      - RW
@@ -402,7 +405,8 @@ write-only registers complete with OKAY; such a read returns 0.
    * - 0x4280 + 4·s
      - LINK_ERROR_COUNT
      - R
-     - fetch responses of slice s with non-zero status, bits [15:0],
+     - tracked fetch responses of slice s with non-zero status (an
+       untracked response counts in ``UNTRACKED_COUNT`` alone), bits [15:0],
        saturating
 
 Addresses not listed read 0 and ignore writes, with OKAY.
@@ -422,19 +426,20 @@ Frame swap
 A write to SWAP sets the swap-pending bit once the write's turn comes, behind
 every write before it. The timer's register takes the bit 8 to 10 core edges
 after the bus edge that ends the write's data phase: the synchronizer's first
-stage at one of the first three core edges (see below), then its second
-stage, the crossing's output register, the four registers of the fan-out and
-the timer's register. The timer takes the swap at frame position 1,008 if the
-bit is set at or before the tick edge of position 1,007, and otherwise at
+stage at one of the first three core edges (see below), then its second stage,
+the crossing's output register, the four registers of the fan-out and the
+timer's register. The timer takes the swap at frame position 1,008 if the bit
+is set before the tick edge of that position (at a slot interval of 1 with the
+timer running, at or before the tick edge of position 1,007), and otherwise at
 position 1,008 of the next frame. The active and shadow tables, with their
 frame lengths, then exchange roles at the next position 0, in every slice at
 once, and the bit clears at the tick edge of that position. A SWAP write that
 reaches the timer while the bit is set has no effect, up to and including the
-cycle before the bit clears, so two SWAP writes before the exchange give one
+edge at which the bit clears, so two SWAP writes before the exchange give one
 swap. A read of SWAP, like every read, is answered after every earlier write
 has taken effect, so a read behind a SWAP write returns 1 until the bit
-clears. A core reset clears the bit, and a swap that has not been exchanged
-is abandoned.
+clears. A core reset clears the bit, and a swap that has not been exchanged is
+abandoned.
 
 Each slice reads its active table one word ahead of the slots. At the tick
 of each position p with p mod 4 = 3, the frame reader reads word
@@ -633,9 +638,11 @@ and the ready outputs are set at that edge.
    * - core reset
      - queues, deficits, burst limits, bitmaps, fetch tracker, frame lengths
        (so no slot credits), credit counters (loaded from the credit limits,
-       which return to 64), the slot interval (1) and the swap-pending bit
-       are cleared. Outstanding requests and a swap not yet exchanged are
-       abandoned. The slices then walk their tables for 128 cycles
+       which return to 64), the slot interval (1), the swap-pending bit,
+       ``UNTRACKED_COUNT`` and ``LINK_ERROR_COUNT`` are cleared. Outstanding
+       requests and a swap not yet exchanged are abandoned. The frame tables
+       keep their words, and the table that is active after power-up is
+       active again. The slices then walk their tables for 128 cycles
    * - core reset, seen at the AHB slave
      - the bus side sees the core domain's reset through the handshake's
        synchronizers, two or three bus cycles after edge A+1. From then
@@ -654,9 +661,11 @@ and the ready outputs are set at that edge.
        edge is dropped. This holds for a SWAP write too. Scheduling goes on
        with the configuration already applied
    * - first bus cycle after a bus reset
-     - ``ahb_hreadyout`` is high and an access in that cycle is taken;
-       an access to a core register or table gets ERROR until the
-       handshake with the core side has finished (at most 8 bus cycles)
+     - ``ahb_hreadyout`` is high, and an access whose address phase is
+       sampled at bus edge 0, the first bus edge at which ``bus_rst_n`` is
+       sampled high, is taken. An access to a core register or table gets
+       ERROR until the handshake with the core side has finished (at most
+       8 bus cycles)
 
 Every core-domain port is a register of the block behind the reset
 register, so each port changes at edge A+1, one edge after the pin. The
